@@ -179,13 +179,15 @@ following cases, and the cases marked E set STATUS.MARKER_ERROR.
 * Pixels before the first frame start after rst_pix_n or rst_core_n ends,
   and pixels while CONTROL.VIDEO_ENABLE is 0.
 * A pixel beyond x = 1023 or beyond y = 767 (E).
-* A line start before x reached 1024 in the previous line, or a frame start
-  before line 767 was complete (E). The markers then take effect, so the
-  short line is abandoned and the new line or frame starts.
-* A frame start without a line start is taken as a frame start (E).
+* A line start before x reached 1024 in the previous line (E).
+* A frame start before line 767 was complete (E). The error belongs to the
+  old frame, and the new frame starts normally.
+* A frame start without a line start (E). It still counts as a frame start
+  for the dither (section 6.2).
 
-A frame with a marker error, an overflow (section 6.4) or a reset is never
-made complete.
+After a marker error or a FIFO overflow every pixel up to the next frame
+start is discarded. A frame with a marker error, an overflow (section 6.4) or
+a reset is never made complete.
 
 4.3 Pixel FIFO
 --------------
@@ -276,8 +278,9 @@ position (x, y) of frame number n is
 
     q = (L x (2^N - 1) + T) >> 12,      T = 64 x B_r(y mod 8, x mod 8) + 32
 
-where r = n mod 4 and n counts frame starts seen by the core since rst_core_n,
-the first frame being n = 0. B_0 is the 8 x 8 Bayer matrix below, rows y and
+where r = n mod 4 and n counts the frame starts that reach the core since
+rst_core_n (after the marker check, whatever CONTROL.VIDEO_ENABLE), the first
+frame being n = 0. B_0 is the 8 x 8 Bayer matrix below, rows y and
 columns x from 0.
 
 ::
@@ -430,7 +433,7 @@ Address        Name              Access  Reset      Contents
 0x006          FRAME_STATUS      RO      0x0        [1:0] newest complete buffer, [2] a frame is
                                                     complete, [5:4] buffer being written, [9:8]
                                                     buffer being loaded, [31:16] frames completed
-0x007          SEQUENCE_STATUS   RO      0x0        [8:0] entry being loaded, [16] sequencer running
+0x007          SEQUENCE_STATUS   RO      0x0        [8:0] entry being fetched, [16] sequencer running
 0x100-0x1FF    DEGAMMA_RED       RW      none       [15:0] table entry 0 to 255
 0x200-0x2FF    DEGAMMA_GREEN     RW      none       [15:0] table entry 0 to 255
 0x300-0x3FF    DEGAMMA_BLUE      RW      none       [15:0] table entry 0 to 255
