@@ -3,9 +3,9 @@
 ..  Ports, registers and behaviour seen from outside
 ..  ---------------------------------------------------------------------------
 
-==========================================
+============================================
 Bit-Plane Formatter: Interface Specification
-==========================================
+============================================
 
 1 Overview
 ==========
@@ -56,7 +56,7 @@ Reset         Own clocks            Observed also in       Minimum (ns)
 ============  ====================  =====================  ===============
 rst_core_n    fclk, lclk            pclk, rclk             160
 rst_pix_n     pclk                  fclk                   62
-rst_reg_n     rclk                  (none)                 160
+rst_reg_n     rclk                  ( none)                 160
 ============  ====================  =====================  ===============
 
 The synchronised reset reaches its logic two to three cycles of that clock
@@ -116,42 +116,40 @@ and scan_out is 0 or the last flop of its chain.
 
 The port list is given below. Directions are seen from the block.
 
-=====================  =====  ======  ====  =============================================
-Port                   Dir    Width   Clock Function
-=====================  =====  ======  ====  =============================================
-pix_valid              in     1       pclk  a pixel is present
-pix_data               in     24      pclk  {red[7:0], green[7:0], blue[7:0]}
-pix_frame_start        in     1       pclk  first pixel of a frame
-pix_line_start         in     1       pclk  first pixel of a line
-mem_wr_valid           out    1       fclk  plane-word write offered
-mem_wr_ready           in     1       fclk  write accepted
-mem_wr_addr            out    24      fclk  128-bit word address
-mem_wr_data            out    128     fclk  plane word
-mem_rd_req_valid       out    1       fclk  row read request offered
-mem_rd_req_ready       in     1       fclk  request accepted
-mem_rd_req_addr        out    24      fclk  address of the row's first beat
-mem_rd_valid           in     1       fclk  read beat present
-mem_rd_ready           out    1       fclk  read beat accepted
-mem_rd_data            in     128     fclk  read beat
-load_data              out    128     lclk  beat of a mirror row
-load_row               out    10      lclk  row number (0 to 767)
-load_strobe            out    1       lclk  load_data and load_row are valid
-load_reset_strobe      out    1       lclk  block reset command
-load_reset_block       out    4       lclk  block to reset (0 to 15)
-reg_req                in     1       rclk  register request
-reg_ack                out    1       rclk  register acknowledge
-reg_write              in     1       rclk  1 for write, 0 for read
-reg_addr               in     12      rclk  register word address
-reg_wdata              in     32      rclk  write data
-reg_rdata              out    32      rclk  read data, valid while reg_ack is 1
-fclk, lclk, pclk,      in     1             clocks (section 2.1)
-rclk, tclk
-rst_core_n, rst_pix_n, in     1             resets (section 2.2)
-rst_reg_n
-scan_mode, scan_en     in     1             mode select (section 2.3)
-scan_in                in     6       tclk  scan chain inputs
-scan_out               out    6       tclk  scan chain outputs
-=====================  =====  ======  ====  =============================================
+=====================  =====  ======  =====  =============================================
+Port                   Dir    Width   Clock  Function
+=====================  =====  ======  =====  =============================================
+pix_valid              in     1       pclk   a pixel is present
+pix_data               in     24      pclk   {red[7:0], green[7:0], blue[7:0]}
+pix_frame_start        in     1       pclk   first pixel of a frame
+pix_line_start         in     1       pclk   first pixel of a line
+mem_wr_valid           out    1       fclk   plane-word write offered
+mem_wr_ready           in     1       fclk   write accepted
+mem_wr_addr            out    24      fclk   128-bit word address
+mem_wr_data            out    128     fclk   plane word
+mem_rd_req_valid       out    1       fclk   row read request offered
+mem_rd_req_ready       in     1       fclk   request accepted
+mem_rd_req_addr        out    24      fclk   address of the row's first beat
+mem_rd_valid           in     1       fclk   read beat present
+mem_rd_ready           out    1       fclk   read beat accepted
+mem_rd_data            in     128     fclk   read beat
+load_data              out    128     lclk   beat of a mirror row
+load_row               out    10      lclk   row number (0 to 767)
+load_strobe            out    1       lclk   load_data and load_row are valid
+load_reset_strobe      out    1       lclk   block reset command
+load_reset_block       out    4       lclk   block to reset (0 to 15)
+reg_req                in     1       rclk   register request
+reg_ack                out    1       rclk   register acknowledge
+reg_write              in     1       rclk   1 for write, 0 for read
+reg_addr               in     12      rclk   register word address
+reg_wdata              in     32      rclk   write data
+reg_rdata              out    32      rclk   read data, valid while reg_ack is 1
+fclk ... tclk           in     1              clocks (section 2.1)
+rst_*_n                in     1              resets (section 2.2)
+scan_mode, scan_en     in     1              mode select (section 2.3)
+scan_in                in     6       tclk   scan chain inputs
+scan_out               out    6       tclk   scan chain outputs
+=====================  =====  ======  =====  =============================================
 
 Every output is driven directly by a flop. Every input is registered at the
 port, except mem_wr_ready and mem_rd_req_ready, which act on the output
@@ -421,24 +419,24 @@ when the table it needs is free.
 
 Addresses are word addresses. Addresses not listed read 0 and ignore writes.
 
-=============  ================  ======  =========  =============================================
-Address        Name              Access  Reset      Contents
-=============  ================  ======  =========  =============================================
-0x000          ID                RO      0x42504601 block identifier
-0x001          CONTROL           RW      0x0        [0] VIDEO_ENABLE, [1] SEQUENCE_ENABLE
-0x002          PLANES            RW      0x777      [2:0] red, [6:4] green, [10:8] blue: N_c - 1
-0x003          FRAME_BASE        RW      0x0        [3:0] BASE, frame memory address bits 23:20
-0x004          SEQUENCE_START    RW      0x0        [8:0] first entry of a pass
-0x005          STATUS            RW1C    0x0        [0] OVERFLOW, [1] MARKER_ERROR, [2] LATE_RESET
-0x006          FRAME_STATUS      RO      0x0        [1:0] newest complete buffer, [2] a frame is
-                                                    complete, [5:4] buffer being written, [9:8]
-                                                    buffer being loaded, [31:16] frames completed
-0x007          SEQUENCE_STATUS   RO      0x0        [8:0] entry being fetched, [16] sequencer running
-0x100-0x1FF    DEGAMMA_RED       RW      none       [15:0] table entry 0 to 255
-0x200-0x2FF    DEGAMMA_GREEN     RW      none       [15:0] table entry 0 to 255
-0x300-0x3FF    DEGAMMA_BLUE      RW      none       [15:0] table entry 0 to 255
-0x400-0x5FF    SEQUENCE          RW      none       [31:0] sequence entry 0 to 511
-=============  ================  ======  =========  =============================================
+=============  ================  ======  ==========  =============================================
+Address        Name              Access  Reset       Contents
+=============  ================  ======  ==========  =============================================
+0x000          ID                RO      0x42504601  block identifier
+0x001          CONTROL           RW      0x0         [0] VIDEO_ENABLE, [1] SEQUENCE_ENABLE
+0x002          PLANES            RW      0x777       [2:0] red, [6:4] green, [10:8] blue: N_c - 1
+0x003          FRAME_BASE        RW      0x0         [3:0] BASE, frame memory address bits 23:20
+0x004          SEQUENCE_START    RW      0x0         [8:0] first entry of a pass
+0x005          STATUS            RW1C    0x0         [0] OVERFLOW, [1] MARKER_ERROR, [2] LATE_RESET
+0x006          FRAME_STATUS      RO      0x0         [1:0] newest complete buffer, [2] a frame is
+                                                     complete, [5:4] buffer being written, [9:8]
+                                                     buffer being loaded, [31:16] frames completed
+0x007          SEQUENCE_STATUS   RO      0x0         [8:0] entry being fetched, [16] sequencer running
+0x100-0x1FF    DEGAMMA_RED       RW      none        [15:0] table entry 0 to 255
+0x200-0x2FF    DEGAMMA_GREEN     RW      none        [15:0] table entry 0 to 255
+0x300-0x3FF    DEGAMMA_BLUE      RW      none        [15:0] table entry 0 to 255
+0x400-0x5FF    SEQUENCE          RW      none        [31:0] sequence entry 0 to 511
+=============  ================  ======  ==========  =============================================
 
 Unused bits read 0. STATUS bits are set by the events named in sections 4 to 7
 and cleared by writing 1. An event in the same cycle as the clearing write

@@ -1,0 +1,973 @@
+..  ---------------------------------------------------------------------------
+..  specification.rst
+..  Design specification with floorplan and clocking
+..  ---------------------------------------------------------------------------
+
+=========================================
+Bit-Plane Formatter: Design Specification
+=========================================
+
+1 Design
+========
+
+The bit-plane formatter takes RGB video on the pixel clock, maps each color to
+12-bit linear light, dithers it to at most eight binary-weighted bit-planes,
+writes the planes to frame memory and loads them back, row by row, into a
+1024 x 768 micromirror array on a schedule read from a sequence table. What is
+seen at the ports and registers is defined in the interface specification.
+
+The block is one flat hard macro in IHP SG13G2 with about 31,000 cells
+(estimate) and eight SRAMs, running at 117.5 MHz. It is flat because a design
+of this size lays out in minutes, one clock plan then covers every SRAM pin and
+the fclk-to-lclk hand-off, and no partition budget sits between an SRAM read
+and its capture register. Setup is closed at the slow corner (1.08 V, 125 C)
+and hold at the slow, typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
+all with 5% OCV derate. Note that the kit's fast SRAM views are characterised
+at -55 C and are used with the -40 C cell views.
+
+1.1 Data flow
+-------------
+
+Pixels enter pixel_fifo on pclk at the west edge, are checked against their
+markers and cross into fclk through a FIFO of 32 entries. degamma replaces each
+8-bit code by a 12-bit linear value from the table of its color, and dither
+reduces each color to N_c bits with an 8 x 8 threshold matrix that turns by 90
+degrees every frame. corner_turn gathers eight pixels of each color into a
+64-bit word and writes the three words of a group into the banks. When a buffer
+half is full it reads the half back one color at a time, fills eight plane
+registers and sends the planes as 128-bit beats to memory_port, which writes
+them to frame memory at the north edge.
+
+The sequencer reads the sequence table and issues a row descriptor for every
+row in load order. load_formatter requests each row from frame memory through
+memory_port and stages the eight returned beats in the banks. When the
+sequencer asks for a staged row, load_formatter reads it two beats at a time
+and passes it through a hand-off register into the lclk output registers at
+the east edge. The sequencer also runs the 16 block timers. reset_scheduler
+chooses the next block to reset, and the command leaves on the load bus beside
+the rows.
+
+register_file serves the register port on rclk at the south edge, keeps the
+configuration and status registers in fclk, and reaches the degamma and
+sequence tables through the units that own them.
+
+The internal interfaces between the units are listed below.
+
+=====================================  ===============  ===============  ========================
+Signals                                From             To               Protocol
+=====================================  ===============  ===============  ========================
+pixel_valid, pixel_data, markers       pixel_fifo       degamma          one-cycle valid
+linear_*                               degamma          dither           one-cycle valid
+dithered_*, pixel_x, pixel_y           dither           corner_turn      one-cycle valid
+frame_planes_*                         dither           corner_turn      held for the frame
+ct_write_*, ct_read_*                  corner_turn      bank_arbiter     request/grant
+staging_write_*, load_read_*           load_formatter   bank_arbiter     request/grant
+bank_read_data, ct_read_valid          bank_arbiter     corner_turn      one-cycle valid
+bank_read_data, load_read_valid        bank_arbiter     load_formatter   one-cycle valid
+plane_*                                corner_turn      memory_port      valid/ready
+fetch_*                                load_formatter   memory_port      valid/ready
+beat_*                                 memory_port      load_formatter   valid/ready
+row_valid, row_ready, row_address      sequencer        load_formatter   valid/ready
+row_staged                             load_formatter   sequencer        level
+send_request, send_row                 sequencer        load_formatter   held to send_accepted
+send_accepted, row_sent                load_formatter   sequencer        one-cycle pulse
+reset_command, reset_command_block     sequencer        load_formatter   one-cycle pulse
+block_timer, block_eligible            sequencer        reset_scheduler  registered
+choice_valid, choice_block             reset_scheduler  sequencer        registered
+degamma_*                              register_file    degamma          request/done
+sequence_*                             register_file    sequencer        request/done
+=====================================  ===============  ===============  ========================
+
+1.2 Handshakes
+--------------
+
+Three handshakes are used between the units. Everything is clocked on rising
+edges.
+
+valid/ready
+  A transfer happens at an edge where valid and ready are both 1. Once valid
+  is up it holds, with its payload, until the transfer.
+
+request/grant
+  The bank arbiter grants combinationally from the requests of the same cycle.
+  A requester holds its request and payload until the cycle in which it sees
+  its grant, and the access counts as done in that cycle.
+
+request/done
+  register_file raises a table request as a level, with write, select or
+  index and write data stable. The owner performs the access when its SRAM is
+  free and pulses done for one cycle with the read data valid in that cycle.
+  register_file then drops the request for at least one cycle.
+
+2 Units and pipeline
+====================
+
+The units are listed below in data-flow order, one module in one file each.
+The cell counts are estimates at TILE_WIDTH = 128 and are replaced by the
+counts of the first synthesis run.
+
+=================  ==========  ====================================================  ============
+Instance           Clocks      Function                                              Cells (est.)
+=================  ==========  ====================================================  ============
+u_pixel_fifo       pclk, fclk  port registers, marker check, asynchronous FIFO              1,800
+u_degamma          fclk        three 256 x 16 tables, 8-bit code to 12-bit linear             600
+u_dither           fclk        rotated 8 x 8 threshold, N_c planes per color                2,000
+u_corner_turn      fclk        word packing, read-back, plane-select network                6,000
+u_bank_arbiter     fclk        priority, bank input registers, capture register             2,000
+u_memory_port      fclk        register slices on the three memory channels                 1,500
+u_load_formatter   fclk, lclk  row fetch, staging, load reads, lclk hand-off                3,000
+u_sequencer        fclk        sequence table, load order, 16 block timers                  3,000
+u_reset_scheduler  fclk        one-cycle choice of the next block reset                     5,000
+u_register_file    rclk, fclk  register port, configuration, status, table access           3,500
+wrappers           all         SRAM, clock gate, clock mux, synchroniser wrappers               100
+total                                                                                      28,500
+=================  ==========  ====================================================  ============
+
+The total holds about 5,700 flops. After the first synthesis TILE_WIDTH is set
+within its range to come nearest the planned 31,000 cells, and any remaining
+difference is recorded as a corrected planned size, never closed by padding or
+by cutting function.
+
+2.1 Pixel FIFO
+--------------
+
+The pix_* inputs are registered at the port in pclk. The marker check counts x
+and y and drops pixels and flags marker errors as the interface specification
+(section 4.2) defines. Everything before the first frame start after a reset
+is discarded. Accepted pixels are written as 26-bit entries {frame_start,
+line_start, data} into the 32-deep storage ``entries``. The write pointer
+``write_gray`` (pclk) and the read pointer ``read_gray`` (fclk) cross in Gray
+code through bit_sync instances. The fclk side pops one entry per cycle while
+the FIFO is not empty into the register ``read_data``, which drives
+pixel_valid as a one-cycle pulse with the data and markers.
+
+An overflow or a marker error is a pclk event. Each toggles a flop that
+crosses through a bit_sync, and an edge detector turns the toggle into a
+one-cycle fclk pulse on overflow or marker_error. The pclk side is reset by
+pix_reset or core_reset_pclk and the fclk side by core_reset or
+pix_reset_fclk. Pixels that arrive during a reset are discarded without status.
+
+2.2 Degamma
+-----------
+
+The three tables degamma_red, degamma_green and degamma_blue (sram_256x16) are
+looked up in parallel. One input register drives the address pins of all three
+macros, and capture registers take the three DOUT buses directly. The latency
+is fixed at three or four cycles, and linear_valid carries the markers aligned
+with the data. The linear value is bits 11:0 of the entry. A table access from
+the register port takes a cycle in which no pixel is in the input register.
+table_select is 0 for red, 1 for green and 2 for blue.
+
+2.3 Dither
+----------
+
+The pixel position x (0 to 1023) and y (0 to 767) is counted from the markers.
+A frame start clears both, a line start that is not a frame start increments y
+and clears x, and every other pixel increments x. The rotation r counts frame
+starts modulo 4 and is 0 for the first frame start after reset. planes_* are
+sampled into frame_planes_* at each frame start and hold for the frame. The
+code q is computed as the interface specification (section 6.2) defines, with
+the product L x (2^N - 1) formed as (L << N) - L. The pipeline has two or
+three stages and carries pixel_x and pixel_y with the codes. pix_reset drops
+the pixels in flight.
+
+2.4 Corner turn
+---------------
+
+The corner turn works on buffer halves of H = max(TILE_WIDTH, 128) pixels,
+two halves in the banks. Pixels are dropped while CONTROL.VIDEO_ENABLE is 0
+and until the first frame start after enable, core reset or pixel reset. At
+each frame start the unit chooses write_buffer as the lowest of 0, 1 and 2
+that is neither load_buffer nor, while newest_valid is set, newest_buffer. It
+latches frame_planes_* and frame_base for the frame.
+
+Eight pixels of each color are packed into a 64-bit word, in which bit p x 8 +
+i holds bit p of the code of pixel i. At the eighth pixel of a group the three
+words are requested as one corner-turn write with three bank enables set. A
+pending register holds one group, so a load read granted ahead of it costs no
+pixel. A half is full after its last group.
+
+A full half is read back one color at a time, H/32 reads per color. The
+plane-select network rotates the four returned words by the color index and
+loads 32 bits into each of eight plane registers of H bits. These registers
+are clock-gated through clock_gate wrappers with test_enable on scan_en. The
+planes p < N_c then leave as 128-bit beats on plane_* before the next color is
+read, at address {frame_base, buffer, c, p, y, beat}, where beat is x/128 of
+the first pixel of the beat. A half is free for writing once its three colors
+are read back, even while its last beats still wait in plane_*.
+
+A line start in the middle of a tile discards the partial tile, and the half
+is reused. If a group must be written into a half that is not yet free, the
+unit pulses overflow, drops pixels up to the next frame start and abandons the
+read-back, so the frame is never complete. When the last beat of line 767 of
+an intact frame has been accepted by plane_ready, frame_done pulses,
+newest_buffer takes write_buffer and newest_valid is set. The unit must take
+one pixel per fclk within a line while load reads take their share of the
+banks (section 4.4).
+
+2.5 Bank arbiter
+----------------
+
+The arbiter owns the four sram_512x64 wrappers bank0 to bank3. The grant is
+combinational from the four requests, in the fixed order load read,
+corner-turn write, corner-turn read, staging write. Each bank has an input
+register (enable, write, address, data) that drives the macro pins. The
+256-bit capture register takes the four DOUT buses with no logic between macro
+and register, bank3 in bits 255:192, bank2 in 191:128, bank1 in 127:64 and
+bank0 in 63:0. It is clock-gated with test_enable on scan_en.
+
+2.6 Memory port
+---------------
+
+Each outgoing channel (plane_* to mem_wr_*, fetch_* to mem_rd_req_*) has an
+output register and a skid register. plane_ready and fetch_ready are flop
+outputs, and mem_wr_ready and mem_rd_req_ready drive only the load enables of
+the output and skid registers. Incoming read beats are registered at the port
+into a slice with a skid register, mem_rd_ready is a flop output, and the
+beats go on as beat_* to load_formatter.
+
+During core_reset mem_wr_valid, mem_rd_req_valid and mem_rd_ready are 0. When
+the reset ends the read channel drains as the interface specification (section
+5.4) defines. mem_rd_ready is 1 and every beat is accepted and dropped. A
+counter restarts at every dropped beat, and the drain ends after 256 cycles
+without a beat. fetch_ready stays 0 until then.
+
+2.7 Load formatter
+------------------
+
+Row descriptors are accepted while a slot of the 96-slot staging ring is free,
+and one fetch is issued per row. Returned beats enter a buffer of at least
+four beats and are written into staging two beats per staging write.
+beat_ready falls when the buffer is full, and staging writes are held back only
+by missing grants. row_staged is 1 while a fully staged row exists that the
+sequencer has not yet asked for. send_request, held with send_row until the
+one-cycle send_accepted, asks for the next staged row in order. One request
+may wait behind the row in progress, so rows go out back to back.
+
+A row takes four load reads at addresses 4s + j and is sent as eight beats,
+one per lclk, through an fclk hand-off register (beat data, row, strobe) into
+the lclk output registers load_data, load_row and load_strobe. row_sent pulses
+in fclk once the last beat of the row is in the lclk output register, and the
+slot is then free. reset_command, a one-cycle fclk pulse at most once in two
+fclk cycles, passes the same hand-off with reset_command_block and appears on
+load_reset_strobe and load_reset_block for exactly one lclk cycle. reset_lclk
+clears the lclk strobes.
+
+2.8 Sequencer
+-------------
+
+The sequencer owns sequence_table (sram_512x32) and gives its own reads
+priority over register accesses. It runs passes and entries as the interface
+specification (section 7) defines. Its fetch side issues row descriptors in
+load order (entry, then block 0 to 15, then rows 48b to 48b + 47) at address
+{frame_base, load_buffer, color, plane, row, 3'b000}. It runs ahead as far as
+row_ready allows and reads entries ahead from the table. load_buffer is chosen
+at each pass start (the newest complete frame if there is one, else unchanged,
+0 after reset), and frame_base is taken at the same time.
+
+The send side raises send_request for the next staged row, unless that row is
+the first of block b and awaiting_reset[b] is still set from the previous
+entry. When row_sent reports the last row of block b, awaiting_reset[b] is set
+and the block keeps the duration of its entry. CONTROL.SEQUENCE_ENABLE is
+looked at only at a pass start, and when it is 0 at the end of a pass the
+sequencer stops after the last resets. current_entry is the entry being
+fetched, and running is 1 while the sequencer is not idle.
+
+block_timer[b] is 16-bit signed, 0 after reset, decremented every 16 fclk by a
+free-running prescaler and held at -32,768. block_eligible[b] is
+awaiting_reset[b] with a timer of 0 or less. For the first entry since the
+sequencer started it also needs all 16 blocks awaiting. Both are registered
+outputs to reset_scheduler, whose registered choice returns one cycle later.
+reset_command is issued for the chosen block only if that block is still
+eligible and no reset was issued in the previous cycle. The timer then takes
+the duration (0 taken as 1) and awaiting_reset is cleared. late_reset pulses
+when the last row of a block is sent while its timer is below 0, except for
+the first entry after start.
+
+2.9 Reset scheduler
+-------------------
+
+The scheduler takes the registered block_timer and block_eligible of the
+sequencer and makes all 120 pairwise comparisons in parallel. Block i beats
+block j when i is eligible and j is not, or when both are eligible and timer i
+is lower (signed), or equal with i < j. The 15 results of each block are
+ANDed, the one-hot winner is encoded, and choice_valid (some block eligible)
+and choice_block are registered in the same cycle.
+
+2.10 Register file
+------------------
+
+The reg_* inputs are registered at the port in rclk. A new request starts when
+reg_req is 1, reg_ack is 0, the synchronised acknowledge is 0 and
+core_reset_rclk is 0. It loads ``hold_address``, ``hold_write`` and
+``hold_wdata``, which have no reset and load only then, and sets ``request``.
+
+In fclk, request arrives through a bit_sync. When it is seen as 1 while
+``acknowledge`` is 0, the access is performed (registers at once, tables
+through the request/done ports), ``read_data`` is loaded and acknowledge is
+set. acknowledge is cleared once request is seen as 0. In rclk, acknowledge
+arrives through a bit_sync. When it is seen as 1 with request up,
+``reply_data`` takes read_data, reg_ack rises and request falls. reg_ack falls
+when reg_req is seen as 0, and reg_rdata is reply_data. reg_reset clears
+request, reg_ack and reply_data.
+
+The registers of the interface specification (section 8.2) live in fclk and
+are reset by core_reset. STATUS bit 0 is set by fifo_overflow or
+tile_overflow, bit 1 by marker_error and bit 2 by late_reset, and a set in the
+same cycle as a clearing write wins. FRAME_STATUS is formed from newest_valid,
+newest_buffer, write_buffer, load_buffer and a 16-bit count of frame_done
+pulses, and SEQUENCE_STATUS from current_entry and sequencer_running.
+
+3 Sizing parameter
+==================
+
+TILE_WIDTH (W) is 64, 128 or 256 and defaults to 128. Elaboration stops on any
+other value. A tile is W consecutive pixels of one line, and the corner turn
+works on buffer halves of H = max(W, 128) pixels. At W = 64 a half holds two
+tiles, so a plane register is always at least one 128-bit beat wide and a
+color is never overwritten before its beat is full. Rates do not depend on W.
+The quantities that scale with W are listed below.
+
+=========================================  ========  ========  ========
+Quantity                                   W = 64    W = 128   W = 256
+=========================================  ========  ========  ========
+Pixels per buffer half (H)                 128       128       256
+Tiles per buffer half                      2         1         1
+Plane register bits (8 x H)                1,024     1,024     2,048
+Bank addresses per half (3H/32)            12        12        24
+Highest corner-turn address                407       407       431
+Reads per color and half (H/32)            4         4         8
+Beats per plane and half (H/128)           1         1         2
+=========================================  ========  ========  ========
+
+Note that the logic at W = 64 is the same as at W = 128, so the choice after
+the first synthesis lies between 128 and 256.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The eight SRAMs are kit macros behind wrappers, all on fclk, with the macro
+instance named ``macro`` inside each wrapper. A_DLY is tied to 1, the BIST
+inputs are tied inactive, and the bit masks are tied to all ones because every
+write is a full word. A_MEN is gated with scan_en, so shift leaves the
+contents alone. The macros and their sizes from the kit's LEF are listed
+below.
+
+=============================  ===============================  ================  ==========================
+Instance                       Macro                            Size (um)         Content
+=============================  ===============================  ================  ==========================
+bank0, bank1, bank2, bank3     RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34   staging, corner-turn buffer
+degamma_red, _green, _blue     RM_IHPSG13_1P_256x16_c2_bm_bist  236.80 x 118.78   degamma table of a color
+sequence_table                 RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34   sequence table
+=============================  ===============================  ================  ==========================
+
+Together they take 764,500 um2 (4 x 150,100 + 3 x 28,130 + 79,720).
+
+4.2 Staging
+-----------
+
+Staging holds two reset blocks, 96 slots of one 1,024-bit row each, in
+addresses 0 to 383 of every bank. Beat k (0 to 7) of slot s lies at address
+4s + floor(k/2), with bits 63:0 in bank 2(k mod 2) and bits 127:64 in bank
+2(k mod 2) + 1. A staging write or a load read uses all four banks at one
+address 4s + j and carries 256 bits, {beat 2j + 1, beat 2j}, spread as shown
+below.
+
+=======  ==================  ============================
+Bank     Bits of the access  Content at address 4s + j
+=======  ==================  ============================
+bank0    63:0                beat 2j, bits 63:0
+bank1    127:64              beat 2j, bits 127:64
+bank2    191:128             beat 2j + 1, bits 63:0
+bank3    255:192             beat 2j + 1, bits 127:64
+=======  ==================  ============================
+
+4.3 Corner-turn buffer
+----------------------
+
+The corner-turn buffer starts at address 384 and holds two halves of H
+pixels. Word (c, g), for color c (0 to 2) and pixel group g (0 to H/8 - 1,
+eight pixels), is stored in bank (g + c) mod 4 at the address
+
+::
+
+    384 + half x 3H/32 + c x H/32 + floor(g/4)
+
+and its bit p x 8 + i is bit p of the dithered code of color c of pixel i of
+the group. A corner-turn write stores the three words of one group, which lie
+in three different banks. A corner-turn read of color c at address 384 + half
+x 3H/32 + c x H/32 + k returns groups 4k to 4k + 3 of that color, with group
+4k + ((b - c) mod 4) in bank b. The plane-select network rotates the four
+words by c into group order, so each plane register receives 32 bits (plane p
+of 32 pixels) per read. At W = 256 the highest address is 431, and addresses
+432 to 511 stay unused.
+
+4.4 Bank access
+---------------
+
+The banks are used together, one kind of access per fclk cycle, so no access
+waits for a single busy bank. Load reads win every conflict, because the load
+bus has no back-pressure and a row must leave at one beat per lclk. The pixel
+path, which has no back-pressure either, comes next. Staging writes come last
+and are held back through beat_ready and mem_rd_ready. The four kinds of
+access and the cycles that they need at the full load rate and one pixel per
+fclk are listed below, per 8 fclk cycles.
+
+===================  =====  =====  ========  ==============================
+Access               Banks  Bits   Priority  Cycles per 8 fclk
+===================  =====  =====  ========  ==============================
+load read            4      256    1         2
+corner-turn write    3      192    2         1
+corner-turn read     4      256    3         0.75
+staging write        4      256    4         2 in steady state, at most 4
+total                                        5.75 in steady state, at most 7.75
+===================  =====  =====  ========  ==============================
+
+A row of eight beats leaves in 8 lclk, or 16 fclk, and takes four load reads,
+which gives 2 per 8 fclk. One pixel per fclk completes a group every 8 fclk. A
+half of H pixels takes H cycles to write and 3H/32 reads to read back, which
+gives 0.75 per 8 fclk at every W. Staging writes need the load rate in steady
+state. After a memory stall the banks would allow them 4.25 cycles, but the
+read channel brings at most one beat per fclk, so staging refills at 4 per 8
+fclk, twice the load rate. Video at 65 MHz brings at most 0.55 pixels per
+fclk, so the corner-turn figures are upper bounds.
+
+A granted access passes the banks in the cycles shown below, with the grant in
+cycle t.
+
+===========  ===============================================================
+Cycle        Event
+===========  ===============================================================
+t            grant, combinational from the requests
+end of t     the bank input registers load and drive the macro pins
+end of t+1   the macros sample their pins
+end of t+2   the capture register loads the 256 DOUT bits
+t+3          bank_read_data holds the data, and load_read_valid or
+             ct_read_valid pulses for its requester
+===========  ===============================================================
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+Each functional clock enters through a clock_mux wrapper at the root of its
+domain (u_clock_mux_fclk, u_clock_mux_lclk, u_clock_mux_pclk,
+u_clock_mux_rclk). Its sg13g2_mux2_1 instance ``mux`` selects tclk when
+scan_mode is 1. The constraints use the values below, with a setup uncertainty
+of 3% of the period and a hold uncertainty of 50 ps.
+
+=======  ===========  ======================  =====================  =====================================
+Clock    Period (ns)  Setup uncertainty (ns)  Hold uncertainty (ns)  Relation
+=======  ===========  ======================  =====================  =====================================
+fclk     8.510        0.256                   0.050                  main clock
+lclk     17.020       0.511                   0.050                  fclk/2, rising edges aligned
+pclk     15.384       0.462                   0.050                  asynchronous
+rclk     40.000       1.200                   0.050                  asynchronous
+tclk     50.000       1.500                   0.050                  shift mode only
+=======  ===========  ======================  =====================  =====================================
+
+fclk and lclk are both created at time 0, lclk with twice the period, so every
+path between them is an ordinary timed path in both directions and needs no
+synchroniser. The fclk side learns the lclk phase by sampling a toggle flop in
+lclk.
+
+5.2 Modes
+---------
+
+The modes func and shift are defined in the interface specification (section
+2.3), and each has its own SDC. In shift, tclk reaches every flop and SRAM
+clock pin through the four clock muxes, scan_en holds every A_MEN low, and
+scan_mode holds every synchronised reset inactive. Clock gates pass the clock
+in shift because their test enable is scan_en.
+
+5.3 Resets
+----------
+
+Each reset input is brought into each clock that observes it by a reset_sync
+wrapper, a plain two-flop synchroniser (stage1, stage2) whose output is
+blocked by scan_mode. Assertion and release are both synchronous. Every flop
+therefore resets at a clock edge through its D input, no SRAM or port pin
+changes between edges, and timing analysis covers every reset path. Units use
+these resets synchronously and active high. The seven synchronisers are
+listed below.
+
+======================  ==========  =====  ===============  ==========================================
+Instance                Input       Clock  Output           Clears
+======================  ==========  =====  ===============  ==========================================
+u_reset_sync_core_fclk  rst_core_n  fclk   core_reset       all fclk logic
+u_reset_sync_core_lclk  rst_core_n  lclk   core_reset_lclk  load bus strobes
+u_reset_sync_core_pclk  rst_core_n  pclk   core_reset_pclk  pixel_fifo write side
+u_reset_sync_core_rclk  rst_core_n  rclk   core_reset_rclk  holds off new register requests
+u_reset_sync_pix_pclk   rst_pix_n   pclk   pix_reset        pixel_fifo write side
+u_reset_sync_pix_fclk   rst_pix_n   fclk   pix_reset_fclk   FIFO read side, dither, frame in progress
+u_reset_sync_reg_rclk   rst_reg_n   rclk   reg_reset        request, reg_ack, reply_data
+======================  ==========  =====  ===============  ==========================================
+
+A reset reaches the far side of a crossing only through the synchroniser in
+the far clock, and there it clears handshake and pointer state alone. An SRAM
+access already issued is allowed to finish. Wide data, SRAM data and
+pipelines qualified by a valid bit have no reset.
+
+The holding registers hold_address, hold_write and hold_wdata have no reset
+and load only when a new request starts. rst_reg_n in the middle of an access
+therefore clears request, reg_ack and reply_data but cannot change the address
+or data that the fclk side is using, and the access is performed as issued or
+not at all. After reg_reset has cleared request, a new request can start no
+earlier than three rclk cycles later (120 ns, or 14 fclk). An access that the
+fclk side has already begun must finish within that time less its
+synchroniser, about 11 fclk cycles. The table owners meet this because a
+register access takes the next cycle without a pixel lookup or sequencer read.
+
+5.4 Minimum reset lengths
+-------------------------
+
+The minimum length of each reset follows from the synchronisers. A reset_sync
+output rises two or three cycles after the port is asserted, and its logic
+clears at the next edge, so the slowest observing clock (period T) has cleared
+its pointers and handshake flops within 3T. A cleared bit then needs two
+cycles of a faster clock to pass its bit_sync, and the reset_sync of that
+faster clock holds its logic in reset for two cycles after the port is
+released. The far side therefore sees only cleared state when it leaves reset
+if the port is held for 3T. The minimum is set at 4T, which leaves one period
+for a metastable first sample. The result for each reset is listed below.
+
+============  =======================  ==============
+Reset         Slowest observing clock  4T (ns)
+============  =======================  ==============
+rst_core_n    rclk                     160
+rst_pix_n     pclk                     62 (61.5)
+rst_reg_n     rclk                     160
+============  =======================  ==============
+
+Every clock that observes a reset must run while it is asserted, because every
+flop is reset through its clock.
+
+5.5 Crossings
+-------------
+
+Every asynchronous crossing goes through a bit_sync wrapper, whose flops are
+``stage1`` and ``stage2``. Wide data that crosses is held stable by its
+handshake and needs no synchroniser. The crossings are listed below.
+
+============================================  ======  ======  ==========================================
+Crossing                                      From    To      Scheme
+============================================  ======  ======  ==========================================
+write_gray                                    pclk    fclk    Gray pointer through bit_sync
+read_gray                                     fclk    pclk    Gray pointer through bit_sync
+entries into read_data                        pclk    fclk    held stable by the pointers
+overflow and marker error toggles             pclk    fclk    toggle through bit_sync, edge detect
+request                                       rclk    fclk    four-phase, through bit_sync
+hold_address, hold_write, hold_wdata          rclk    fclk    held stable by request
+acknowledge                                   fclk    rclk    four-phase, through bit_sync
+read_data into reply_data                     fclk    rclk    held stable by acknowledge
+rst_core_n, rst_pix_n, rst_reg_n              port    all     reset_sync in each observing clock
+hand-off to the load bus                      fclk    lclk    synchronous, timed
+============================================  ======  ======  ==========================================
+
+Each asynchronous crossing is constrained on its registers with
+set_max_delay -ignore_clock_latency and set_false_path -hold, never on clocks,
+so the same lines hold in both modes. In shift they cover the functional D
+paths of those registers, which scan_en leaves unused. Gray pointer bits are
+bounded at 4.0 ns, about half the fclk period, so a bit launched at one edge
+cannot arrive after one launched at the next even with 0.6 ns of skew. No
+bound exceeds 8.5 ns, and no clock group is declared.
+
+6 Clock trees
+=============
+
+Each domain has one tree from its clock_mux near the clock pins at the south
+centre. The targets below hold at every corner and in both modes. Skew counts
+every sink of a domain, SRAM clock pins included.
+
+==========================================  ==============================================
+Target                                      Value
+==========================================  ==============================================
+Insertion delay of fclk, lclk, pclk, rclk   2.7 ns at most
+Insertion delay of tclk                     3.5 ns at most
+Skew within a domain                        0.6 ns at most
+fclk to lclk insertion                      within 0.3 ns, lclk about 0.1 ns early
+SRAM clock pins                             at most 0.15 ns before the register mean
+==========================================  ==============================================
+
+The insertion limits let the chip balance the block against the memory
+controller and the array interface. lclk is built slightly early because the
+128-bit hand-off runs from fclk to lclk, where an early capture clock adds
+hold margin, and only a few control bits return from lclk to fclk.
+
+The SRAM clock pins hang on the register tree of fclk. An early SRAM clock
+helps both the read path and the SRAM input hold, but an offset of 0.35 ns,
+with a register spread of about 0.35 ns and the derates, reaches about 0.78 ns
+and breaks the skew limit. The read closes with equal arrival (section 9.1)
+and the input hold is paid with delay cells (section 9.2), so the SRAM pins
+lead by 0.15 ns at most.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 1.4 to 1 with its long side north, fixed at RTL
+freeze from the measured area. The starting utilization of 52% counts the
+synthesized, scan-inserted standard cells and the macros over the core. The
+sizes derived below rest on an estimated 620,000 um2 of standard cells after
+scan and are replaced once the first synthesis run has measured the area.
+
+=================================  ==================  ==========================================
+Quantity                           Value               Derivation
+=================================  ==================  ==========================================
+Standard cells after scan          620,000 um2         estimate from about 5,700 flops
+Macros                             764,500 um2         section 4.1
+Core area                          2.66 mm2            (620,000 + 764,500) / 0.52
+Core                               1,930 x 1,380 um    2.66 mm2 at 1.4 to 1
+Die                                1,970 x 1,410 um    core and its margin to the die edge
+Utilization after routing          about 60%           trees, repair and hold cells add about 15%
+=================================  ==================  ==========================================
+
+7.2 Bank hub and channel
+------------------------
+
+The banks form the hub of the floorplan, because both memory channels, the
+load bus and the plane-select network meet at them. They stand in two rows of
+two in the upper part of the core, flush with the west and east core edges.
+bank0 (west) and bank1 (east) are placed at R0 with their pins facing south,
+and bank2 (west) and bank3 (east) are mirrored (MX) below them with their pins
+facing north. All 256 DOUT pins and every bank input then face one horizontal
+channel between the rows. The SRAMs block Metal1 to Metal4 and Metal5 runs
+east to west, so no vertical wire crosses a bank, and the logic that must sit
+at the pins can only go into the channel.
+
+The channel height is set by its contents at no more than 60% local density.
+Its contents at W = 128 are estimated below, with sg13g2_sdfrbpq_1 flops of
+63.5 um2.
+
+================================================  =======  ==================
+Contents                                          Flops    Area (um2, est.)
+================================================  =======  ==================
+bank input registers (4 x 75 bits)                300      19,100
+capture register                                  256      16,300
+plane registers (8 x 128 bits)                    1,024    65,000
+plane beat output (plane_*)                       153      9,700
+load beat hold, hand-off and lclk outputs         416      26,400
+plane-select, beat and bank input multiplexers             32,000
+control, clock gates and buffers                           15,000
+total                                             2,149    184,000
+================================================  =======  ==================
+
+At 60% the contents need about 306,000 um2, which over the core width of
+1,930 um is 160 um of rows. The 30 um halos of the two bank rows make the
+channel about 220 um high. The height is set again from the synthesized area
+of the same logic before the outline is frozen.
+
+7.3 Spine and north band
+------------------------
+
+The space between the two banks of each row forms a spine of 1,930 - 2 x
+784.5 = 361 um, about 360 um wide. It joins the channel to a band along the
+north edge and to the logic below the lower row. It carries about 310
+memory-port signals above the channel and about 380 signals of the pixel and
+control paths below it. Metal2 and Metal4 run north to south at a pitch of
+0.48 um, which gives about 1,500 vertical tracks across the spine, four times
+the larger count. The 30 um halos leave about 300 um of the spine for cells,
+such as the staging beat buffer of load_formatter.
+
+The north band is 100 um high and holds memory_port. The memory port has 3.95
+ns from its pins to its registers (section 9.3), so its registers must lie
+within about 300 um of their pins. Without the band the upper bank row, which
+no vertical wire crosses, would sit against the north edge. memory_port has
+about 620 flops in the output and skid registers of its three channels, about
+48,000 um2 with its multiplexers, which fills the band over the central
+1,000 um of the edge to under 50%.
+
+From the north edge down, the band, the upper halo, the upper bank row, the
+channel, the lower bank row and its halo take 100 + 30 + 191 + 220 + 191 + 30
+= 762 um, which leaves about 620 um of core height below the banks.
+
+7.4 Other macros and logic
+--------------------------
+
+Below the banks, the degamma SRAMs and pixel_fifo sit in the south-west near
+the pixel pins, dither and the write side of the corner turn in the centre,
+register_file and the clock muxes at the south centre, and sequence_table with
+the sequencer and reset_scheduler in the south-east. Every macro has a halo of
+at least 30 um and faces its pins to the logic that it serves. The remaining
+standard cells, about 390,000 um2, fill the free area of about 970,000 um2
+below the banks to about 40%.
+
+7.5 Pins
+--------
+
+The pins are placed by edge as listed below. The memory-port pins are grouped
+over the central 1,000 um of the north edge, and the clock pins sit at the
+centre of the south edge.
+
+==============  =============================================================  =====  =======
+Edge            Ports                                                          Pins   Clock
+==============  =============================================================  =====  =======
+west            pix_valid, pix_data, pix_frame_start, pix_line_start           27     pclk
+north           mem_wr_*, mem_rd_req_*, mem_rd_valid, mem_rd_ready,            310    fclk
+                mem_rd_data
+east            load_data, load_row, load_strobe, load_reset_strobe,           144    lclk
+                load_reset_block
+south           reg_req, reg_ack, reg_write, reg_addr, reg_wdata, reg_rdata    79     rclk
+south centre    fclk, lclk, pclk, rclk, tclk                                   5
+south           rst_core_n, rst_pix_n, rst_reg_n, scan_mode, scan_en,          17     tclk
+                scan_in, scan_out
+total                                                                          582
+==============  =============================================================  =====  =======
+
+8 Power
+=======
+
+The block has one supply pair, VDD and VSS, and the SRAM array supply
+VDDARRAY! joins VDD. Standard-cell rows take their rails on Metal1. Horizontal
+straps on Metal5 cross the supply pins of every SRAM, which run upright on
+Metal4. Vertical straps on TopMetal1 carry the supply across the block and
+form its power pins. The use of each layer is listed below.
+
+===============  ==========  ==================================================
+Layer            Direction   Use
+===============  ==========  ==================================================
+Metal1           horizontal  signals, standard-cell rails
+Metal2           vertical    signals
+Metal3           horizontal  signals
+Metal4           vertical    signals
+Metal5           horizontal  signals, straps over the SRAM supply pins
+TopMetal1        vertical    supply straps, block power pins
+TopMetal2                    not used, left to the chip
+===============  ==========  ==================================================
+
+The static IR drop stays within 3% of the supply on each rail, with the block
+fed at its TopMetal1 pins and loaded with the power of the workload run.
+
+9 Timing budgets
+================
+
+9.1 SRAM read
+-------------
+
+The bank read is the tightest path in the block. It runs from the macro clock
+through DOUT into the capture register with nothing but wire between. Its
+budget at the slow corner, from the kit's slow Liberty views, is shown below.
+
+====================================================  ==========
+Item                                                  ns
+====================================================  ==========
+fclk period                                           8.510
+setup uncertainty                                     -0.256
+512x64 clock to DOUT, light load                      -6.45
+5% late derate on it                                  -0.32
+DOUT pin to capture register, under 60 um             -0.10
+capture register setup (sg13g2_sdfrbpq_1)             -0.39
+derate on the unshared clock path                     -0.10
+slack with equal clock arrival                        0.89
+====================================================  ==========
+
+The wire allowance holds only while the capture register stays within 60 um
+of the DOUT pins, which is why it sits in the channel (section 7.2).
+
+9.2 SRAM input hold
+-------------------
+
+The 512x64 DIN hold is about 1.0 ns at the slow corner and 0.36 ns at the fast
+one, against a flop clock-to-output of about 0.35 and 0.15 ns. With the hold
+uncertainty, about 0.7 ns per pin remains to be made up at the slow corner. Two
+sg13g2_dlygate4sd3_1 cells on each of about 430 SRAM input pins (4 x 76 on
+the banks, 3 x 27 on the degamma tables, 44 on the sequence table) cover it
+for about 14,000 um2. The bit masks are tied off and need none. Setup on
+these pins has over 5 ns to spare, so the delay cells cost nothing there.
+
+9.3 Ports
+---------
+
+Port budgets count from the mean clock arrival at the port registers, with an
+sg13g2_buf_4 as the driver and 20 fF as the load. The time left for the port
+register's own clock-to-output or setup and its wire is the period less the
+setup uncertainty and the external delay, as listed below.
+
+==============  =====  ===================  ================================
+Interface       Clock  External delay (ns)  Internal budget (ns)
+==============  =====  ===================  ================================
+pixel input     pclk   6.9                  15.384 - 0.462 - 6.9 = 8.0
+memory port     fclk   4.3                  8.510 - 0.256 - 4.3 = 3.95
+load bus        lclk   7.7                  17.020 - 0.511 - 7.7 = 8.8
+register port   rclk   14.0                 40.000 - 1.200 - 14.0 = 24.8
+==============  =====  ===================  ================================
+
+Every output leaves a flop, and every input is registered at the port except
+mem_wr_ready and mem_rd_req_ready. These two drive only the load enables of
+their channel's output and skid registers, about 300 and 50 flops, through a
+buffer tree that must fit in the 3.95 ns. The memory port is the tight one,
+so its registers sit in the north band (section 7.3).
+
+9.4 Fixed latencies
+-------------------
+
+The reset scheduler picks the next block in one fclk cycle, from registered
+timers to a registered choice. Its 120 comparators of 16 bits work in
+parallel, and the AND of each block's 15 results and the encoder follow, about
+3.3 ns deep at the slow corner (estimate). A four-level tournament was
+estimated at 7.8 to 9.8 ns with derates and is not used. A cheaper structure
+may replace the comparators only if its stand-alone synthesis at the slow
+corner with 5% derate leaves at least 1.5 ns of slack, decided before RTL
+freeze.
+
+The first beat of a staged row leaves on the load bus within 10 fclk cycles of
+its send_request when no other row is under way. The path is one cycle to the
+load read grant, the bank access to t+3 (section 4.4), the hand-off register
+and the lclk output register, about 7 fclk cycles depending on the lclk
+phase. Load reads win every bank conflict, so no other access can lengthen
+it.
+
+10 Scan
+=======
+
+Six chains run from scan_in[i] to scan_out[i] through every flop, capture
+registers and synchroniser flops included, with lengths within one flop of
+each other (about 950 flops each, estimate). Flops are swapped to
+sg13g2_sdfrbpq_1 after the floorplan and stitched by location after the first
+global placement, so a chain stays in one region and changes clock tree as
+seldom as possible. An sg13g2_dllrq_1 lockup latch stands at every change of
+clock tree in a chain, and no chain ends on the first stage of a synchroniser.
+
+Clock gates are clock_gate wrappers around sg13g2_slgcp_1 (instance ``gate``)
+with the test enable on scan_en, so every gated register shifts. The SRAMs are
+held off by scan_en and the synchronised resets by scan_mode. The scan ports
+stand in the RTL with scan_out tied to 0 until the chains are stitched.
+
+11 Hold budget
+==============
+
+Hold cells must stay under 8% of the standard-cell area in both modes, about
+49,600 um2 on the estimated 620,000 um2. The budget is split by cause as
+below, and the hold report from the final routed database gives the real
+split.
+
+=======================  ======  ==================  ==============================================
+Cause                    Share   Area (um2, est.)    Main use
+=======================  ======  ==================  ==============================================
+SRAM input pins          2.5%    15,500              two delay cells on about 430 pins
+fclk-to-lclk hand-off    1%      6,200               mismatch between the fclk and lclk trees
+scan shift               2.5%    15,500              short scan paths at the fast corner
+other                    1%      6,200               remaining paths
+reserve                  1%      6,200
+total                    8%      49,600
+=======================  ======  ==================  ==============================================
+
+12 Verification
+===============
+
+12.1 Testbench
+--------------
+
+The interface specification and a reference model in SystemVerilog come
+before the RTL. The self-checking top-level testbench is written from the
+specification apart from the RTL. It drives video, the register port and a
+frame-memory model with latency and random stalls, and checks every load-bus
+beat and block reset against the model. Its runs are listed below, each named
+by its test argument and run at TILE_WIDTH = 128 unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - workload
+     - full video, back-to-back planes of single-bit entries, memory latency
+       with two read stalls of 1,000 cycles 4,000 cycles apart and gaps of 30
+       fclk in every 917
+     - every beat and reset against the model, plane_lclk_cycles, staging
+       never dry during a plane, no half written before its read-back, no FIFO
+       overflow
+   * - capture
+     - one frame at one pixel per fclk
+     - every plane word written to frame memory against the model
+   * - registers
+     - the register map, and register accesses to every table during pixels
+       and passes
+     - reset values, access types, outcomes of the interface specification,
+       section 8.3
+   * - markers
+     - every marker error of the interface specification, section 4.2
+     - pixels dropped, STATUS.MARKER_ERROR, frame never complete
+   * - sequencer
+     - passes of several entries, some shorter than the load time of a block
+     - reset order by timer and block number, STATUS.LATE_RESET
+   * - write_stall
+     - mem_wr_ready low for longer than 128 fclk in 128 pixels during video
+     - STATUS.OVERFLOW, frame abandoned, next frame complete
+   * - core_reset
+     - rst_core_n at its minimum length in mid-traffic, three beats into a
+       read burst and during a stalled write, memory model not reset
+     - recovery of the interface specification, sections 2.2 and 5.4, drain,
+       first plane beat by beat, an access in the first cycle after the reset
+   * - pixel_reset
+     - rst_pix_n alone in every phase of fclk, during pixels and table writes
+     - frame dropped, capture from the next frame start, tables and load bus
+       unaffected
+   * - register_reset
+     - rst_reg_n alone in each cycle of a register write and read
+     - access performed with its own address and data or not at all
+   * - reset_length
+     - every reset alone and together at its minimum length, from a random
+       start state
+     - no transfer accepted in reset, an access in the first cycle after it
+   * - ready_held
+     - mem_wr_ready and mem_rd_req_ready held high for long stretches
+     - no transfer taken twice, requests accepted equal rows returned and
+       slots staged
+   * - frame_buffers
+     - frames completing faster and slower than passes
+     - buffer choice of the interface specification, section 6.3
+   * - workload at TILE_WIDTH 64 and 256
+     - a short workload, and an elaboration at 192 that must fail
+     - as workload
+
+The workload run prints ``FIGURE plane_lclk_cycles N``, the lclk cycles from
+the first beat of the first row of a plane to the last beat of its last row,
+both counted. It must not exceed 6,144 (768 rows of 8 lclk). The same run
+gives the activity for the power and IR-drop analysis.
+
+12.2 Assertions
+---------------
+
+Two concurrent assertions in the RTL check the fixed latencies. load_formatter
+checks that the first beat of a row is on load_strobe within 10 fclk cycles of
+send_request when it was idle. reset_scheduler checks that its registered
+choice is the lowest eligible timer of the previous cycle, lowest block number
+on ties. The testbench adds its own assertions on the handshakes and on
+staging.
+
+12.3 Flow runs and own scripts
+------------------------------
+
+The sign-off command judges the testbench, equivalence, crossings, timing in
+both modes, electrical rules, IR drop, DRC and LVS under the specification's
+limits. The flow runs and own scripts below cover the rest, and each writes a
+record in runs/.
+
+==============================  ===========================================================
+Name                            Measures
+==============================  ===========================================================
+flow run synthesis              cells and area by unit, with scan, at TILE_WIDTH = 128
+flow run scheduler_synthesis    stand-alone slack of reset_scheduler, slow, 5% derate
+flow run placement              utilization and channel density after global placement
+flow run global_route           routing overflow, at the spine in particular
+own script check_floorplan      utilization, halos, pin sides, macro orientation, chains,
+                                routing layers (in CI)
+own script clock_report         insertion, skew with SRAM pins, fclk to lclk match and
+                                SRAM clock lead at every corner
+own script hold_report          hold cells and area by cause against 8%, in both modes
+own script scan_shift           shift simulation through every chain
+own script reset_x              four-state simulation, no control output unknown after
+                                reset
+==============================  ===========================================================
+
+The block is flat, so no timing across a hierarchy is needed at this level.
