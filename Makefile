@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 DESIGN     := bitplane_formatter
-TILE_WIDTH ?= 128
+TILE_WIDTH ?= 256
 NUM_CORES  ?= 8
 
 SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
