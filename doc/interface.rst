@@ -165,7 +165,10 @@ A pixel is transferred on every pclk rising edge at which pix_valid is 1.
 pix_frame_start and pix_line_start are sampled only with pix_valid. A frame
 is 768 lines of 1,024 pixels. The first pixel of a frame carries both markers,
 and the first pixel of every other line carries pix_line_start. Any number of
-cycles with pix_valid = 0 may occur anywhere. The input has no back-pressure.
+cycles with pix_valid = 0 may occur anywhere, but the last pixel of a frame
+and the next frame start must be at least 256 pclk cycles apart (vertical
+blanking), so that the frame's last plane words are written before the next
+frame chooses its buffer. The input has no back-pressure.
 
 4.2 Marker check
 ----------------
