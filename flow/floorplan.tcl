@@ -21,10 +21,14 @@ foreach library [$db getLibs] {
     set site [$library findSite $site_name]
   }
 }
+if {$site eq "NULL"} {
+  error "floorplan.tcl: no site $site_name"
+}
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Six rows of margin leave the 20 um that a supply ring of the top needs
+# Six rows (22.68 um) of margin keep room for a supply ring, which on this
+# kit needs 20 um inside the die
 set core_margin [expr {6 * $row_height}]
 
 # ----------------------------------------------------------------------

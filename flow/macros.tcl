@@ -44,8 +44,8 @@ set sequence_master RM_IHPSG13_1P_512x32_*
 foreach index {0 1 2 3} {
   set bank($index) [find_macro $block $bank_master *bank${index}*]
 }
-foreach colour {red green blue} {
-  set degamma($colour) [find_macro $block $degamma_master *degamma_${colour}*]
+foreach color {red green blue} {
+  set degamma($color) [find_macro $block $degamma_master *degamma_${color}*]
 }
 set sequence_table [find_macro $block $sequence_master *sequence_table*]
 
@@ -136,8 +136,8 @@ place_fixed $bank(3) $east_x $lower_y MX $dbu
 
 # Degamma tables: south-west, pins up to the pixel path
 set x $core_llx
-foreach colour {red green blue} {
-  place_fixed $degamma($colour) [snap_x $x $core_llx $site_width] $core_lly MX $dbu
+foreach color {red green blue} {
+  place_fixed $degamma($color) [snap_x $x $core_llx $site_width] $core_lly MX $dbu
   set x [expr {$x + $degamma_width + $halo}]
 }
 
@@ -150,7 +150,7 @@ place_fixed $sequence_table [snap_x [expr {$core_urx - $sequence_width}] $core_l
 # ----------------------------------------------------------------------
 
 # A hard blockage covers each macro and its halo, clipped to the core,
-# and the rows under it are cut so that no cell can be legalised there.
+# and the rows under it are cut so that no cell can be legalized there.
 foreach inst [list $bank(0) $bank(1) $bank(2) $bank(3) \
                    $degamma(red) $degamma(green) $degamma(blue) $sequence_table] {
   set box [$inst getBBox]

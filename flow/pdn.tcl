@@ -22,9 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 
 # Static drop, VDD and VSS alike, against 36 mV (3% of 1.2 V):
-#  - Rails: 0.44 um Metal1 is 0.31 ohm/um. At 0.2 W/mm2, four times the
-#    block mean, a rail carries 0.63 uA/um, and between TopMetal1 straps
-#    100.8 um apart it drops i*r*L^2/8 = 0.25 mV.
+#  - Rails: 0.44 um Metal1 is 0.31 ohm/um. At 0.2 W/mm2, about five times
+#    the block mean at full rate (some 100 mW over 2.8 mm2), a rail carries
+#    0.63 uA/um, and between TopMetal1 straps 100.8 um apart it drops
+#    i*r*L^2/8 = 0.25 mV.
 #  - Via stacks: 20 ohm a cut from Metal1 to Metal5 in the technology LEF,
 #    about 10 ohm for a stack under a 4 um strap, carrying 64 uA: 0.6 mV.
 #  - SRAMs: a bank at full rate takes 91 uW/MHz * 117.5 MHz = 10.7 mW, or
@@ -68,6 +69,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# No halo on this grid. A halo removes the via stacks of the rails along
+# the keep-outs, which are then fed only from their far ends.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo {0 0}
 
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width \

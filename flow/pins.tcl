@@ -15,9 +15,7 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [[$db getTech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set die_width  [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
-set centre     [expr {$die_width / 2.0}]
+set centre [expr {double([$die xMax]) / $dbu / 2.0}]
 
 # ----------------------------------------------------------------------
 # Macro edges
@@ -39,7 +37,8 @@ proc macro_box {block name_pattern dbu} {
 set channel_bottom [lindex [macro_box $block *bank3* $dbu] 3]
 set channel_top    [lindex [macro_box $block *bank1* $dbu] 1]
 
-# South edge between the degamma tables and the sequence table
+# South edge between the degamma tables and the sequence table, with the
+# clocks at the die centre unless that leaves under 100 um on either side
 set south_west [expr {[lindex [macro_box $block *degamma_blue* $dbu] 2] + $halo}]
 set south_east [expr {[lindex [macro_box $block *sequence_table* $dbu] 0] - $halo}]
 set south_mid  [expr {min(max($centre, $south_west + 100.0), $south_east - 100.0)}]

@@ -13,6 +13,7 @@ set curve_order   6
 set lockup_name   sg13g2_dllrq_1
 set tie_high_name sg13g2_tiehi
 set buffer_name   sg13g2_buf_1
+set gate_name     sg13g2_and2_1
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
@@ -21,6 +22,8 @@ set core   [$block getCoreArea]
 set lockup_master   [$db findMaster $lockup_name]
 set tie_high_master [$db findMaster $tie_high_name]
 set buffer_master   [$db findMaster $buffer_name]
+set gate_master     [$db findMaster $gate_name]
+set scan_mode_net   [[$block findBTerm scan_mode] getNet]
 
 if {[info exists ::env(SCAN_CHAIN_FILE)]} {
   set chain_file $::env(SCAN_CHAIN_FILE)
@@ -234,7 +237,7 @@ foreach port [lsort -real -index 1 $port_x] region [lsort -real -index 1 $chain_
 }
 
 # Each chain starts at the end nearer its scan input, and never ends on
-# the first stage of a synchroniser, whose output may be metastable
+# the first stage of a synchronizer, whose output may be metastable
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [dict get $paired $chain]
   set port_at [list [expr {([$core xMin] + [$core xMax]) / 2}] [$core yMin]]
@@ -363,7 +366,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   } else {
     $sink disconnect
   }
-  $sink connect $previous
+
+  # Gated by scan_mode, so that scan_out is 0 in functional mode and not
+  # the unknown state of a data flop that no reset reaches
+  set gate [new_cell $block $gate_master "scan_out_gate_${chain}" [$previous_flop getLocation]]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated_${chain}"]
+  [$gate findITerm X] connect $gated
+  $sink connect $gated
 
   if {$tie ne ""} {
     set tie_net [$driver getNet]
@@ -382,12 +393,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Chain listing
 # ----------------------------------------------------------------------
 
-set channel [open $chain_file w]
-puts $channel "# chain position kind instance clock"
+set listing_file [open $chain_file w]
+puts $listing_file "# chain position kind instance clock"
 foreach line $listing {
-  puts $channel [join $line " "]
+  puts $listing_file [join $line " "]
 }
-close $channel
+close $listing_file
+
+# Lockups, ties and gates added here need their supply pins
+global_connect
 
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -75,12 +75,12 @@ foreach inst $flops {
   [$flop findITerm SCE] connect $scan_enable
 
   if {[dict get $nets Q_N] ne "NULL"} {
-    set buffer [odb::dbInst_create $block $inverter "${name}_inverted"]
-    [$buffer findITerm A] connect $q
-    [$buffer findITerm Y] connect [dict get $nets Q_N]
+    set complement [odb::dbInst_create $block $inverter "${name}_inverted"]
+    [$complement findITerm A] connect $q
+    [$complement findITerm Y] connect [dict get $nets Q_N]
     if {$status ne "NONE"} {
-      $buffer setLocation {*}$origin
-      $buffer setPlacementStatus PLACED
+      $complement setLocation {*}$origin
+      $complement setPlacementStatus PLACED
     }
     incr inverted
   }
