@@ -357,8 +357,10 @@ loads block 0, then block 1 and so on, and within a block the rows in
 ascending order. Row y of entry (COLOR c, PLANE p) is read from beats 0 to 7
 at buffer address {f, c, p, y, 3'b000} and sent on the load bus. Loading of
 block b for an entry does not start before block b has been reset for the
-previous entry of the same pass or of the previous pass. Apart from that
-rule, rows follow one another without gaps while staged data is available.
+previous entry of the same pass or of the previous pass. When the sequencer
+starts from idle, its first row is sent once 16 rows are staged, which covers
+the longest read latency of section 5.4 at the load rate. Apart from these
+rules, rows follow one another without gaps while staged data is available.
 
 7.4 Load bus
 ------------
