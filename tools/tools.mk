@@ -54,3 +54,10 @@ $(SCHEDULER_DIR)/summary.txt: $(SCHEDULER_DIR)/inputs.sha
 # ----------------------------------------------------------------------
 
 LAYOUT_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# laypnr's tree builder spends skew on the SRAM read paths unless -max_skew
+# bounds it, and clocked the SRAMs 1.28 ns ahead of the fclk registers. At
+# a bound of 0.15 ns, the SRAM lead allowed by the specification, routing
+# took the lead to 0.142 ns, so the bound keeps 30 ps for the routing.
+# CTS_ARGS replaces CTS_CLUSTER_SIZE, so the fanout limit of 8 is repeated.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.12
