@@ -15,7 +15,7 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist \
 CONSTRAINTS := $(wildcard constraints/*.tcl)
 FLOW_SDC    := constraints/$(DESIGN)_flow.sdc
 
-.PHONY: all synth synth-scheduler floorplan place cts route finish ci-flow clean-flow FORCE
+.PHONY: all synth synth-scheduler floorplan place cts route eco finish views ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,17 +66,20 @@ FLOW_DIR := $(abspath build/flow-$(DESIGN))
 RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 
-FLOORPLAN_INPUTS := flow/config.mk flow/post_floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/post_floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
                     flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/pins.tcl flow/scan_stitch.tcl
-CTS_INPUTS       := flow/post_cts.tcl
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS     := flow/global_route.tcl flow/detail_route.tcl
+ECO_INPUTS       := flow/eco.tcl
 
 # The copied netlist and every project file of the flow are declared old, so
 # that the stamps below alone decide which stages are redone.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
        $(addprefix -o ,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
-           $(abspath $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS)))
+           $(abspath $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
+               $(ROUTE_INPUTS) $(ECO_INPUTS)))
 
 $(FLOW_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(NUM_CORES))
@@ -85,7 +88,13 @@ $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.sha FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/floorplan.sha $(PLACE_INPUTS),)
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/place.sha $(CTS_INPUTS),)
+	$(call content_stamp,$@,$(FLOW_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS))
+
+$(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.sha FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/cts.sha $(ROUTE_INPUTS),)
+
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/route.sha $(ECO_INPUTS),)
 
 # A changed stamp removes the results of its stage and of all later ones.
 $(RESULTS)/1_2_yosys.v: $(FLOW_DIR)/floorplan.sha
@@ -102,6 +111,14 @@ $(FLOW_DIR)/cts.clean: $(FLOW_DIR)/cts.sha
 	rm -f $(RESULTS)/[4-6]_*
 	touch $@
 
+$(FLOW_DIR)/route.clean: $(FLOW_DIR)/route.sha
+	rm -f $(RESULTS)/[5-6]_*
+	touch $@
+
+$(FLOW_DIR)/eco.clean: $(FLOW_DIR)/eco.sha
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	touch $@
+
 floorplan: $(RESULTS)/1_2_yosys.v
 	$(ORFS) floorplan
 
@@ -111,14 +128,46 @@ place: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/place.clean
 cts: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/place.clean $(FLOW_DIR)/cts.clean
 	$(ORFS) cts
 
-route: cts
-	$(ORFS) route
+route: cts $(FLOW_DIR)/route.clean
+	$(ORFS) 5_2_route
 
-finish: route
+# The ECO runs on the routed database as the first step of the fill stage,
+# before any filler takes the free sites.
+eco: route $(FLOW_DIR)/eco.clean
+	$(ORFS) 5_3_fillcell
+
+finish: eco
 	$(ORFS) finish
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEW_DIR     := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
+
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(RESULTS)/6_final.odb $(LAYOUT_RUN) flow/views.tcl
+
+# Each corner is written in a session of its own, and its timing model from
+# the functional constraints without port drivers.
+views: finish
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)/logs
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(DESIGN).v
+	VIEW_STEP=abstract $(VIEW_RUN) > $(VIEW_DIR)/logs/abstract.log 2>&1
+	for mode in $(VIEW_MODES); do \
+	    VIEW_STEP=sdc VIEW_MODE=$$mode $(VIEW_RUN) > $(VIEW_DIR)/logs/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	grep -v '^set_driving_cell' $(VIEW_DIR)/$(DESIGN)_func.sdc > $(VIEW_DIR)/$(DESIGN)_timing_model.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_STEP=corner VIEW_CORNER=$$corner $(VIEW_RUN) > $(VIEW_DIR)/logs/corner_$$corner.log 2>&1 || exit 1; \
+	done
+	ls $(VIEW_DIR)
 
 # ----------------------------------------------------------------------
 # Continuous integration

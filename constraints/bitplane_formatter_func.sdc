@@ -27,9 +27,5 @@ source constraints/crossings.tcl
 # Scan outputs
 # ----------------------------------------------------------------------
 
-set scan_outputs [get_ports scan_out[*]]
-
-# Outside scan the last flop of a chain can sit in any domain and nothing reads
-# the scan outputs, so they are only bounded, like an asynchronous output.
-set_max_delay 8.500 -ignore_clock_latency -to $scan_outputs
-set_false_path -hold                      -to $scan_outputs
+# Each scan output is gated by scan_mode, so it is held at 0 in this mode
+# and needs no bound.

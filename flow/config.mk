@@ -62,6 +62,8 @@ export MACRO_PLACE_HALO    = 30 30
 
 export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
 
+export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
@@ -74,9 +76,16 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
 # Chains are stitched by location once the global placement is known.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 
+# At the platform's 0.65 the comparators of the reset scheduler packed to
+# 77% and left four gcell edges over capacity in global routing.
+export PLACE_DENSITY = 0.60
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
+
+# Clock gates are moved to their registers before the tree is built.
+export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/pre_cts.tcl
 
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so timing repair runs in the hook after the constraints
@@ -99,6 +108,25 @@ export HOLD_SLACK_MARGIN = 0.1
 # TopMetal2 belongs to the chip.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Layer capacities are set just before global routing, so that the placer
+# keeps the platform's.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/global_route.tcl
+
+# Decap cells go in before detailed routing, which routes clear of them.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/detail_route.tcl
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# Repair on extracted parasitics and incremental routing of the changed
+# nets, on the routed database and ahead of the fillers. The hold slack
+# extracted here came within 15 ps of sign-off's, so the ECO keeps a smaller
+# hold margin than the repairs before routing. At 0.1 ns it padded 720 scan
+# paths that already met hold.
+export PRE_FILLCELL_TCL = $(FLOW_CONFIG_DIR)/eco.tcl
+export ECO_HOLD_MARGIN  = 0.03
 
 # ----------------------------------------------------------------------
 # Finishing
