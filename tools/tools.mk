@@ -61,3 +61,11 @@ LAYOUT_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 # took the lead to 0.142 ns, so the bound keeps 30 ps for the routing.
 # CTS_ARGS replaces CTS_CLUSTER_SIZE, so the fanout limit of 8 is repeated.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.12
+# ----------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------
+
+SIMULATOR := poppy
+
+# Netlist simulation with the kit's cell models, whose delays are all zero
+simulate_netlist = $(SIMULATOR) sim -nospecify --threads 4 --seed 1 --top $(1) -f $(2)
