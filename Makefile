@@ -188,3 +188,111 @@ ci-flow: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/place.clean
 	    $(LAYOUT_RUN) scripts/check_placed.tcl > $(REPORTS)/check_placed_$$mode.log 2>&1 || status=1; \
 	    grep -E "^(FAIL|PASS)" $(REPORTS)/check_placed_$$mode.log; \
 	done; exit $$status
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+
+CHECK_DIR      := build/checks
+FINAL_DATABASE := $(RESULTS)/6_final.odb
+FINAL_NETLIST  := $(RESULTS)/6_final.v
+SCAN_ORDER     := $(RESULTS)/scan_chains.txt
+KIT_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+                  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: checks clock-report hold-report scan-shift reset-xcheck check-cases
+
+checks: clock-report hold-report scan-shift reset-xcheck
+
+clock-report:
+	mkdir -p $(CHECK_DIR)
+	CLOCK_DATABASE=$(FINAL_DATABASE) $(LAYOUT_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/clock_report.log; exit $$status
+
+hold-report:
+	mkdir -p $(CHECK_DIR)
+	HOLD_DATABASE=$(FINAL_DATABASE) HOLD_LIST=$(CHECK_DIR)/hold_cells.txt $(LAYOUT_RUN) scripts/hold_report.tcl \
+	    > $(CHECK_DIR)/hold_report.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/hold_report.log; exit $$status
+
+scan-shift:
+	tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
+	$(call simulate_netlist,scan_shift_tb,$(CHECK_DIR)/scan_shift/files.f) > $(CHECK_DIR)/scan_shift.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)|FAIL scan_shift" $(CHECK_DIR)/scan_shift.log; exit $$status
+
+$(CHECK_DIR)/reset_xcheck.f: FORCE
+	mkdir -p $(CHECK_DIR)
+	printf '%s\n' $(KIT_MODELS) $(abspath $(FINAL_NETLIST) scripts/reset_xcheck.sv) > $@
+
+reset-xcheck: $(CHECK_DIR)/reset_xcheck.f
+	$(call simulate_netlist,reset_xcheck_tb,$<) > $(CHECK_DIR)/reset_xcheck.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)|FAIL reset_xcheck|unknown at" $(CHECK_DIR)/reset_xcheck.log; exit $$status
+
+# Every bad input must make its check fail with its own message.
+check-cases: $(CHECK_DIR)/reset_xcheck.f
+	for case in tests/cases/scan_shift_*.txt; do \
+	    name=$$(basename $$case .txt); \
+	    tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/$$name $$case || exit 1; \
+	    $(call simulate_netlist,scan_shift_tb,$(CHECK_DIR)/$$name/files.f) > $(CHECK_DIR)/$$name.log 2>&1; \
+	    grep -q "FAIL scan_shift:" $(CHECK_DIR)/$$name.log || { echo "FAIL $$name: scan_shift did not fail"; exit 1; }; \
+	    echo "PASS $$name: scan_shift failed"; \
+	done
+	cat $(CHECK_DIR)/reset_xcheck.f tests/cases/reset_xcheck_short_reset.f > $(CHECK_DIR)/reset_xcheck_short_reset.f
+	$(call simulate_netlist,reset_xcheck_tb,$(CHECK_DIR)/reset_xcheck_short_reset.f) \
+	    > $(CHECK_DIR)/reset_xcheck_short_reset.log 2>&1; \
+	    grep -q "^reg_ack .*unknown at" $(CHECK_DIR)/reset_xcheck_short_reset.log \
+	    || { echo "FAIL reset_xcheck_short_reset: reset_xcheck did not fail"; exit 1; }
+	echo "PASS reset_xcheck_short_reset: reset_xcheck failed"
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+include tools/eqcheck.mk
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+PLACED_DATABASE := $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF      := $(RESULTS)/3_3_place_gp.def
+
+floorplan-check:
+	mkdir -p $(CHECK_DIR)
+	CHECK_DESIGN=$(PLACED_DATABASE) CHECK_SETTINGS=flow/config.mk $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/floorplan.log; exit $$status
+
+# The kept bad settings must make the check fail.
+floorplan-check-case:
+	mkdir -p $(CHECK_DIR)
+	CHECK_DESIGN=$(PLACED_DATABASE) CHECK_SETTINGS=tests/cases/check_floorplan_topmetal2.mk $(LAYOUT_RUN) \
+	    scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_case.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL check_floorplan_topmetal2: the check passed"; exit 1; fi
+	grep -q "^FAIL setting MAX_ROUTING_LAYER" $(CHECK_DIR)/floorplan_case.log
+	echo "PASS check_floorplan_topmetal2: the check failed"
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES  := 8
+
+.PHONY: bench function-signoff early-signoff ci signoff
+
+bench:
+	scripts/run_bench.sh
+
+function-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff-ci
+
+early-signoff: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early
+
+# What every landing runs
+ci: function-signoff ci-flow eqcheck-placed early-signoff floorplan-check
+
+# Every level from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks
+signoff: views checks check-cases floorplan-check floorplan-check-case
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -437,6 +437,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } elseif {[pass_through $inst]} {
       incr inverted [inverting $inst]
       set net [[$inst findITerm A] getNet]
+    } elseif {[$master getName] eq "sg13g2_and2_1" && [[$inst findITerm B] getNet] eq [[$block findBTerm scan_mode] getNet]} {
+      # scan_out is gated by scan_mode, so that it is 0 in functional mode
+      set net [[$inst findITerm A] getNet]
     } else {
       set problem "driven by [$inst getName] ([$master getName])"
       break
