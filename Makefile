@@ -15,7 +15,7 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist \
 CONSTRAINTS := $(wildcard constraints/*.tcl)
 FLOW_SDC    := constraints/$(DESIGN)_flow.sdc
 
-.PHONY: all synth synth-scheduler floorplan place cts route eco finish views ci-flow clean-flow FORCE
+.PHONY: all synth synth-scheduler floorplan place cts route eco finish views picture ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -168,6 +168,15 @@ views: finish
 	    VIEW_STEP=corner VIEW_CORNER=$$corner $(VIEW_RUN) > $(VIEW_DIR)/logs/corner_$$corner.log 2>&1 || exit 1; \
 	done
 	ls $(VIEW_DIR)
+
+# ----------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------
+
+# The picture in doc/ is committed; this rule draws it again from the final DEF.
+picture: finish
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout.png) \
+	    LAYOUT_WIDTH=760 openroad -no_init -threads 4 -exit scripts/layout_picture.tcl > build/picture.log 2>&1
 
 # ----------------------------------------------------------------------
 # Continuous integration

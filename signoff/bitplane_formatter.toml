@@ -6,6 +6,10 @@
 include = "signoff/bitplane_formatter.limits.toml"
 design  = "design.json"
 
+# lclk is fclk divided by two with its rising edges aligned, and every path
+# between them is timed
+related_clocks = [["fclk", "lclk"]]
+
 [files]
 synth = "build/synth/bitplane_formatter.v"
 def   = "build/flow-bitplane_formatter/results/ihp-sg13g2/bitplane_formatter/base/6_final.def"
@@ -69,8 +73,43 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_pix_n", "rst_reg_n"]
+reason = "each reset port is synchronised in every clock that observes it, assertion and release alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pixel_fifo.write_gray", "u_pixel_fifo.read_gray", "u_pixel_fifo.marker_toggle",
+          "u_pixel_fifo.overflow_toggle", "u_register_file.request", "u_register_file.acknowledge"]
+reason = "Gray pointers of the pixel FIFO, toggles of its events and the levels of the four-phase register handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pixel_fifo.entries"]
+reason = "a FIFO word is read only after the synchronised write pointer shows it written, and it is not written again before the synchronised read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.hold_address", "u_register_file.hold_write", "u_register_file.hold_wdata"]
+reason = "held from the start of a request until its acknowledge has been seen low, and taken in fclk only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.read_data"]
+reason = "loaded before the acknowledge rises and held until the synchronised request falls; taken in rclk only after the synchronised acknowledge"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 [[inserted]]
 hold   = { scan_en = 0 }
