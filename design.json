@@ -89,7 +89,8 @@
       "+test=reset_length +seed=2",
       "+test=write_stall",
       "+test=markers",
-      "+test=sequencer"
+      "+test=sequencer",
+      "+test=scheduler"
     ]
   },
   "spec": "doc/interface.rst",

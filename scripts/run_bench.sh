@@ -8,6 +8,21 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=build/tb/verilator
+files=tb/files.f
+
+# Another tile width builds from a copy of the top with its default changed
+if [ -n "${TILE_WIDTH:-}" ]; then
+    build=build/tb-w$TILE_WIDTH/verilator
+    mkdir -p "$build"
+    sed -E "s/(parameter int TILE_WIDTH = )[0-9]+/\1$TILE_WIDTH/" rtl/bitplane_formatter.sv > "$build/top.sv.new"
+    grep -qE "parameter int TILE_WIDTH = $TILE_WIDTH\b" "$build/top.sv.new" \
+        || { echo "no TILE_WIDTH default found in rtl/bitplane_formatter.sv"; exit 1; }
+    cmp -s "$build/top.sv.new" "$build/bitplane_formatter.sv" || mv "$build/top.sv.new" "$build/bitplane_formatter.sv"
+    rm -f "$build/top.sv.new"
+    sed "s|^rtl/bitplane_formatter.sv\$|$build/bitplane_formatter.sv|" tb/files.f > "$build/files.f"
+    files=$build/files.f
+fi
+
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -21,19 +36,19 @@ models=(
 # Runs named as arguments ("core_reset" or "reset_length +seed=2"), else all
 if [ $# -eq 0 ]; then
     set -- workload capture registers core_reset pixel_reset register_reset \
-           reset_length "reset_length +seed=2" write_stall markers sequencer
+           reset_length "reset_length +seed=2" write_stall markers sequencer scheduler
 fi
 
 # Build
 mkdir -p "$build"
-if [ ! -x "$build/obj/bench" ] || [ -n "$(find tb rtl -newer "$build/obj/bench" -name '*.sv' | head -1)" ]; then
+if [ ! -x "$build/obj/bench" ] || [ -n "$(find tb rtl "$build" -maxdepth 1 -newer "$build/obj/bench" -name '*.sv' | head -1)" ]; then
     verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
         -Wno-INITIALDLY -Wno-WAITCONST -Wno-SPECIFYIGN \
         --x-initial unique --x-assign unique \
         --top-module bitplane_formatter_tb --Mdir "$build/obj" -o bench -j 8 \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-split-cfuncs 1000 \
-        "${models[@]}" -f tb/files.f > "$build/build.log" 2>&1 \
+        "${models[@]}" -f "$files" > "$build/build.log" 2>&1 \
         || { grep -m 5 '%Error' "$build/build.log"; exit 1; }
 fi
 
