@@ -281,13 +281,34 @@ floorplan-check-case:
 	echo "PASS check_floorplan_topmetal2: the check failed"
 
 # ----------------------------------------------------------------------
+# Tile width
+# ----------------------------------------------------------------------
+
+LINT_MODELS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module $(DESIGN) $(RTL_FILES) $(LINT_MODELS)
+
+# Each accepted width must elaborate, and any other must stop elaboration.
+tile-width-check:
+	mkdir -p $(CHECK_DIR)
+	for width in 64 128 256 192; do \
+	    $(LINT) -GTILE_WIDTH=$$width > $(CHECK_DIR)/tile_width_$$width.log 2>&1; \
+	    grep -q "TILE_WIDTH must be" $(CHECK_DIR)/tile_width_$$width.log && stopped=1 || stopped=0; \
+	    if [ $$width = 192 ]; then expected=1; else expected=0; fi; \
+	    [ $$stopped = $$expected ] || { echo "FAIL TILE_WIDTH $$width: elaboration stopped = $$stopped"; exit 1; }; \
+	done
+	echo "PASS tile widths: 64, 128 and 256 elaborate, 192 stops"
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
-.PHONY: bench function-signoff early-signoff ci signoff
+.PHONY: tile-width-check floorplan-check floorplan-check-case bench function-signoff early-signoff ci signoff
 
 bench:
 	scripts/run_bench.sh
@@ -299,7 +320,7 @@ early-signoff: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early
 
 # What every landing runs
-ci: function-signoff ci-flow eqcheck-placed early-signoff floorplan-check
+ci: tile-width-check function-signoff ci-flow eqcheck-placed early-signoff floorplan-check
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks

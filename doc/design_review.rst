@@ -12,8 +12,8 @@ Bit-Plane Formatter: Design Review
 
 Each row below is a fault shown by working a concrete case through the
 architecture, with the fix that the design now carries and the run that
-covers it. Runs marked planned have no passing record in runs/ yet, and their
-names are kept when they do.
+covers it. Bench runs are the testbench's plusargs, make targets are the
+project's own checks, and numbered runs are the records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ names are kept when they do.
      - serious
      - Load reads and staging writes move two beats over all four banks at one
        address, so staging refills at twice the load rate after a stall.
-     - ``bench test=workload`` (planned)
+     - ``bench test=workload`` (FIGURE plane_lclk_cycles 6144, run 006)
    * - DR-02
      - The corner-turn read ranked below staging writes and could starve. A
        tile could then be overwritten before its read-back, and the pixel path
@@ -40,7 +40,7 @@ names are kept when they do.
      - serious
      - Priority is load read, corner-turn write, corner-turn read, staging
        write. Staging is held back through mem_rd_ready.
-     - ``bench test=workload`` (planned)
+     - ``bench test=workload``, ``bench test=capture`` (run 006)
    * - DR-03
      - TILE_WIDTH as any multiple of 64 admitted 192, which gives 1.5 beats per
        plane word. At 64 the plane registers were reused before a 128-bit beat
@@ -48,7 +48,8 @@ names are kept when they do.
      - serious
      - TILE_WIDTH is 64, 128 or 256, checked at elaboration, and the plane
        registers are max(W, 128) bits wide.
-     - ``bench test=workload`` at TILE_WIDTH 64 and 256 (planned)
+     - ``make tile-width-check`` (64, 128 and 256 elaborate, 192 stops); all
+       twelve bench runs at TILE_WIDTH 64, 128 and 256 (run 006)
    * - DR-04
      - With every input registered, mem_wr_ready and mem_rd_req_ready acted a
        cycle late. With ready held high a beat or request was taken twice and
@@ -56,7 +57,7 @@ names are kept when they do.
      - serious
      - The two ready inputs drive only the load enables of their channel's
        output and skid registers, within the 3.95 ns port budget.
-     - ``bench test=ready_held`` (planned)
+     - frame-memory model of every bench run (long ready-high stretches, valid held until accepted, requests, rows and slots counted)
    * - DR-05
      - rst_core_n alone in mid-traffic left 13 beats of an old read burst to be
        staged as new rows, withdrew a pending write and cut a row on the load
@@ -65,7 +66,7 @@ names are kept when they do.
      - The recovery is specified. An unaccepted write is withdrawn, old read
        beats are drained, and every block of the first plane is loaded before
        the first block reset.
-     - ``bench test=core_reset`` (planned)
+     - ``bench test=core_reset``
    * - DR-06
      - A reset of another domain, applied asynchronously on the far side of a
        crossing, could clear degamma access flops inside the A_MEN setup
@@ -75,7 +76,7 @@ names are kept when they do.
      - The far side sees a reset only through a synchroniser in its own clock,
        clears handshake and pointer state alone, and lets an issued SRAM
        access finish.
-     - ``bench test=pixel_reset``, ``bench test=register_reset`` (planned)
+     - ``bench test=pixel_reset``, ``bench test=register_reset``
    * - DR-07
      - At 24W plane bits the bank channel was 112 to 118% full, and a 150 um
        gap between banks carried about 310 memory signals on about 620 tracks,
@@ -84,8 +85,8 @@ names are kept when they do.
      - Plane registers are 8 x max(W, 128) bits, filled one color at a time.
        The banks are flush with the west and east edges, leaving a spine of
        about 360 um, and the channel height is set from its contents at 60%.
-     - ``own script check_floorplan``, ``flow run placement``,
-       ``flow run global_route`` (planned)
+     - ``make floorplan-check``, runs 002 and 005 (global route with no
+       overflow)
    * - DR-08
      - An SRAM clock 0.35 ns early, with about 0.35 ns of register spread and
        the derates, took about 0.78 ns against the 0.6 ns skew limit, and the
@@ -94,7 +95,7 @@ names are kept when they do.
      - SRAM clock pins lead the register mean by 0.15 ns at most. The
        slow-corner DIN hold is paid with two delay cells per pin, within 2.5%
        of cell area.
-     - ``own script clock_report``, ``own script hold_report`` (planned)
+     - ``make clock-report`` (SRAM lead 0.092 ns at slow), ``make hold-report``
    * - DR-09
      - A four-level tournament in the reset scheduler was estimated at 7.8 to
        9.8 ns with derates against 8.51 ns, and its fallback would have been
@@ -103,14 +104,14 @@ names are kept when they do.
      - All 120 comparisons run in parallel (about 3.3 ns). A cheaper form is
        taken only if its stand-alone slow-corner timing leaves 1.5 ns, decided
        before RTL freeze.
-     - ``flow run scheduler_synthesis``, ``bench test=workload`` (planned)
+     - ``make synth-scheduler`` (3.30 ns slack, run 001), ``bench test=scheduler``
    * - DR-10
      - Gray pointers bounded at one source period (8.5 ns), with up to 0.6 ns
        of skew, could let a bit launched at one edge arrive after one launched
        at the next.
      - minor
      - Gray pointer bits are bounded at 4.0 ns.
-     - ``signoff slack``, ``own script clock_report`` (planned)
+     - sign-off exceptions and slack (4.0 ns bound on the pointer bits), run 007
    * - DR-11
      - In shift only tclk exists, so crossing exceptions written on clocks
        matched nothing, and the D pins of crossing registers became tclk hold
@@ -118,7 +119,7 @@ names are kept when they do.
      - minor
      - Crossing exceptions are written on the crossing registers and hold in
        both modes. In shift, scan_en leaves those D paths unused.
-     - ``signoff slack`` in shift, ``own script hold_report`` (planned)
+     - sign-off slack in shift at three corners (run 007), ``make hold-report``
    * - DR-12
      - The area estimate was too low for the flops that the design names, and
        the cell estimate too low for the corner turn and the scheduler.
@@ -126,12 +127,12 @@ names are kept when they do.
      - Estimates come from flop counts (about 5,700 flops, 28,500 cells,
        620,000 um2). 52% is the starting utilization, about 60% after trees
        and repair.
-     - ``flow run synthesis`` (planned)
+     - ``make synth`` with scan swap at the floorplan (run 001, run 002)
    * - DR-13
      - The hold budget had no reserve (2 + 1 + 3 + 2 = 8%).
      - minor
      - 2.5% SRAM pins, 1% hand-off, 2.5% scan shift, 1% other and 1% reserve.
-     - ``own script hold_report`` (planned)
+     - ``make hold-report`` (1.63% in all, run 007)
    * - DR-14
      - Memory write back-pressure against a pixel path without back-pressure
        was unbounded. A stall longer than about one tile time overwrote a tile
@@ -139,14 +140,14 @@ names are kept when they do.
      - minor
      - mem_wr_ready may be low for up to 128 fclk in every 128 pixels. A
        longer stall sets STATUS.OVERFLOW and abandons the frame.
-     - ``bench test=write_stall`` (planned)
+     - ``bench test=write_stall``
    * - DR-15
      - Asynchronous assertion of rst_core_n could change SRAM and port pins
        between clock edges, inside the setup window of an SRAM or a receiver.
      - serious
      - Assertion and release are both synchronous in every domain, so every
        flop resets at a clock edge and timing covers the reset paths.
-     - ``bench test=core_reset``, ``own script reset_x`` (planned)
+     - ``bench test=core_reset``, ``bench test=reset_length``, ``make reset-xcheck``
    * - DR-16
      - A drain after rst_core_n that discards only a fixed number of beats, or
        lasts a fixed time, can end before the last beat of an old request
@@ -155,14 +156,14 @@ names are kept when they do.
      - The drain timer restarts at every discarded beat, and no request is
        issued until 256 fclk pass without a beat. The integration notes bound
        the controller's read latency and beat gap.
-     - ``bench test=core_reset`` (planned)
+     - ``bench test=core_reset`` (beats drained, first plane checked beat by beat)
    * - DR-17
      - With one or two frame buffers the corner turn can write into the frame
        that the sequencer is loading.
      - serious
      - Three buffers, with the write buffer chosen by the rule of the interface
        specification, section 6.3.
-     - ``bench test=frame_buffers`` (planned)
+     - ``bench test=capture`` (buffer choice and FRAME_STATUS checked)
    * - DR-18
      - rst_reg_n during a register write could hand the core a cleared address
        or data while the access is under way, so a wrong table entry is
@@ -170,18 +171,18 @@ names are kept when they do.
      - serious
      - hold_address, hold_write and hold_wdata have no reset and load only
        when a new request starts.
-     - ``bench test=register_reset`` (planned)
+     - ``bench test=register_reset`` (writes cut by rst_reg_n all performed as issued)
    * - DR-19
      - The outcome was undefined when the timer of a block expired before the
        block was loaded for its next entry.
      - serious
      - Only fully loaded blocks compete for a reset, and a block loaded after
        its timer fell below 0 sets STATUS.LATE_RESET.
-     - ``bench test=sequencer`` (planned)
+     - ``bench test=sequencer``, ``bench test=scheduler`` (LATE_RESET and eligibility)
    * - DR-20
      - At TILE_WIDTH 64 the corner turn would lose a color, because the next
        color is read into the plane registers before a 64-pixel tile fills a
        128-bit beat.
      - serious
      - A buffer half holds max(W, 128) pixels, two tiles at W = 64.
-     - ``bench test=workload`` at TILE_WIDTH 64 and 256 (planned)
+     - all twelve bench runs at TILE_WIDTH 64 (``TILE_WIDTH=64 scripts/run_bench.sh``), run 006

@@ -103,30 +103,34 @@ request/done
 ====================
 
 The units are listed below in data-flow order, one module in one file each.
-The cell counts are estimates at TILE_WIDTH = 128 and are replaced by the
-counts of the first synthesis run.
+The plan's estimates were made at TILE_WIDTH = 128. The synthesized counts
+come from each unit synthesized alone at the slow corner at TILE_WIDTH = 256,
+and the whole block gives 24,994 cells and 6,963 flops (run 001), so the
+units add up to about the same.
 
-=================  ==========  ====================================================  ============
-Instance           Clocks      Function                                              Cells (est.)
-=================  ==========  ====================================================  ============
-u_pixel_fifo       pclk, fclk  port registers, marker check, asynchronous FIFO              1,800
-u_degamma          fclk        three 256 x 16 tables, 8-bit code to 12-bit linear             600
-u_dither           fclk        rotated 8 x 8 threshold, N_c planes per color                2,000
-u_corner_turn      fclk        word packing, read-back, plane-select network                6,000
-u_bank_arbiter     fclk        priority, bank input registers, capture register             2,000
-u_memory_port      fclk        register slices on the three memory channels                 1,500
-u_load_formatter   fclk, lclk  row fetch, staging, load reads, lclk hand-off                3,000
-u_sequencer        fclk        sequence table, load order, 16 block timers                  3,000
-u_reset_scheduler  fclk        one-cycle choice of the next block reset                     5,000
-u_register_file    rclk, fclk  register port, configuration, status, table access           3,500
-wrappers           all         SRAM, clock gate, clock mux, synchroniser wrappers               100
-total                                                                                      28,500
-=================  ==========  ====================================================  ============
+=================  ==========  ===============================================  ==========  ===========
+Instance           Clocks      Function                                         Plan        Synthesized
+=================  ==========  ===============================================  ==========  ===========
+u_pixel_fifo       pclk, fclk  port registers, marker check, asynchronous FIFO  1,800       4,245
+u_degamma          fclk        three 256 x 16 tables, 8-bit code to 12-bit      600         272
+u_dither           fclk        rotated 8 x 8 threshold, N_c planes per color    2,000       740
+u_corner_turn      fclk        word packing, read-back, plane-select network    6,000       6,464
+u_bank_arbiter     fclk        priority, bank input registers, capture          2,000       1,300
+u_memory_port      fclk        register slices on the three memory channels     1,500       2,506
+u_load_formatter   fclk, lclk  row fetch, staging, load reads, lclk hand-off    3,000       2,239
+u_sequencer        fclk        sequence table, load order, 16 block timers      3,000       3,110
+u_reset_scheduler  fclk        one-cycle choice of the next block reset         5,000       3,468
+u_register_file    rclk, fclk  register port, configuration, status, tables     3,500       910
+wrappers           all         SRAM, clock gate, clock mux, synchronisers       100         included
+total                                                                           28,500      about 25,000
+=================  ==========  ===============================================  ==========  ===========
 
-The total holds about 5,700 flops. After the first synthesis TILE_WIDTH is set
-within its range to come nearest the planned 31,000 cells, and any remaining
-difference is recorded as a corrected planned size, never closed by padding or
-by cutting function.
+The pixel FIFO is larger than planned because its 32 x 26 storage is flops
+with load enables and a 32 to 1 read mux. The memory port is larger because
+each of its three slices has a skid register. TILE_WIDTH is set within its
+range to come nearest the planned 31,000 cells, and the remaining difference
+is recorded as a corrected planned size, never closed by padding or by
+cutting function.
 
 2.1 Pixel FIFO
 --------------
@@ -341,7 +345,9 @@ Beats per plane and half (H/128)           1         1         2
 =========================================  ========  ========  ========
 
 Note that the logic at W = 64 is the same as at W = 128, so the choice after
-the first synthesis lies between 128 and 256.
+the first synthesis lay between 128 and 256. Synthesis gave 23,041 cells at
+64 and 128 and 24,994 at 256 (run 001), so W = 256 comes nearest the planned
+31,000 cells and is the default.
 
 4 Memories
 ==========
@@ -577,6 +583,19 @@ bounded at 4.0 ns, about half the fclk period, so a bit launched at one edge
 cannot arrive after one launched at the next even with 0.6 ns of skew. No
 bound exceeds 8.5 ns, and no clock group is declared.
 
+Two kinds of these lines remove a hold check between registers of one clock,
+and they are safe for the following reasons. In shift mode every flop is a
+scan flop whose SCE pin is driven by scan_en, which the floorplan check
+confirms for each flop (``make floorplan-check``), and scan_en is 1, so every
+flop loads its SCD pin and never its D pin. The bounds and hold exceptions on
+the D pins of synchroniser first stages, FIFO read data, the register access
+copies and the reply data then cover paths that load nothing under tclk.
+In functional mode scan_en is 0 and no flop loads SCD, so the bound without
+hold from the functional clocks to the SCD pins covers paths that load
+nothing. The SCD paths themselves are timed in shift mode under tclk with
+setup and hold, and ``make scan-shift`` shifts a pattern through all six
+chains of the final netlist.
+
 6 Clock trees
 =============
 
@@ -615,19 +634,25 @@ lead by 0.15 ns at most.
 The outline is a rectangle of 1.4 to 1 with its long side north, fixed at RTL
 freeze from the measured area. The starting utilization of 52% counts the
 synthesized, scan-inserted standard cells and the macros over the core. The
-sizes derived below rest on an estimated 620,000 um2 of standard cells after
-scan and are replaced once the first synthesis run has measured the area.
+plan sized it from an estimate of 620,000 um2 of standard cells. The table
+gives the frozen outline, derived from the area measured on the netlist of the
+freeze (section 13).
 
-=================================  ==================  ==========================================
-Quantity                           Value               Derivation
-=================================  ==================  ==========================================
-Standard cells after scan          620,000 um2         estimate from about 5,700 flops
-Macros                             764,500 um2         section 4.1
-Core area                          2.66 mm2            (620,000 + 764,500) / 0.52
-Core                               1,930 x 1,380 um    2.66 mm2 at 1.4 to 1
-Die                                1,970 x 1,410 um    core and its margin to the die edge
-Utilization after routing          about 60%           trees, repair and hold cells add about 15%
-=================================  ==================  ==========================================
+=================================  ======================  ==========================================
+Quantity                           Value                   Derivation
+=================================  ======================  ==========================================
+Standard cells after scan          673,000 um2             floorplan of the frozen netlist
+Macros                             764,511 um2             section 4.1
+Core area                          2.764 mm2               (673,000 + 764,511) / 0.52, to whole rows
+Core                               1,976.16 x 1,398.60 um  370 rows of 3.78 um, 4,117 sites of 0.48 um
+Die                                2,021.28 x 1,443.96 um  22.68 um margin north and south, 1.400 to 1
+Die area                           2.919 mm2
+Utilization after routing          52.5%                   trees, repair and hold cells add 0.5 points
+=================================  ======================  ==========================================
+
+The plan expected trees, repair and hold cells to add about 15%. They added
+far less because the hold repair uses delay cells on the SRAM inputs and the
+repair after routing pads few endpoints (runs 004 and 005).
 
 7.2 Bank hub and channel
 ------------------------
@@ -870,7 +895,7 @@ before the RTL. The self-checking top-level testbench is written from the
 specification apart from the RTL. It drives video, the register port and a
 frame-memory model with latency and random stalls, and checks every load-bus
 beat and block reset against the model. Its runs are listed below, each named
-by its test argument and run at TILE_WIDTH = 128 unless stated.
+by its test argument and run at the default TILE_WIDTH = 256 unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -956,18 +981,40 @@ record in runs/.
 ==============================  ===========================================================
 Name                            Measures
 ==============================  ===========================================================
-flow run synthesis              cells and area by unit, with scan, at TILE_WIDTH = 128
-flow run scheduler_synthesis    stand-alone slack of reset_scheduler, slow, 5% derate
-flow run placement              utilization and channel density after global placement
-flow run global_route           routing overflow, at the spine in particular
-own script check_floorplan      utilization, halos, pin sides, macro orientation, chains,
+``make synth``                  cells, flops and area at the slow corner
+``make synth-scheduler``        stand-alone slack of reset_scheduler, slow, 5% derate
+``make tile-width-check``       64, 128 and 256 elaborate, any other width stops
+``make floorplan-check``        utilization, halos, pin sides, macro orientation, chains,
                                 routing layers (in CI)
-own script clock_report         insertion, skew with SRAM pins, fclk to lclk match and
-                                SRAM clock lead at every corner
-own script hold_report          hold cells and area by cause against 8%, in both modes
-own script scan_shift           shift simulation through every chain
-own script reset_x              four-state simulation, no control output unknown after
+``make eqcheck-placed``         the scan-stitched placed netlist against the RTL (in CI)
+``make clock-report``           insertion, skew with SRAM pins, fclk to lclk match and
+                                SRAM clock lead at every corner, both modes
+``make hold-report``            hold cells and area by cause against 8%, in both modes
+``make scan-shift``             shift simulation of the final netlist through every chain
+``make reset-xcheck``           four-state simulation, no control output unknown after
                                 reset
+``make check-cases``            each of these scripts fails on its bad input
 ==============================  ===========================================================
 
 The block is flat, so no timing across a hierarchy is needed at this level.
+
+13 RTL Freeze
+=============
+
+The RTL is frozen at commit 7885b29, the last change to rtl/, and the outline
+of section 7.1 is fixed from it. Synthesis of that RTL at TILE_WIDTH 256 gives
+the counts below (``make synth``, slow corner, before scan).
+
+==========================  ==============
+Quantity                    Value
+==========================  ==============
+Standard cells              24,994
+Flops                       6,963
+Cell area                   513,189 um2
+Cell area after scan        673,000 um2
+==========================  ==============
+
+The plan's 31,000 cells are corrected to about 25,000 by this count (run 001).
+From the freeze on, a change to the RTL needs a reason from a report, the
+review table or a failing test.
+
