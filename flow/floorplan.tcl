@@ -1,6 +1,6 @@
 # ======================================================================
 # floorplan.tcl
-# Block outline sized from the netlist area
+# Block outline, frozen at RTL freeze
 # ======================================================================
 
 # The outline is redrawn here from the netlist, so any outline the flow
@@ -93,6 +93,13 @@ set core_width  [expr {$core_target / $core_height}]
 
 set rows        [expr {round($core_height / $row_height)}]
 set sites       [expr {round($core_width / $site_width)}]
+puts "floorplan: the netlist asks for $rows rows of $sites sites"
+
+# Frozen at RTL freeze from the scan-inserted netlist of that commit, the
+# outline no longer follows the netlist. The figure above and the check of
+# utilization show how far a later netlist has drifted from it.
+set rows        370
+set sites       4117
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$sites * $site_width}]
 
