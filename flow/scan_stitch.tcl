@@ -265,6 +265,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lset members $other [lindex $members $last]
     lset members $last $moved
   }
+
+  # Nor does a first stage sit just ahead of a change of tree, where it
+  # would feed the lockup latch beside its own second stage
+  for {set position 0} {$position < $last} {incr position} {
+    set tree [lindex $members $position 1]
+    if {![is_first_stage [[lindex $members $position 0] getName]] \
+        || [lindex $members [expr {$position + 1}] 1] eq $tree} {
+      continue
+    }
+    for {set other [expr {$position - 1}]} {$other >= 0} {incr other -1} {
+      if {[lindex $members $other 1] ne $tree} {
+        set other -1
+        break
+      }
+      if {![is_first_stage [[lindex $members $other 0] getName]]} {
+        break
+      }
+    }
+    if {$other < 0} {
+      error "scan_stitch.tcl: chain $chain has no flop of tree $tree to put ahead of its lockup"
+    }
+    set moved [lindex $members $other]
+    lset members $other [lindex $members $position]
+    lset members $position $moved
+  }
   dict set paired $chain $members
 }
 
