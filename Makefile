@@ -308,7 +308,7 @@ tile-width-check:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
-.PHONY: tile-width-check floorplan-check floorplan-check-case bench function-signoff early-signoff ci signoff
+.PHONY: tile-width-check floorplan-check floorplan-check-case bench function-signoff early-signoff ci-layout ci signoff
 
 bench:
 	scripts/run_bench.sh
@@ -319,10 +319,17 @@ function-signoff:
 early-signoff: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early
 
+# The layout half of CI, in order; it can run beside the function sign-off.
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck-placed
+	$(MAKE) early-signoff
+	$(MAKE) floorplan-check
+
 # What every landing runs
-ci: tile-width-check function-signoff ci-flow eqcheck-placed early-signoff floorplan-check
+ci: tile-width-check function-signoff ci-layout
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks
 signoff: views checks check-cases floorplan-check floorplan-check-case
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

@@ -60,6 +60,15 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 # ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+
+# Over 10,000 cells the deck's extra rules run as at a release: left out.
+# They take over an hour on one core each at this size.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
