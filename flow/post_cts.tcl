@@ -51,9 +51,41 @@ for {set trims 0} {$trims < 4} {incr trims} {
   insert_buffer -buffer_cell $trim_cell -net $root -buffer_name fclk_delay -net_name fclk_delay_net
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------
+
+# An SRAM clock pin may lead the fclk register mean by 0.15 ns at most.
+# Routing added up to 0.07 ns to the lead of the degamma tables, whose clock
+# runs farthest, so a pin that leads by more than 0.06 ns here gets a
+# buffer of its own in front of it.
+set sram_delay_cell sg13g2_buf_1
+set sram_most_lead  0.06
+
+set fclk_mean [register_mean fclk]
+set sram_delays 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [$inst getName]/A_CLK]
+  for {set trims 0} {$trims < 2 && [llength $clock_pin]} {incr trims} {
+    set lead [expr {$fclk_mean - [get_property $clock_pin arrival_max_rise]}]
+    puts [format "post_cts: %s leads fclk by %.3f ns" [$inst getName] $lead]
+    if {$lead <= $sram_most_lead} {
+      break
+    }
+    insert_buffer -buffer_cell $sram_delay_cell -load_pins $clock_pin \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+    estimate_parasitics -placement
+    incr sram_delays
+  }
+}
+puts "post_cts: $sram_delays buffers in front of SRAM clock pins"
 unset_case_analysis [get_ports scan_mode]
 
-set trim_cells [get_cells -quiet fclk_delay*]
+set trim_cells [get_cells -quiet {fclk_delay* sram_clock_delay*}]
 if {[llength $trim_cells]} {
   set_dont_touch $trim_cells
 }
