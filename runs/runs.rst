@@ -1,0 +1,30 @@
+..  ---------------------------------------------------------------------------
+..  runs.rst
+..  Table of the runs
+..  ---------------------------------------------------------------------------
+
+===========
+Run Table
+===========
+
+The table lists every run that decided something, with a record of its own
+in this folder where one was written. WNS and TNS are the worst setup slack
+and its total at the slow corner in the functional mode, hold is the worst
+hold slack over the three corners and both modes, overflow is the global
+route's, and DRC counts the router's and the deck's markers. Area is the
+standard-cell area. A dash marks a figure that the run did not produce.
+
+=====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
+Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC       Area (um2)   Decided
+=====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
+001    7d989c4     synthesis      +0.65 est  0        -          -         -         513,189      TILE_WIDTH 256, dither stage
+002    82d1987     placement      +1.149     0        -0.643     -         -         about 448k   hold falls on SRAM inputs
+003    ee4ad8b     clock tree     -          -        -          -         -         -            skew bound, gates moved
+004    (R3, R4)    routed, ECO    +0.995     0        +0.063     4 edges   0         -            ECO hold margin 0.03 ns
+005    d884e3f     routed, ECO    +1.101     0        +0.060     0         0         687,656      density 0.60, capacities
+006    837fd52     bench          -          -        -          -         -         -            mutants 28 of 30
+007    70b2729     sign-off       +1.101     0        +0.060     0         0         687,656      see its record
+=====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
+
+Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
+layouts came before commit d884e3f and were not committed as they stood.
