@@ -298,9 +298,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ----------------------------------------------------------------------
 
 # A port buffer in front of scan_in is kept, and the chain starts at its
-# output
-proc chain_input {block chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+# output. Where the port has none, one is added, since every input must
+# reach logic through a buffer.
+proc chain_input {block chain buffer_master} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net  [$port getNet]
+  set first 1
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -308,6 +311,15 @@ proc chain_input {block chain} {
         lappend loads $iterm
       }
     }
+    if {$first && ([llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]])} {
+      set location [centre [lindex [$port getBPins] 0]]
+      set buffer [new_cell $block $buffer_master "scan_in_buffer_${chain}" $location]
+      [$buffer findITerm A] connect $net
+      set buffered [odb::dbNet_create $block "scan_in_buffered_${chain}"]
+      [$buffer findITerm X] connect $buffered
+      return $buffered
+    }
+    set first 0
     if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
       return $net
     }
@@ -327,7 +339,7 @@ set lockups 0
 set listing {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members  [dict get $paired $chain]
-  set previous [chain_input $block $chain]
+  set previous [chain_input $block $chain $buffer_master]
   set previous_flop ""
   set previous_tree ""
   set position 0
@@ -427,6 +439,14 @@ close $listing_file
 
 # Lockups, ties and gates added here need their supply pins
 global_connect
+
+# The added input buffers are kept from repair once they are wired
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set buffer [$block findInst "scan_in_buffer_${chain}"]
+  if {$buffer ne "NULL"} {
+    $buffer setDoNotTouch 1
+  }
+}
 
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
