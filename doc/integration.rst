@@ -190,9 +190,11 @@ SRAMs are tested neither by the chains nor by BIST.
 11 Status
 =========
 
-No figure of the laid-out block has been measured yet. Cell count, area,
+The delivered views come from the layout of commit 4bf6673, whose whole
+sign-off run is record 008 in runs/. Its figures for cell count, area,
 utilization, insertion delay and skew, timing in both modes at every corner,
-hold-cell area by cause and IR drop are taken from the run table and run
-records in runs/, and the hand-off uses the figures of the run that produced
-the delivered views. Until then the figures in the design specification are
-estimates.
+hold-cell area by cause and IR drop are given there and in the README's
+table of targets. The block's own clock insertion at the slow corner is
+1.72 ns on fclk, 1.61 ns on lclk, 1.01 ns on pclk, 0.72 ns on rclk and
+1.75 ns on tclk, which the chip's trees balance against.
+

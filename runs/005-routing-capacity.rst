@@ -3,9 +3,9 @@
 ..  Placement density and global route capacity
 ..  ---------------------------------------------------------------------------
 
-==========================================
+=============================================
 Run 005: Placement Density and Route Capacity
-==========================================
+=============================================
 
 1 Cause
 =======

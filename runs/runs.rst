@@ -23,7 +23,8 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 004    (R3, R4)    routed, ECO    +0.995     0        +0.063     4 edges   0         -            ECO hold margin 0.03 ns
 005    d884e3f     routed, ECO    +1.101     0        +0.060     0         0         687,656      density 0.60, capacities
 006    837fd52     bench          -          -        -          -         -         -            mutants 28 of 30
-007    70b2729     sign-off       +1.101     0        +0.060     0         0         687,656      see its record
+007    70b2729     sign-off       +1.101     0        +0.060     0         0         687,660      crossings, latches, bench
+008    4bf6673     sign-off       +1.034     0        +0.049     0         0         690,366      SIGNOFF PASS
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's

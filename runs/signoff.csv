@@ -1,0 +1,15 @@
+name,figure,value
+bitplane_formatter,bench_plane_lclk_cycles,6144
+bitplane_formatter,cell_area_um2,690366
+bitplane_formatter,core_area_um2,2.76386e+06
+bitplane_formatter,die_area_um2,2.91865e+06
+bitplane_formatter,excepted_endpoints,14472
+bitplane_formatter,exceptions,19
+bitplane_formatter,hold_slack_ns,0.049486
+bitplane_formatter,max_delays_ns,12.5
+bitplane_formatter,period_ns,8.51
+bitplane_formatter,power_mw,40.2741
+bitplane_formatter,setup_slack_ns,1.03439
+bitplane_formatter,synth_cells,24972
+bitplane_formatter,timed_endpoints,29045
+bitplane_formatter,wire_length_um,2.51514e+06
