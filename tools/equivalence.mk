@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
-# eqcheck.mk
+# equivalence.mk
 # Equivalence of synthesized and placed netlists to RTL
 # ----------------------------------------------------------------------
 
-.PHONY: eqcheck-synth eqcheck-placed eqcheck-changed-gate
+.PHONY: equivalence-synth equivalence-placed equivalence-changed-gate
 
 EQCHECK_TOOL    := eqcheck
 EQCHECK_THREADS := 8
@@ -93,7 +93,7 @@ endef
 
 EQCHECK_SYNTH_DIR := build/eq-synth
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_reference,$(EQCHECK_SYNTH_DIR),)
 	cp $(SYNTH_NETLIST) $(EQCHECK_SYNTH_DIR)/in/netlist.v
 	$(call eqcheck_job,$(EQCHECK_SYNTH_DIR),EQCHECK_CLAIM_SYNTH)
@@ -109,7 +109,7 @@ eqcheck-synth: $(SYNTH_NETLIST)
 EQCHECK_PLACED_DIR      := build/eq-placed
 EQCHECK_PLACED_DATABASE := $(RESULTS)/3_3_place_gp.odb
 
-eqcheck-placed:
+equivalence-placed:
 	@test -f $(EQCHECK_PLACED_DATABASE) || { echo "no $(EQCHECK_PLACED_DATABASE), run make ci-flow first"; exit 1; }
 	$(call eqcheck_reference,$(EQCHECK_PLACED_DIR),scan_out)
 	EQCHECK_DATABASE=$(EQCHECK_PLACED_DATABASE) EQCHECK_NETLIST=$(EQCHECK_PLACED_DIR)/in/netlist.v \
@@ -124,10 +124,10 @@ eqcheck-placed:
 # ----------------------------------------------------------------------
 
 EQCHECK_CHANGE_DIR    := build/eq-changed-gate
-EQCHECK_CHANGE_SCRIPT := tests/cases/eqcheck_changed_gate.sed
+EQCHECK_CHANGE_SCRIPT := tests/cases/equivalence_changed_gate.sed
 
 # Passes only when the check finds the difference, with exit status 1.
-eqcheck-changed-gate: $(SYNTH_NETLIST)
+equivalence-changed-gate: $(SYNTH_NETLIST)
 	$(call eqcheck_reference,$(EQCHECK_CHANGE_DIR),)
 	sed -f $(EQCHECK_CHANGE_SCRIPT) $(SYNTH_NETLIST) > $(EQCHECK_CHANGE_DIR)/in/netlist.v
 	! cmp -s $(SYNTH_NETLIST) $(EQCHECK_CHANGE_DIR)/in/netlist.v
