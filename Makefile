@@ -257,7 +257,7 @@ check-cases: $(CHECK_DIR)/reset_xcheck.f
 # Equivalence
 # ----------------------------------------------------------------------
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets
@@ -322,7 +322,7 @@ early-signoff: ci-flow
 # The layout half of CI, in order; it can run beside the function sign-off.
 ci-layout:
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	$(MAKE) early-signoff
 	$(MAKE) floorplan-check
 

@@ -986,7 +986,7 @@ Name                            Measures
 ``make tile-width-check``       64, 128 and 256 elaborate, any other width stops
 ``make floorplan-check``        utilization, halos, pin sides, macro orientation, chains,
                                 routing layers (in CI)
-``make eqcheck-placed``         the scan-stitched placed netlist against the RTL (in CI)
+``make equivalence-placed``         the scan-stitched placed netlist against the RTL (in CI)
 ``make clock-report``           insertion, skew with SRAM pins, fclk to lclk match and
                                 SRAM clock lead at every corner, both modes
 ``make hold-report``            hold cells and area by cause against 8%, in both modes

@@ -1,5 +1,5 @@
 # ======================================================================
-# eqcheck_changed_gate.sed
+# equivalence_changed_gate.sed
 # Bad netlist: one NAND gate made a NOR
 # ======================================================================
 
