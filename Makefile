@@ -73,9 +73,11 @@ CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := flow/global_route.tcl flow/detail_route.tcl
 ECO_INPUTS       := flow/eco.tcl
 
-# The copied netlist and every project file of the flow are declared old, so
-# that the stamps below alone decide which stages are redone.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own stages run one at a time, even under make -j, since its
+# rules race when run in parallel. The copied netlist and every project file
+# of the flow are declared old, so that the stamps below alone decide which
+# stages are redone.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
        $(addprefix -o ,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
            $(abspath $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
