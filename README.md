@@ -81,7 +81,7 @@ in `$PDK_ROOT`. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | the test command: function sign-off with coverage and mutants, the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check |
+| `make -j 2 ci` | the test command (about 14 minutes): function sign-off with coverage and mutants, and beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check |
 | `make bench` | the eleven testbench runs in Verilator |
 | `make synth`, `make place`, `make finish` | synthesis, placement, the routed database and GDS |
 | `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and both SDCs in `build/views/` |
