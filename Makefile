@@ -15,7 +15,7 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist \
 CONSTRAINTS := $(wildcard constraints/*.tcl)
 FLOW_SDC    := constraints/$(DESIGN)_flow.sdc
 
-.PHONY: all synth synth-scheduler floorplan place cts route eco finish views picture ci-flow clean-flow FORCE
+.PHONY: all synth synth-scheduler floorplan place cts route eco finish gds views picture ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -139,7 +139,18 @@ eco: route $(FLOW_DIR)/eco.clean
 	$(ORFS) 5_3_fillcell
 
 finish: eco
-	$(ORFS) finish
+	$(ORFS) $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory gds
+
+# The flow merges the GDS again at every call, with the date in its records,
+# so the merge runs only when the content of the final DEF has changed.
+$(FLOW_DIR)/gds.sha: FORCE
+	$(call content_stamp,$@,$(RESULTS)/6_final.def,)
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(FLOW_DIR)/gds.sha
+	$(ORFS) gds
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
