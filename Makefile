@@ -223,19 +223,55 @@ KIT_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
                   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
                   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks clock-report hold-report scan-shift reset-xcheck check-cases
+# Parasitics of the final layout, one file for each corner in this order
+CHECK_CORNERS := slow typ fast
+CHECK_SPEF    ?= $(foreach corner,$(CHECK_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 
-checks: clock-report hold-report scan-shift reset-xcheck
+.PHONY: clock-report-case hold-report-case worst-paths worst-paths-case
+.PHONY: checks clock-report hold-report scan-shift reset-xcheck check-cases exception-report exception-report-case
+
+checks: clock-report hold-report worst-paths exception-report scan-shift reset-xcheck
+
+# Each report times one corner and mode at a time, in sessions of four threads.
+clock-report hold-report worst-paths: NUM_CORES = 4
 
 clock-report:
 	mkdir -p $(CHECK_DIR)
-	CLOCK_DATABASE=$(FINAL_DATABASE) $(LAYOUT_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
+	CLOCK_DATABASE=$(FINAL_DATABASE) CHECK_SPEF="$(CHECK_SPEF)" CLOCK_TABLE=$(CHECK_DIR)/clock_report.txt \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/clock_report.log; exit $$status
 
 hold-report:
 	mkdir -p $(CHECK_DIR)
-	HOLD_DATABASE=$(FINAL_DATABASE) HOLD_LIST=$(CHECK_DIR)/hold_cells.txt $(LAYOUT_RUN) scripts/hold_report.tcl \
-	    > $(CHECK_DIR)/hold_report.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/hold_report.log; exit $$status
+	HOLD_DATABASE=$(FINAL_DATABASE) CHECK_SPEF="$(CHECK_SPEF)" HOLD_SUMMARY=$(CHECK_DIR)/hold_report.txt \
+	    HOLD_LIST=$(CHECK_DIR)/hold_cells.txt $(LAYOUT_RUN) scripts/hold_report.tcl > $(CHECK_DIR)/hold_report.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/hold_report.log; exit $$status
+
+worst-paths:
+	mkdir -p $(CHECK_DIR)
+	PATHS_DATABASE=$(FINAL_DATABASE) CHECK_SPEF="$(CHECK_SPEF)" PATHS_REPORT=$(CHECK_DIR)/worst_paths.txt \
+	    $(LAYOUT_RUN) scripts/worst_paths.tcl > $(CHECK_DIR)/worst_paths.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/worst_paths.log; exit $$status
+
+# A report given a kept bad input must fail with its own message.
+# $(1) report target, $(2) case, $(3) message
+define report_case
+	mkdir -p $(CHECK_DIR)/$(2)
+	$(MAKE) --no-print-directory -f Makefile -f tests/cases/$(2).mk $(1) CHECK_DIR=$(CHECK_DIR)/$(2) \
+	    > $(CHECK_DIR)/$(2).log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL $(2): $(1) passed"; exit 1; fi
+	grep -q "$(3)" $(CHECK_DIR)/$(2).log || { echo "FAIL $(2): $(1) failed without its message"; exit 1; }
+	echo "PASS $(2): $(1) failed"
+endef
+
+clock-report-case:
+	$(call report_case,clock-report,clock_report_no_tree,has no clock tree)
+
+hold-report-case:
+	$(call report_case,hold-report,hold_report_missing_spef,parasitics .* do not exist)
+
+worst-paths-case:
+	$(call report_case,worst-paths,worst_paths_stale_spef,drivers lack parasitics)
 
 scan-shift:
 	tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
@@ -251,7 +287,7 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.f
 	    status=$$?; grep -E "^(PASS|FAIL)|FAIL reset_xcheck|unknown at" $(CHECK_DIR)/reset_xcheck.log; exit $$status
 
 # Every bad input must make its check fail with its own message.
-check-cases: $(CHECK_DIR)/reset_xcheck.f
+check-cases: $(CHECK_DIR)/reset_xcheck.f exception-report-case clock-report-case hold-report-case worst-paths-case
 	for case in tests/cases/scan_shift_*.txt; do \
 	    name=$$(basename $$case .txt); \
 	    tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/$$name $$case || exit 1; \
@@ -265,6 +301,26 @@ check-cases: $(CHECK_DIR)/reset_xcheck.f
 	    grep -q "^reg_ack .*unknown at" $(CHECK_DIR)/reset_xcheck_short_reset.log \
 	    || { echo "FAIL reset_xcheck_short_reset: reset_xcheck did not fail"; exit 1; }
 	echo "PASS reset_xcheck_short_reset: reset_xcheck failed"
+
+EXCEPTION_DIR := build/exceptions
+
+exception-report exception-report-case: NUM_CORES = 4
+
+exception-report:
+	mkdir -p $(CHECK_DIR) $(EXCEPTION_DIR)
+	EXCEPTION_DATABASE=$(FINAL_DATABASE) EXCEPTION_WORK=$(EXCEPTION_DIR) EXCEPTION_REPORT=$(CHECK_DIR)/exceptions.txt \
+	    $(LAYOUT_RUN) scripts/exception_report.tcl > $(EXCEPTION_DIR)/exception_report.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(EXCEPTION_DIR)/exception_report.log; exit $$status
+
+# The kept bad constraints must make the report fail.
+exception-report-case:
+	mkdir -p $(EXCEPTION_DIR)/case
+	EXCEPTION_DATABASE=$(FINAL_DATABASE) EXCEPTION_WORK=$(EXCEPTION_DIR)/case \
+	    EXCEPTION_MODES="func tests/cases/exception_report_library_cell.sdc" \
+	    $(LAYOUT_RUN) scripts/exception_report.tcl > $(EXCEPTION_DIR)/case.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL exception_report_library_cell: the report passed"; exit 1; fi
+	grep -q "^FAIL tests/cases/exception_report_library_cell.sdc:[0-9]*: set_disable_timing" $(EXCEPTION_DIR)/case.log
+	echo "PASS exception_report_library_cell: the report failed"
 
 # ----------------------------------------------------------------------
 # Equivalence

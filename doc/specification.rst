@@ -581,20 +581,86 @@ so the same lines hold in both modes. In shift they cover the functional D
 paths of those registers, which scan_en leaves unused. Gray pointer bits are
 bounded at 4.0 ns, about half the fclk period, so a bit launched at one edge
 cannot arrive after one launched at the next even with 0.6 ns of skew. No
-bound exceeds 8.5 ns, and no clock group is declared.
+bound exceeds 8.5 ns, and neither sign-off mode declares a clock group.
 
-Two kinds of these lines remove a hold check between registers of one clock,
-and they are safe for the following reasons. In shift mode every flop is a
-scan flop whose SCE pin is driven by scan_en, which the floorplan check
-confirms for each flop (``make floorplan-check``), and scan_en is 1, so every
-flop loads its SCD pin and never its D pin. The bounds and hold exceptions on
-the D pins of synchroniser first stages, FIFO read data, the register access
-copies and the reply data then cover paths that load nothing under tclk.
-In functional mode scan_en is 0 and no flop loads SCD, so the bound without
-hold from the functional clocks to the SCD pins covers paths that load
-nothing. The SCD paths themselves are timed in shift mode under tclk with
+Five of these lines remove a hold check between registers of one clock. In
+shift mode these are the hold exceptions on the D pins of synchroniser first
+stages, FIFO read data, the register access copies and the reply data, all
+under tclk. In functional mode it is the hold exception from the functional
+clocks to the SCD pins. They are safe for the following reasons.
+
+The mode inputs scan_mode and scan_en are static (interface specification,
+section 2.3), so scan_en keeps one value for as long as a mode lasts. Every
+flop is a scan flop whose SCE pin is driven by scan_en without inversion,
+which the floorplan check confirms for each flop of the placed design
+(``make floorplan-check``). In shift mode scan_en is 1, so every flop loads
+its SCD pin and never its D pin, and the four exceptions on D pins cover
+paths that load nothing under tclk. In functional mode scan_en is 0 and no
+flop loads SCD, so the bound without hold from the functional clocks to the
+SCD pins covers paths that load nothing. The exception report confirms this
+on the final netlist (section 5.6). In the mode where each of the five lines
+joins a clock to itself, every endpoint that it governs is a D or SCD pin of
+a scan flop whose SCE pin the mode holds at the value that leaves that pin
+unloaded. The SCD paths themselves are timed in shift mode under tclk with
 setup and hold, and ``make scan-shift`` shifts a pattern through all six
 chains of the final netlist.
+
+In functional mode the other crossing lines join different clocks, apart from
+the reset inputs. Each reset input is referred to one clock that it covers so
+that its first stages count as constrained, and the first stage in that clock
+then shows as a path inside one clock. The reset is asynchronous at the pin,
+so that path is a crossing like the others.
+
+5.6 Timing exceptions
+---------------------
+
+The table below gives every exception of the two sign-off modes with the
+number of endpoints whose timed paths it governs in each mode, as counted by
+``make exception-report`` on the final layout.
+
+======================  ======================  ======  ========  ==============================================
+Line                    Command                 func    shift     Reason
+======================  ======================  ======  ========  ==============================================
+functional.tcl:98       set_max_delay 8.5       6,958   not read  scan data pins load only in shift mode
+functional.tcl:99       set_false_path -hold    6,958   not read  scan data pins load only in shift mode
+crossings.tcl:19        set_max_delay 8.5       4       4         synchroniser first stages, asynchronous D
+crossings.tcl:20        set_false_path -hold    16      16        synchroniser first stages, asynchronous D
+crossings.tcl:30        set_max_delay 8.5       7       7         reset inputs into their reset_sync
+crossings.tcl:31        set_false_path -hold    7       7         reset inputs into their reset_sync
+crossings.tcl:42        set_max_delay 4.0       6       6         write_gray into its synchroniser
+crossings.tcl:43        set_max_delay 4.0       6       6         read_gray into its synchroniser
+crossings.tcl:50        set_max_delay 8.5       26      26        FIFO entries into read_data, held by pointers
+crossings.tcl:51        set_false_path -hold    26      26        FIFO entries into read_data, held by pointers
+crossings.tcl:64        set_max_delay 8.5       45      45        held request into the access copies
+crossings.tcl:65        set_false_path -hold    45      45        held request into the access copies
+crossings.tcl:69        set_max_delay 8.5       32      32        read_data into reply_data, held by acknowledge
+crossings.tcl:70        set_false_path -hold    32      32        read_data into reply_data, held by acknowledge
+======================  ======================  ======  ========  ==============================================
+
+A bound counts setup endpoints and a hold exception counts hold endpoints.
+Where two lines reach one pin, the more specific one governs, as in the
+timer. The Gray pointer and reset bounds therefore take 19 of the 23 first
+stages from line 19, and the reset hold exceptions take 7 of them from line
+20. In functional mode 7,084 of the 14,731 timed setup endpoints are excepted,
+and 6,958 of these are scan data pins, which is every scan flop except the six
+chain heads, whose scan_in is held at 0. The crossing lines govern the same
+126 register bits in both modes. The report also counts, for each line, the
+governed pins that the mode leaves unloaded. For the five hold exceptions
+inside one clock this count equals the governed count, with 6,958 SCD pins in
+func and 16, 26, 45 and 32 D pins in shift.
+
+The flow SDC adds one exception, the physically exclusive clock group
+clock_muxes (bitplane_formatter_flow.sdc, line 24). In that merged mode tclk
+and a functional clock reach every register through its clock mux, so the
+group governs paths at all 21,728 setup and 21,705 hold endpoints.
+
+Sign-off counts these differently. Its 19 exceptions include the five
+set_case_analysis lines of the mode SDCs. Its 29,045 timed endpoints add the
+setup endpoints of func (14,731) and shift (14,314). Its 14,472 excepted
+endpoints add, for each line in each mode, every endpoint that the points of
+the line reach, whichever line governs, so a pin under a bound and a hold
+exception counts twice. Its record figure max_delays_ns (12.5) matches the
+sum of the two distinct bounds, 4.0 and 8.5 ns.
 
 6 Clock trees
 =============
@@ -986,13 +1052,24 @@ Name                            Measures
 ``make tile-width-check``       64, 128 and 256 elaborate, any other width stops
 ``make floorplan-check``        utilization, halos, pin sides, macro orientation, chains,
                                 routing layers (in CI)
-``make equivalence-placed``         the scan-stitched placed netlist against the RTL (in CI)
-``make clock-report``           insertion, skew with SRAM pins, fclk to lclk match and
-                                SRAM clock lead at every corner, both modes
-``make hold-report``            hold cells and area by cause against 8%, in both modes
+``make equivalence-placed``     the scan-stitched placed netlist against the RTL (in CI)
+``make clock-report``           insertion (minimum, mean, maximum), skew with SRAM pins,
+                                fclk to lclk match and SRAM clock lead at every corner
+``make hold-report``            hold cells and area by cause against 8%, in each mode
+                                and as built, with the corner at which each cell binds
+``make worst-paths``            five worst setup paths of func at slow and five worst
+                                hold paths of each mode at fast, with what limits each
 ``make scan-shift``             shift simulation of the final netlist through every chain
 ``make reset-xcheck``           four-state simulation, no control output unknown after
                                 reset
+``make exception-report``       endpoints governed by each timing exception, func, shift
+                                and the flow SDC
+``make bench``                  the twelve bench runs, one more from a random start, and
+                                the scheduler order assertion (in CI)
+``make bench-case``             the order assertion stops the bench on its bad input
+``make view-check``             worst slacks of the delivered views within 10 ps of
+                                sign-off's, Liberty port arcs within 10 ps of flat timing
+``make handoff``                the hand-off set with its manifest
 ``make check-cases``            each of these scripts fails on its bad input
 ==============================  ===========================================================
 

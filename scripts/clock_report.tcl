@@ -1,362 +1,323 @@
 # ----------------------------------------------------------------------
 # clock_report.tcl
-# Clock insertion, skew and SRAM clock offset
+# Clock insertion, skew and offsets at every corner
 # ----------------------------------------------------------------------
 
-# Run from the project root in the router's timing shell, for example
-#   CLOCK_DATABASE=4_cts.odb openroad -exit -no_init scripts/clock_report.tcl
-# CLOCK_DATABASE may be an .odb or a .def. CLOCK_SPEF names extracted
-# parasitics, with CORNER in place of the corner name. Without it a routed
-# design is extracted and a placed one is estimated.
-
-set modes   {func shift}
-set corners {slow typ fast}
+set corners  {slow typ fast}
+set sessions {func slow func typ func fast shift slow shift typ shift fast}
 
 set insertion_limit [dict create fclk 2.7 lclk 2.7 pclk 2.7 rclk 2.7 tclk 3.5]
 set skew_limit      0.6
 set match_limit     0.3
+set lclk_lead_aim   0.1
 set sram_lead_limit 0.15
-
-set macros {
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x16_c2_bm_bist
-    RM_IHPSG13_1P_512x32_c2_bm_bist
-}
-set stdcell_view [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
-set sram_view    [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
+set sram_count      8
 
 # ----------------------------------------------------------------------
-# Measurement of one mode and corner
+# Sink arrivals of one mode at one corner
 # ----------------------------------------------------------------------
 
-if {[info exists ::env(CLOCK_MODE)]} {
-    set mode   $::env(CLOCK_MODE)
-    set corner $::env(CLOCK_CORNER)
-    set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-
-    # Views
-    read_liberty $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_view $corner].lib
-    foreach macro $macros {
-        read_liberty $library_dir/sg13g2_sram/lib/${macro}_[dict get $sram_view $corner].lib
-    }
-
-    # Database
+if {[info exists ::env(CLOCK_SESSION)]} {
+    lassign $::env(CLOCK_SESSION) mode corner
     set database $::env(CLOCK_DATABASE)
-    if {[file extension $database] eq ".odb"} {
-        read_db $database
-    } else {
-        read_lef $platform_dir/lef/sg13g2_tech.lef
-        read_lef $platform_dir/lef/sg13g2_stdcell.lef
-        foreach macro $macros {
-            read_lef $library_dir/sg13g2_sram/lef/$macro.lef
-        }
-        read_def $database
-    }
+    set spef     [lindex $::env(CHECK_SPEF) [lsearch $corners $corner]]
+    source [file join [file dirname [info script]] corner_session.tcl]
 
-    # Constraints
-    set ::clock_tree_built 1
-    read_sdc constraints/bitplane_formatter_$mode.sdc
-    set_propagated_clock [all_clocks]
-
-    # Parasitics
-    source $platform_dir/setRC.tcl
-    set routed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {[info exists ::env(CLOCK_SPEF)]} {
-        read_spef [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
-        set parasitics "read from SPEF"
-    } elseif {$routed} {
-        close [file tempfile spef_path clock_report.spef]
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $spef_path
-        read_spef $spef_path
-        file delete $spef_path
-        set parasitics extracted
-    } else {
-        estimate_parasitics -placement
-        set parasitics "estimated from placement"
-    }
-    puts "SCENE $mode $corner $parasitics"
-
-    # Clock tree of a pin: the clock mux at the root, found back through
-    # buffers and clock gates, or the port where no mux is met
-    set tree_of_net [dict create]
-    proc clock_tree {pin} {
-        global tree_of_net
-        set visited {}
-        set tree unknown
-        for {set depth 0} {$depth < 64} {incr depth} {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} {
-                break
-            }
-            set net_name [get_full_name $net]
-            if {[dict exists $tree_of_net $net_name]} {
-                set tree [dict get $tree_of_net $net_name]
-                break
-            }
-            lappend visited $net_name
-            set port [get_ports -quiet -of_objects $net -filter "direction == input"]
-            if {$port ne ""} {
-                set tree [get_full_name $port]
-                break
-            }
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {[llength $driver] != 1} {
-                break
-            }
-            set inst [get_cells -of_objects $driver]
-            if {[regexp {u_clock_mux_([A-Za-z0-9]+)} [get_full_name $inst] -> tree]} {
-                break
-            }
-            set pin ""
-            foreach input [get_pins -of_objects $inst -filter "direction == input"] {
-                if {[get_property $input name] in {CLK A}} {
-                    set pin $input
-                    break
-                }
-            }
-            if {$pin eq ""} {
-                set tree [get_full_name $inst]
-                break
-            }
-        }
-        foreach net_name $visited {
-            dict set tree_of_net $net_name $tree
-        }
-        return $tree
-    }
-
-    # Sink arrivals
-    set arrivals  [dict create]
-    set registers [dict create]
-    set domain_clock [dict create]
-    set earliest     [dict create]
-    set latest       [dict create]
-    set unclocked 0
+    # Late and early arrival of the rising edge at each sink
     foreach pin [all_registers -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        set clocks  [get_property $pin clocks]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6 || [llength $clocks] != 1} {
-            incr unclocked
+        set cell   [get_cells -of_objects $pin]
+        set clocks [get_property $pin clocks]
+        set late   [get_property $pin arrival_max_rise]
+        set early  [get_property $pin arrival_min_rise]
+        if {[llength $clocks] != 1 || ![string is double -strict $late] || abs($late) > 1e6} {
+            puts [list UNCLOCKED [get_full_name $pin]]
             continue
         }
-        set clock [get_full_name $clocks]
-        set tree  [clock_tree $pin]
-        set domains [list $clock]
-        if {$tree ne $clock} {
-            lappend domains ${clock}_$tree
-        }
-        set cell    [get_cells -of_objects $pin]
-        set is_sram [expr {[get_property $cell ref_name] in $macros}]
-        if {$is_sram} {
-            puts "SRAM $mode $corner $clock [get_full_name $cell] $arrival"
-        }
-        foreach domain $domains {
-            dict set domain_clock $domain $clock
-            dict lappend arrivals $domain $arrival
-            if {![dict exists $earliest $domain] || $arrival < [lindex [dict get $earliest $domain] 1]} {
-                dict set earliest $domain [list [get_full_name $pin] $arrival]
-            }
-            if {![dict exists $latest $domain] || $arrival > [lindex [dict get $latest $domain] 1]} {
-                dict set latest $domain [list [get_full_name $pin] $arrival]
-            }
-            if {!$is_sram} {
-                dict lappend registers $domain $arrival
-            }
-        }
-    }
-    puts "UNCLOCKED $mode $corner $unclocked"
-
-    proc mean {values} {
-        if {![llength $values]} {
-            return 0.0
-        }
-        expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
-    }
-
-    foreach domain [lsort [dict keys $arrivals]] {
-        set values [dict get $arrivals $domain]
-        set register_values [expr {[dict exists $registers $domain] ? [dict get $registers $domain] : {}}]
-        puts [format "DOMAIN %s %s %s %s %d %.4f %.4f %.4f %.4f %s %s" $mode $corner $domain \
-                [dict get $domain_clock $domain] [llength $values] [tcl::mathfunc::min {*}$values] \
-                [mean $values] [tcl::mathfunc::max {*}$values] [mean $register_values] \
-                [lindex [dict get $earliest $domain] 0] [lindex [dict get $latest $domain] 0]]
+        set kind [expr {[get_property $cell ref_name] in $macros ? "sram" : "register"}]
+        puts [list SINK [get_full_name $clocks] $kind [get_full_name $cell] $late $early]
     }
     exit 0
+}
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+proc give_up {message} {
+    puts "FAIL clock_report: $message"
+    exit 1
+}
+
+foreach name {CLOCK_DATABASE CHECK_SPEF CLOCK_TABLE} {
+    if {![info exists ::env($name)]} {
+        give_up "$name is not set"
+    }
+}
+set table_file $::env(CLOCK_TABLE)
+file delete $table_file
+
+if {![file exists $::env(CLOCK_DATABASE)]} {
+    give_up "$::env(CLOCK_DATABASE) does not exist"
+}
+
+# One SPEF for each corner, in the order of the corners
+if {[llength $::env(CHECK_SPEF)] != [llength $corners]} {
+    give_up "CHECK_SPEF names [llength $::env(CHECK_SPEF)] files, one for each of $corners expected"
+}
+foreach corner $corners spef $::env(CHECK_SPEF) {
+    if {![string match *$corner* [file tail $spef]]} {
+        give_up "$spef is given for the $corner corner"
+    }
 }
 
 # ----------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------
 
-if {![info exists ::env(CLOCK_DATABASE)] || ![file exists $::env(CLOCK_DATABASE)]} {
-    puts "FAIL clock_report: CLOCK_DATABASE does not name a database"
-    exit 1
-}
-
-# Each mode and corner is measured in a session of its own, started from
-# this one, because a session cannot drop a Liberty view or a mode once read.
+# Each mode and corner is timed in a session of its own, because a session
+# keeps every Liberty view and constraint once read.
 set tool   [info nameofexecutable]
 set script [file normalize [info script]]
-set lines  {}
-set misses {}
-foreach mode $modes {
-    foreach corner $corners {
-        set ::env(CLOCK_MODE)   $mode
-        set ::env(CLOCK_CORNER) $corner
-        if {[catch {exec $tool -no_init -exit -threads 4 $script 2>@1} output]} {
-            puts [join [lrange [split $output \n] end-5 end] \n]
-            lappend misses "$mode $corner could not be measured"
-            continue
-        }
-        foreach line [split $output \n] {
-            if {[regexp {^(SCENE|DOMAIN|SRAM|UNCLOCKED) } $line]} {
-                lappend lines $line
-            }
-        }
+
+set late     [dict create]
+set early    [dict create]
+set register [dict create]
+set srams    [dict create]
+set misses   {}
+foreach {mode corner} $sessions {
+    set ::env(CLOCK_SESSION) "$mode $corner"
+    set failed [catch {exec $tool -no_init -exit -threads 4 $script 2>@1} output]
+    set lines [split $output \n]
+    set fails [lsearch -all -inline $lines "FAIL *"]
+    if {$failed || [llength $fails]} {
+        puts [join [expr {[llength $fails] ? $fails : [lrange $lines end-5 end]}] \n]
+        give_up "$mode $corner could not be timed"
     }
-}
-unset ::env(CLOCK_MODE) ::env(CLOCK_CORNER)
-
-# ----------------------------------------------------------------------
-# Table and checks
-# ----------------------------------------------------------------------
-
-set figures {}
-proc figure {name value} {
-    global figures
-    lappend figures [format "FIGURE %s %.3f" $name $value]
-}
-
-foreach line $lines {
-    if {[lindex $line 0] eq "SCENE"} {
-        puts "[lindex $line 1] [lindex $line 2]: parasitics [lrange $line 3 end]"
-    }
-}
-puts ""
-
-puts [format "%-5s %-6s %-11s %6s %7s %7s %7s %7s  %s" \
-        mode corner domain sinks min mean max skew result]
-set means [dict create]
-set register_means [dict create]
-foreach line $lines {
-    set fields [lassign $line kind mode corner]
-    switch $kind {
-        UNCLOCKED {
-            if {[lindex $fields 0] > 0} {
-                lappend misses "$mode $corner: [lindex $fields 0] register clock pins see no single clock"
-            }
-        }
-        DOMAIN {
-            lassign $fields domain clock sinks minimum mean maximum register_mean earliest_pin latest_pin
-            set skew  [expr {$maximum - $minimum}]
-            set limit [dict get $insertion_limit $clock]
-            set result pass
-            if {$maximum > $limit} {
-                set result "FAIL insertion over $limit"
-                lappend misses "$mode $corner $domain: insertion $maximum over $limit"
-            }
-            if {$skew > $skew_limit} {
-                set result "FAIL skew over $skew_limit"
-                lappend misses "$mode $corner $domain: skew [format %.3f $skew] over $skew_limit"
-            }
-            puts [format "%-5s %-6s %-11s %6d %7.3f %7.3f %7.3f %7.3f  %s" \
-                    $mode $corner $domain $sinks $minimum $mean $maximum $skew $result]
-            if {[string match FAIL* $result]} {
-                puts "      earliest $earliest_pin, latest $latest_pin"
-            }
-            dict set means "$mode $corner $domain" $mean
-            dict set register_means "$mode $corner $domain" $register_mean
-            figure clock_insertion_max_ns_${mode}_${corner}_$domain  $maximum
-            figure clock_insertion_min_ns_${mode}_${corner}_$domain  $minimum
-            figure clock_insertion_mean_ns_${mode}_${corner}_$domain $mean
-            figure clock_skew_ns_${mode}_${corner}_$domain           $skew
-        }
-    }
-}
-puts ""
-
-# ----------------------------------------------------------------------
-# fclk and lclk insertion match
-# ----------------------------------------------------------------------
-
-foreach corner $corners {
-    if {![dict exists $means "func $corner fclk"] || ![dict exists $means "func $corner lclk"]} {
-        lappend misses "func $corner: fclk or lclk has no sinks"
-        continue
-    }
-    set difference [expr {[dict get $means "func $corner lclk"] - [dict get $means "func $corner fclk"]}]
-    set result pass
-    if {abs($difference) > $match_limit} {
-        set result "FAIL over $match_limit"
-        lappend misses "func $corner: lclk mean [format %+.3f $difference] from fclk mean"
-    }
-    puts [format "func  %-6s lclk mean minus fclk mean %+7.3f  %s" $corner $difference $result]
-    figure clock_lclk_minus_fclk_ns_$corner $difference
-}
-puts ""
-
-# ----------------------------------------------------------------------
-# SRAM clock pins against the fclk registers
-# ----------------------------------------------------------------------
-
-# Lead is the fclk register mean less the SRAM pin arrival, so a positive
-# value means the SRAM is clocked early.
-set sram_count 0
-foreach corner $corners {
-    set worst_lead ""
-    set early_count 0
+    set unclocked 0
     foreach line $lines {
-        lassign $line kind mode line_corner clock inst arrival
-        if {$kind ne "SRAM" || $mode ne "func" || $line_corner ne $corner} {
-            continue
-        }
-        incr sram_count
-        if {$clock ne "fclk" || ![dict exists $register_means "func $corner fclk"]} {
-            lappend misses "func $corner: $inst is clocked by $clock"
-            continue
-        }
-        set lead [expr {[dict get $register_means "func $corner fclk"] - $arrival}]
-        if {$worst_lead eq "" || $lead > $worst_lead} {
-            set worst_lead $lead
-            set worst_inst $inst
-        }
-        if {$lead > $sram_lead_limit} {
-            incr early_count
+        switch -- [lindex $line 0] {
+            UNCLOCKED {
+                incr unclocked
+            }
+            SINK {
+                lassign $line - clock kind cell arrival early_arrival
+                set key [list $mode $corner $clock]
+                dict lappend late $key [list $arrival $cell]
+                if {![dict exists $early $key] || $early_arrival < [dict get $early $key]} {
+                    dict set early $key $early_arrival
+                }
+                if {$kind eq "register"} {
+                    dict lappend register $key $arrival
+                } else {
+                    dict lappend srams [list $mode $corner] [list $cell $clock $arrival]
+                }
+            }
         }
     }
-    if {$worst_lead eq ""} {
+    if {$unclocked} {
+        lappend misses "$mode $corner: $unclocked register clock pins see no single propagated clock"
+    }
+}
+unset ::env(CLOCK_SESSION)
+
+# ----------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------
+
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+set rows    {}
+set figures {}
+set results {}
+proc judge {passed item message} {
+    global results misses
+    if {$passed} {
+        lappend results "PASS $item: $message"
+    } else {
+        lappend results "FAIL $item: $message"
+        lappend misses "$item: $message"
+    }
+}
+
+# Insertion and skew
+set means [dict create]
+foreach {mode clocks} {func {fclk lclk pclk rclk} shift tclk} {
+    foreach clock $clocks {
+        foreach corner $corners {
+            set key [list $mode $corner $clock]
+            if {![dict exists $late $key]} {
+                judge 0 "insertion $mode $corner $clock" "no sinks"
+                continue
+            }
+            set arrivals [lsort -real -index 0 [dict get $late $key]]
+            set values   [lmap entry $arrivals {lindex $entry 0}]
+            set minimum  [lindex $arrivals 0 0]
+            lassign [lindex $arrivals end] maximum latest
+            set average [mean $values]
+            set skew    [expr {$maximum - $minimum}]
+            set spread  [expr {$maximum - [dict get $early $key]}]
+            set limit   [dict get $insertion_limit $clock]
+            dict set means $key $average
+            lappend rows [list $clock $corner [llength $values] $minimum $average $maximum $skew $spread]
+
+            judge [expr {$maximum <= $limit}] "insertion $mode $corner $clock" \
+                [format "%.3f ns at %s, limit %.1f" $maximum $latest $limit]
+            judge [expr {$spread <= $skew_limit}] "skew $mode $corner $clock" \
+                [format "%.3f ns from the earliest early arrival to the late one at %s, limit %.1f" \
+                    $spread $latest $skew_limit]
+            foreach {name value} [list insertion_min $minimum insertion_mean $average insertion_max $maximum \
+                                     skew $skew skew_derated $spread] {
+                lappend figures [format "FIGURE clock_%s_ns_%s_%s_%s %.3f" $name $mode $corner $clock $value]
+            }
+        }
+    }
+}
+
+# Every sink of the functional trees must take tclk in shift.
+foreach corner $corners {
+    set functional 0
+    foreach clock {fclk lclk pclk rclk} {
+        if {[dict exists $late [list func $corner $clock]]} {
+            incr functional [llength [dict get $late [list func $corner $clock]]]
+        }
+    }
+    set shift [expr {[dict exists $late [list shift $corner tclk]] ? [llength [dict get $late [list shift $corner tclk]]] : 0}]
+    judge [expr {$functional > 0 && $shift == $functional}] "sinks $corner" \
+        "$functional on the functional clocks, $shift on tclk"
+}
+
+# fclk and lclk match, lclk mean less fclk mean
+set offsets {}
+foreach corner $corners {
+    set fclk_key [list func $corner fclk]
+    set lclk_key [list func $corner lclk]
+    if {![dict exists $means $fclk_key] || ![dict exists $means $lclk_key]} {
+        judge 0 "match $corner" "fclk or lclk has no sinks"
         continue
     }
-    set result pass
-    if {$early_count} {
-        set result "FAIL over $sram_lead_limit"
-        lappend misses "func $corner: $early_count SRAM clock pins over $sram_lead_limit ahead, worst $worst_inst"
+    set difference [expr {[dict get $means $lclk_key] - [dict get $means $fclk_key]}]
+    judge [expr {abs($difference) <= $match_limit}] "match $corner" \
+        [format "lclk mean %+.3f ns from fclk mean, limit %.1f (aim %.1f early)" $difference $match_limit $lclk_lead_aim]
+    lappend figures [format "FIGURE clock_lclk_minus_fclk_ns_%s %.3f" $corner $difference]
+    dict set offsets $corner difference $difference
+}
+
+# SRAM clock pins against the fclk register mean; a positive lead is early.
+foreach corner $corners {
+    set pins [expr {[dict exists $srams [list func $corner]] ? [dict get $srams [list func $corner]] : {}}]
+    set fclk_key [list func $corner fclk]
+    if {[llength $pins] != $sram_count || ![dict exists $register $fclk_key]} {
+        judge 0 "SRAM lead $corner" "[llength $pins] SRAM clock pins found, $sram_count expected"
+        continue
     }
-    puts [format "func  %-6s SRAM lead on fclk registers %+7.3f  %s (%s)" $corner $worst_lead $result $worst_inst]
-    figure clock_sram_lead_ns_$corner $worst_lead
+    set register_mean [mean [dict get $register $fclk_key]]
+    set worst ""
+    foreach entry [lsort -index 0 $pins] {
+        lassign $entry cell clock arrival
+        if {$clock ne "fclk"} {
+            judge 0 "SRAM clock $corner" "$cell is clocked by $clock"
+            continue
+        }
+        set lead [expr {$register_mean - $arrival}]
+        if {$worst eq "" || $lead > [lindex $worst 0]} {
+            set worst [list $lead $cell]
+        }
+    }
+    lassign $worst lead cell
+    judge [expr {$lead <= $sram_lead_limit}] "SRAM lead $corner" \
+        [format "%.3f ns at %s, limit %.2f" $lead $cell $sram_lead_limit]
+    lappend figures [format "FIGURE clock_sram_lead_ns_%s %.3f" $corner $lead]
+    dict set offsets $corner lead $lead
+    dict set offsets $corner sram $cell
 }
-if {$sram_count != [llength $corners] * 8} {
-    lappend misses "[expr {$sram_count / [llength $corners]}] SRAM clock pins found in func mode, 8 expected"
+
+# ----------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------
+
+set header   {Clock Corner Sinks "Min (ns)" "Mean (ns)" "Max (ns)" "Skew (ns)" "Early to late (ns)"}
+set cells    [lmap row $rows {
+    lassign $row clock corner sinks minimum average maximum skew spread
+    list $clock $corner $sinks [format %.3f $minimum] [format %.3f $average] [format %.3f $maximum] \
+        [format %.3f $skew] [format %.3f $spread]
+}]
+set offset_header {Corner "lclk less fclk mean (ns)" "SRAM lead (ns)" "Leading SRAM"}
+set offset_cells  {}
+foreach corner $corners {
+    if {[dict exists $offsets $corner lead] && [dict exists $offsets $corner difference]} {
+        lappend offset_cells [list $corner [format %+.3f [dict get $offsets $corner difference]] \
+            [format %.3f [dict get $offsets $corner lead]] [dict get $offsets $corner sram]]
+    }
 }
-puts ""
+
+proc markdown {header rows} {
+    set lines [list "| [join $header { | }] |" "|[string repeat {---|} [llength $header]]"]
+    foreach row $rows {
+        lappend lines "| [join $row { | }] |"
+    }
+    join $lines \n
+}
+
+proc restructured {header rows} {
+    set widths {}
+    for {set column 0} {$column < [llength $header]} {incr column} {
+        set width 0
+        foreach row [concat [list $header] $rows] {
+            set width [expr {max($width, [string length [lindex $row $column]])}]
+        }
+        lappend widths $width
+    }
+    set rule  [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule]
+    foreach row [concat [list $header] [list {}] $rows] {
+        if {![llength $row]} {
+            lappend lines $rule
+            continue
+        }
+        set line {}
+        foreach value $row width $widths {
+            lappend line [format "%-*s" $width $value]
+        }
+        lappend lines [string trimright [join $line "  "]]
+    }
+    lappend lines $rule
+    join $lines \n
+}
+
+set spef_names [join [lmap spef $::env(CHECK_SPEF) {file tail $spef}] ", "]
+set introduction "Insertion delay is the late arrival of the rising edge at every sink, SRAM\
+clock pins included, with the derates of the constraints. Skew is the spread of\
+those arrivals, and the limit of [format %.1f $skew_limit] ns is held against the\
+spread from the earliest early arrival to the latest late one. The layout is\
+[file tail $::env(CLOCK_DATABASE)] with the parasitics $spef_names."
+set offset_introduction "The offsets of lclk and of the SRAM clock pins against fclk are listed below.\
+lclk should lead fclk by about $lclk_lead_aim ns and lie within $match_limit ns of it,\
+and no SRAM clock pin may lead the fclk register mean by more than $sram_lead_limit ns."
+
+set channel [open $table_file w]
+puts $channel "$introduction\n"
+puts $channel "Markdown:\n"
+puts $channel "[markdown $header $cells]\n"
+puts $channel "$offset_introduction\n"
+puts $channel "[markdown $offset_header $offset_cells]\n"
+puts $channel "reStructuredText:\n"
+puts $channel "[restructured $header $cells]\n"
+puts $channel "$offset_introduction\n"
+puts $channel "[restructured $offset_header $offset_cells]\n"
+close $channel
 
 # ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 
+puts [restructured $header $cells]
+puts ""
+puts [restructured $offset_header $offset_cells]
+puts ""
 puts [join $figures \n]
-foreach miss $misses {
-    puts "FAIL $miss"
-}
+puts [join $results \n]
 if {[llength $misses]} {
     puts "FAIL clock_report: [llength $misses] misses"
     exit 1

@@ -3,418 +3,460 @@
 # Hold-fix cells and their area by cause
 # ----------------------------------------------------------------------
 
-# Run from the project root in the router's timing shell, for example
-#   HOLD_DATABASE=6_final.odb openroad -exit -no_init scripts/hold_report.tcl
-# HOLD_DATABASE may be an .odb or a .def. HOLD_CORNER chooses the corner
-# (fast by default) and HOLD_SPEF extracted parasitics, with CORNER in place
-# of the corner name. HOLD_LIST, if set, receives one line for each cell.
-
-set modes  {func shift}
-set corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
+set corners  {slow typ fast}
+set modes    {func shift}
+set sessions {func slow func typ func fast shift slow shift typ shift fast}
 
 set area_limit 8.0
-set causes     {handoff crossing sram scan other}
-set cause_name [dict create \
-    handoff  "fclk and lclk" \
-    crossing "other clock pairs" \
-    sram     "SRAM input pins" \
-    scan     "scan shift" \
-    other    "other"]
-set allotment  [dict create handoff 1.0 sram 2.5 scan 2.5]
-set else_allotment 1.0
-
-set macros {
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_256x16_c2_bm_bist
-    RM_IHPSG13_1P_512x32_c2_bm_bist
-}
-set stdcell_view [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
-set sram_view    [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
 # ----------------------------------------------------------------------
-# Classification in one mode
+# Worst hold path through each hold cell, one mode at one corner
 # ----------------------------------------------------------------------
 
-if {[info exists ::env(HOLD_MODE)]} {
-    set mode $::env(HOLD_MODE)
-    set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-
-    # Views
-    read_liberty $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $stdcell_view $corner].lib
-    foreach macro $macros {
-        read_liberty $library_dir/sg13g2_sram/lib/${macro}_[dict get $sram_view $corner].lib
-    }
-
-    # Database
+if {[info exists ::env(HOLD_SESSION)]} {
+    lassign $::env(HOLD_SESSION) mode corner
     set database $::env(HOLD_DATABASE)
-    if {[file extension $database] eq ".odb"} {
-        read_db $database
-    } else {
-        read_lef $platform_dir/lef/sg13g2_tech.lef
-        read_lef $platform_dir/lef/sg13g2_stdcell.lef
-        foreach macro $macros {
-            read_lef $library_dir/sg13g2_sram/lef/$macro.lef
-        }
-        read_def $database
-    }
-    set block [ord::get_db_block]
-    set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set spef     [lindex $::env(CHECK_SPEF) [lsearch $corners $corner]]
+    source [file join [file dirname [info script]] corner_session.tcl]
 
-    # Constraints
-    set ::clock_tree_built 1
-    read_sdc constraints/bitplane_formatter_$mode.sdc
-    set_propagated_clock [all_clocks]
-
-    # Parasitics
-    source $platform_dir/setRC.tcl
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {[info exists ::env(HOLD_SPEF)]} {
-        read_spef [string map [list CORNER $corner] $::env(HOLD_SPEF)]
-        set parasitics "read from SPEF"
-    } elseif {$routed} {
-        close [file tempfile spef_path hold_report.spef]
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $spef_path
-        read_spef $spef_path
-        file delete $spef_path
-        set parasitics extracted
-    } else {
-        estimate_parasitics -placement
-        set parasitics "estimated from placement"
-    }
-    puts "SCENE $mode $corner $parasitics"
-
-    # Clock tree of a clock pin: the clock mux at the root, found back
-    # through buffers and clock gates
-    set tree_of_net [dict create]
-    proc clock_tree {pin} {
-        global tree_of_net
-        set visited {}
-        set tree unknown
-        for {set depth 0} {$depth < 64} {incr depth} {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} {
-                break
-            }
-            set net_name [get_full_name $net]
-            if {[dict exists $tree_of_net $net_name]} {
-                set tree [dict get $tree_of_net $net_name]
-                break
-            }
-            lappend visited $net_name
-            set port [get_ports -quiet -of_objects $net -filter "direction == input"]
-            if {$port ne ""} {
-                set tree [get_full_name $port]
-                break
-            }
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {[llength $driver] != 1} {
-                break
-            }
-            set inst [get_cells -of_objects $driver]
-            if {[regexp {u_clock_mux_([A-Za-z0-9]+)} [get_full_name $inst] -> tree]} {
-                break
-            }
-            set pin ""
-            foreach input [get_pins -of_objects $inst -filter "direction == input"] {
-                if {[get_property $input name] in {CLK A}} {
-                    set pin $input
-                    break
+    # Clock tree of every register and SRAM, traced from the clock mux at
+    # its root through buffers and clock gates. In shift every tree carries
+    # tclk, so the tree and not the clock tells the domains apart.
+    set tree_of [dict create]
+    foreach domain $domains {
+        set nets [get_nets -of_objects [get_pins u_clock_mux_$domain.mux/X]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[get_property $pin is_register_clock]} {
+                    dict set tree_of [get_full_name $cell] $domain
+                } elseif {[get_property $pin lib_pin_name] in {A CLK}} {
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend nets {*}[get_nets -quiet -of_objects $output]
+                    }
                 }
             }
-            if {$pin eq ""} {
-                set tree [get_full_name $inst]
-                break
-            }
         }
-        foreach net_name $visited {
-            dict set tree_of_net $net_name $tree
+    }
+    set strays 0
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $tree_of [get_full_name [get_cells -of_objects $pin]]]} {
+            incr strays
         }
-        return $tree
+    }
+    if {$strays} {
+        give_up "$strays registers hang on no clock mux, so their domains are unknown"
     }
 
-    # Tree of the register or SRAM that owns a data pin, or "port"
-    proc pin_tree {pin} {
+    proc tree {pin} {
         if {[get_property $pin is_port]} {
             return port
         }
-        set inst [get_cells -of_objects $pin]
-        foreach other [get_pins -of_objects $inst -filter "direction == input"] {
-            if {[get_property $other is_register_clock]} {
-                return [clock_tree $other]
-            }
-        }
-        return none
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        expr {[dict exists $::tree_of $cell] ? [dict get $::tree_of $cell] : "none"}
     }
 
-    proc is_sram_pin {pin} {
-        expr {![get_property $pin is_port] \
-              && [get_property [get_cells -of_objects $pin] ref_name] in $::macros}
-    }
-
-    proc is_scan_pin {pin} {
+    proc is_scan {pin} {
         if {[get_property $pin is_port]} {
-            return [regexp {^scan_(in|out|en)} [get_full_name $pin]]
+            return [string match scan_* [get_full_name $pin]]
         }
-        if {[get_property $pin name] in {SCD SCE}} {
-            return 1
-        }
-        string match sg13g2_dllrq* [get_property [get_cells -of_objects $pin] ref_name]
+        expr {[get_property $pin lib_pin_name] in {SCD SCE}
+              || [string match sg13g2_dllrq* [get_property [get_cells -of_objects $pin] ref_name]]}
     }
 
-    # Standard-cell area
-    set cell_area 0.0
+    proc cause {start end} {
+        if {![get_property $end is_port] && [get_property [get_cells -of_objects $end] ref_name] in $::macros} {
+            return sram
+        }
+        if {[is_scan $start] || [is_scan $end]} {
+            return scan
+        }
+        set from [tree $start]
+        set to   [tree $end]
+        if {$from in $::domains && $to in $::domains && $from ne $to} {
+            return $from-$to
+        }
+        return other
+    }
+
+    # Standard-cell area and hold cells. Hold repair names its buffers
+    # holdN and the SRAM input chains are sram_holdN, and a delay cell
+    # serves hold wherever it stands.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cell_area  0.0
     set hold_cells {}
-    foreach cell [get_cells *] {
-        set inst   [sta::sta_to_db_inst $cell]
+    foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
             continue
         }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         set cell_area [expr {$cell_area + $area}]
-
-        # The repair names its cells holdN; delay cells count wherever they stand.
-        if {[regexp {^hold[0-9]+$} [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
-            lappend hold_cells [list $cell [$master getName] $area]
+        if {[regexp {^(sram_)?hold[0-9]+$} [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+            lappend hold_cells [list [$inst getName] [$master getName] $area]
         }
     }
-    puts [format "AREA %s %.1f" $mode $cell_area]
+    puts [list AREA $cell_area]
 
-    # Cause of each hold cell, from the worst hold path through it
     foreach entry $hold_cells {
-        lassign $entry cell master area
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        set ends   [find_timing_paths -through $output -path_delay min \
-                        -group_path_count 1 -endpoint_path_count 1]
-        set timed  [llength $ends]
-        if {$timed} {
-            set path_end [lindex $ends 0]
-            set start [get_property $path_end startpoint]
-            set end   [get_property $path_end endpoint]
-            set slack [format %.3f [get_property $path_end slack]]
-            set ends  [list $end]
-            set start_tree [pin_tree $start]
-            set start_name [get_full_name $start]
-        } else {
-            set ends  [get_fanout -from $output -endpoints_only -flat]
-            set slack -
-            set start_tree none
-            set start_name -
+        lassign $entry name master area
+        set output    [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set path_ends [find_timing_paths -through $output -path_delay min -group_path_count 1 \
+                           -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $path_ends]} {
+            puts [list HOLD $name $master $area - untimed - -]
+            continue
         }
-
-        set cause other
-        set end_tree none
-        foreach end $ends {
-            if {[is_sram_pin $end]} {
-                set cause sram
-                break
-            }
-            if {[is_scan_pin $end] || ($timed && [is_scan_pin $start])} {
-                set cause scan
-                break
-            }
-            set end_tree [pin_tree $end]
-        }
-        if {$cause eq "other" && $start_tree ni {port none} && $end_tree ni {port none}
-            && $start_tree ne $end_tree} {
-            set pair [lsort [list $start_tree $end_tree]]
-            set cause [expr {$pair eq {fclk lclk} ? "handoff" : "crossing"}]
-        }
-        set end_name [expr {[llength $ends] ? [get_full_name [lindex $ends 0]] : "-"}]
-        puts "HOLD $mode [get_full_name $cell] $master $area $cause $timed $slack $start_name $end_name"
+        set path_end [lindex $path_ends 0]
+        set start    [get_property $path_end startpoint]
+        set end      [get_property $path_end endpoint]
+        puts [list HOLD $name $master $area [get_property $path_end slack] [cause $start $end] \
+                  [get_full_name $start] [get_full_name $end]]
     }
     exit 0
+}
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+proc give_up {message} {
+    puts "FAIL hold_report: $message"
+    exit 1
+}
+
+foreach name {HOLD_DATABASE CHECK_SPEF HOLD_SUMMARY HOLD_LIST} {
+    if {![info exists ::env($name)]} {
+        give_up "$name is not set"
+    }
+}
+set summary_file $::env(HOLD_SUMMARY)
+set list_file    $::env(HOLD_LIST)
+file delete $summary_file $list_file
+
+if {![file exists $::env(HOLD_DATABASE)]} {
+    give_up "$::env(HOLD_DATABASE) does not exist"
+}
+if {[llength $::env(CHECK_SPEF)] != [llength $corners]} {
+    give_up "CHECK_SPEF names [llength $::env(CHECK_SPEF)] files, one for each of $corners expected"
+}
+foreach corner $corners spef $::env(CHECK_SPEF) {
+    if {![string match *$corner* [file tail $spef]]} {
+        give_up "$spef is given for the $corner corner"
+    }
 }
 
 # ----------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------
 
-if {![info exists ::env(HOLD_DATABASE)] || ![file exists $::env(HOLD_DATABASE)]} {
-    puts "FAIL hold_report: HOLD_DATABASE does not name a database"
-    exit 1
-}
-
-# Each mode is timed in a session of its own, started from this one,
-# because a session cannot drop a mode's constraints once read.
+# Each mode and corner is timed in a session of its own, because a session
+# keeps every Liberty view and constraint once read.
 set tool   [info nameofexecutable]
 set script [file normalize [info script]]
-set misses {}
+
 set cell_area ""
-set records [dict create]
-foreach mode $modes {
-    set ::env(HOLD_MODE) $mode
-    if {[catch {exec $tool -no_init -exit -threads 4 $script 2>@1} output]} {
-        puts [join [lrange [split $output \n] end-5 end] \n]
-        lappend misses "$mode could not be timed"
-        continue
+set masters   [dict create]
+set paths     [dict create]
+foreach {mode corner} $sessions {
+    set ::env(HOLD_SESSION) "$mode $corner"
+    set failed [catch {exec $tool -no_init -exit -threads 4 $script 2>@1} output]
+    set lines [split $output \n]
+    set fails [lsearch -all -inline $lines "FAIL *"]
+    if {$failed || [llength $fails]} {
+        puts [join [expr {[llength $fails] ? $fails : [lrange $lines end-5 end]}] \n]
+        give_up "$mode $corner could not be timed"
     }
-    foreach line [split $output \n] {
-        set fields [lassign $line kind line_mode]
-        switch -- $kind {
-            SCENE {
-                puts "$mode: [lindex $fields 0] corner, parasitics [lrange $fields 1 end]"
-            }
+    foreach line $lines {
+        switch -- [lindex $line 0] {
             AREA {
-                set cell_area [lindex $fields 0]
+                set cell_area [lindex $line 1]
             }
             HOLD {
-                dict set records $mode [lindex $fields 0] [lrange $fields 1 end]
+                lassign $line - name master area slack cause start end
+                dict set masters $name [list $master $area]
+                if {$cause ne "untimed"} {
+                    dict set paths $name $mode $corner [list $slack $cause $start $end]
+                }
             }
         }
     }
 }
-unset ::env(HOLD_MODE)
+unset ::env(HOLD_SESSION)
 
 if {$cell_area eq "" || $cell_area <= 0} {
-    puts "FAIL hold_report: no standard-cell area"
-    exit 1
+    give_up "no standard-cell area was measured"
+}
+if {![dict size $masters]} {
+    give_up "no hold cell was found, although the SRAM inputs need them"
+}
+
+# ----------------------------------------------------------------------
+# Binding corner and cause of each cell
+# ----------------------------------------------------------------------
+
+# In each mode a cell takes the cause of its least hold slack over the
+# corners. As built, a cell that serves both modes is counted once, under
+# the mode and corner of its least slack, and a cell that no mode times is
+# counted as untimed.
+set cells [dict create]
+dict for {name entry} $masters {
+    lassign $entry master area
+    set record [dict create master $master area $area modes {} binding - slack - cause untimed]
+    foreach mode $modes {
+        if {![dict exists $paths $name $mode]} {
+            continue
+        }
+        set least ""
+        dict for {corner path} [dict get $paths $name $mode] {
+            if {$least eq "" || [lindex $path 0] < [lindex $least 1]} {
+                set least [list $corner {*}$path]
+            }
+        }
+        dict set record $mode $least
+        dict lappend record modes $mode
+        if {[dict get $record slack] eq "-" || [lindex $least 1] < [dict get $record slack]} {
+            dict set record slack   [lindex $least 1]
+            dict set record binding [lindex $least 0]/$mode
+            dict set record cause   [lindex $least 2]
+        }
+    }
+    dict set cells $name $record
 }
 
 # ----------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------
 
-set figures {}
-proc figure {name value} {
-    global figures
-    lappend figures "FIGURE $name $value"
+proc cause_label {cause} {
+    switch -glob -- $cause {
+        sram    {return "SRAM input pins"}
+        scan    {return "scan shift"}
+        other   {return "other"}
+        untimed {return "not timed"}
+        *-*     {return "cross-domain, [string map {- " to "} $cause]"}
+    }
 }
 
-proc print_table {title rows} {
-    global causes cause_name allotment else_allotment cell_area
-    set counts [dict create]
-    set areas  [dict create]
-    foreach {cell cause area} $rows {
-        dict incr counts $cause
-        dict set areas $cause [expr {([dict exists $areas $cause] ? [dict get $areas $cause] : 0.0) + $area}]
+proc cause_order {cause} {
+    switch -glob -- $cause {
+        sram      {return 0}
+        fclk-lclk {return 1}
+        lclk-fclk {return 2}
+        *-*       {return 3}
+        scan      {return 4}
+        other     {return 5}
+        default   {return 6}
     }
-    puts ""
-    puts $title
-    puts [format "  %-20s %7s %11s %8s %10s" cause cells "area (um2)" "share %" "allotted %"]
-    set total_count 0
-    set total_area  0.0
-    set else_area   0.0
-    foreach cause [concat $causes untimed] {
-        if {![dict exists $counts $cause]} {
-            dict set counts $cause 0
-            dict set areas  $cause 0.0
+}
+
+proc share {area} {
+    format %.3f [expr {100.0 * $area / $::cell_area}]
+}
+
+proc restructured {header rows} {
+    set widths {}
+    for {set column 0} {$column < [llength $header]} {incr column} {
+        set width 0
+        foreach row [concat [list $header] $rows] {
+            set width [expr {max($width, [string length [lindex $row $column]])}]
         }
-        set count [dict get $counts $cause]
-        set area  [dict get $areas $cause]
-        if {$cause eq "untimed" && !$count} {
+        lappend widths $width
+    }
+    set rule  [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule]
+    foreach row [concat [list $header] [list {}] $rows] {
+        if {![llength $row]} {
+            lappend lines $rule
             continue
         }
-        set label [expr {$cause eq "untimed" ? "untimed in this mode" : [dict get $cause_name $cause]}]
-        set share [expr {100.0 * $area / $cell_area}]
-        set allotted [expr {[dict exists $allotment $cause] ? [format %.1f [dict get $allotment $cause]] : "-"}]
-        puts [format "  %-20s %7d %11.1f %8.3f %10s" $label $count $area $share $allotted]
-        incr total_count $count
-        set total_area [expr {$total_area + $area}]
-        if {![dict exists $allotment $cause] && $cause ne "untimed"} {
-            set else_area [expr {$else_area + $area}]
+        set line {}
+        foreach value $row width $widths {
+            lappend line [format "%-*s" $width $value]
         }
+        lappend lines [string trimright [join $line "  "]]
     }
-    puts [format "  %-20s %7s %11.1f %8.3f %10.1f" "all else together" "" $else_area \
-            [expr {100.0 * $else_area / $cell_area}] $else_allotment]
-    puts [format "  %-20s %7d %11.1f %8.3f" total $total_count $total_area [expr {100.0 * $total_area / $cell_area}]]
-    return [list $counts $areas $total_count $total_area]
+    lappend lines $rule
+    join $lines \n
 }
 
-puts [format "standard-cell area %.1f um2" $cell_area]
-
-foreach mode $modes {
-    if {![dict exists $records $mode]} {
-        continue
+# Rows of cells and area for each cause, with a total
+proc cause_rows {causes} {
+    set count [dict create]
+    set area  [dict create]
+    foreach {cause cell_area} $causes {
+        dict incr count $cause
+        dict set area $cause [expr {([dict exists $area $cause] ? [dict get $area $cause] : 0.0) + $cell_area}]
     }
     set rows {}
-    dict for {cell record} [dict get $records $mode] {
-        lassign $record master area cause timed
-        lappend rows $cell [expr {$timed ? $cause : "untimed"}] $area
+    set total_count 0
+    set total_area  0.0
+    foreach cause [lsort -command {apply {{a b} {expr {[cause_order $a] - [cause_order $b]}}}} [dict keys $count]] {
+        lappend rows [list [cause_label $cause] [dict get $count $cause] \
+                          [format %.1f [dict get $area $cause]] [share [dict get $area $cause]]]
+        incr total_count [dict get $count $cause]
+        set total_area [expr {$total_area + [dict get $area $cause]}]
     }
-    lassign [print_table "Hold cells on paths timed in $mode mode" $rows] counts areas
-    foreach cause $causes {
-        figure hold_area_pct_${mode}_$cause [format %.3f [expr {100.0 * [dict get $areas $cause] / $cell_area}]]
-    }
+    lappend rows [list total $total_count [format %.1f $total_area] [share $total_area]]
+    list $rows $area $total_area
 }
 
-# A cell counts under the cause of the first mode that times a path through it.
-set rows {}
-set examples [dict create]
-set first_mode [lindex [dict keys $records] 0]
-if {$first_mode ne ""} {
-    dict for {cell record} [dict get $records $first_mode] {
-        set chosen $record
-        foreach mode $modes {
-            if {[dict exists $records $mode $cell] && [lindex [dict get $records $mode $cell] 3]} {
-                set chosen [dict get $records $mode $cell]
-                break
-            }
-        }
-        lassign $chosen master area cause timed slack start end
-        lappend rows $cell $cause $area
-        if {![dict exists $examples $cause] || [llength [dict get $examples $cause]] < 3} {
-            dict lappend examples $cause "$cell ($master): $start -> $end, hold slack $slack"
-        }
-    }
-}
-lassign [print_table "All hold cells, both modes" $rows] counts areas total_count total_area
-set total_share [expr {100.0 * $total_area / $cell_area}]
+set sections {}
+set results  {}
+set misses   {}
+set figures  {}
+set header   {Cause Cells "Area (um2)" "Share (%)"}
 
-puts ""
-foreach cause $causes {
-    if {[dict exists $examples $cause]} {
-        puts "[dict get $cause_name $cause], for example:"
-        foreach example [dict get $examples $cause] {
-            puts "  $example"
+# Each mode counts the cells that it times, under their cause in that mode.
+foreach mode $modes {
+    set causes {}
+    set idle   {}
+    dict for {name record} $cells {
+        if {[dict exists $record $mode]} {
+            lappend causes [lindex [dict get $record $mode] 2] [dict get $record area]
+        } else {
+            lappend idle [dict get $record area]
         }
     }
+    lassign [cause_rows $causes] rows areas total
+    lappend sections "The hold cells on paths timed in $mode mode are listed by cause below.\
+[llength $idle] further cells with [format %.1f [tcl::mathop::+ 0.0 {*}$idle]] um2 are not timed in this mode."
+    lappend sections [restructured $header $rows]
+    set passed [expr {100.0 * $total / $cell_area < $area_limit}]
+    lappend results "[expr {$passed ? "PASS" : "FAIL"}] area $mode: [share $total]% of the standard-cell area, limit under $area_limit"
+    if {!$passed} {
+        lappend misses "$mode over $area_limit%"
+    }
+    lappend figures "FIGURE hold_area_pct_$mode [share $total]"
 }
 
-if {[info exists ::env(HOLD_LIST)]} {
-    set channel [open $::env(HOLD_LIST) w]
-    puts $channel "# mode cell master area_um2 cause timed slack_ns startpoint endpoint"
-    foreach mode $modes {
-        if {[dict exists $records $mode]} {
-            dict for {cell record} [dict get $records $mode] {
-                puts $channel "$mode $cell $record"
-            }
+# As built, every cell once
+set causes {}
+dict for {name record} $cells {
+    lappend causes [dict get $record cause] [dict get $record area]
+}
+lassign [cause_rows $causes] rows areas total
+lappend sections "As built, each hold cell is counted once, under the cause of the mode and\
+corner where its hold slack is least. The table below gives the result."
+lappend sections [restructured $header $rows]
+set passed [expr {100.0 * $total / $cell_area < $area_limit}]
+lappend results "[expr {$passed ? "PASS" : "FAIL"}] area as built: [share $total]% of the standard-cell area, limit under $area_limit"
+if {!$passed} {
+    lappend misses "as built over $area_limit%"
+}
+
+# Against the allotments of the hold budget; the hand-off counts both
+# directions between fclk and lclk, and other clock pairs go with the rest.
+set groups [list \
+    "SRAM input pins"              2.5 {sram} \
+    "fclk and lclk hand-off"       1.0 {fclk-lclk lclk-fclk} \
+    "scan shift"                   2.5 {scan} \
+    "other clock pairs and other"  1.0 rest]
+set claimed {}
+set allotment_rows {}
+foreach {label allotment members} $groups {
+    set group_area 0.0
+    dict for {cause area} $areas {
+        if {$cause in $members || ($members eq "rest" && $cause ni $claimed)} {
+            set group_area [expr {$group_area + $area}]
         }
     }
-    close $channel
+    lappend claimed {*}$members
+    set result [expr {[share $group_area] <= $allotment ? "within" : "over, from the reserve"}]
+    lappend allotment_rows [list $label [share $group_area] [format %.1f $allotment] $result]
 }
+lappend allotment_rows [list reserve - 1.0 -] [list total [share $total] [format %.1f $area_limit] \
+    [expr {$passed ? "under the limit" : "over the limit"}]]
+lappend sections "The specification's hold budget divides the $area_limit% of standard-cell area\
+([format %.1f $cell_area] um2 here) by cause as below."
+lappend sections [restructured {Group "Share (%)" "Allotment (%)" Result} $allotment_rows]
+
+# Binding corners
+set binding [dict create]
+dict for {name record} $cells {
+    dict incr binding [dict get $record binding]
+}
+set binding_rows {}
+foreach mode $modes {
+    foreach corner $corners {
+        if {[dict exists $binding $corner/$mode]} {
+            lappend binding_rows [list $corner $mode [dict get $binding $corner/$mode]]
+        }
+    }
+}
+if {[dict exists $binding -]} {
+    lappend binding_rows [list - "not timed" [dict get $binding -]]
+}
+lappend sections "Each cell binds at the corner and mode of its least hold slack. The cells\
+bind as follows."
+lappend sections [restructured {Corner Mode Cells} $binding_rows]
+
+# Examples, the two tightest cells of each cause
+set examples {}
+foreach cause [lsort -command {apply {{a b} {expr {[cause_order $a] - [cause_order $b]}}}} [dict keys $areas]] {
+    set members {}
+    dict for {name record} $cells {
+        if {[dict get $record cause] eq $cause && [dict get $record slack] ne "-"} {
+            lappend members [list $name [dict get $record slack]]
+        }
+    }
+    foreach member [lrange [lsort -real -index 1 $members] 0 1] {
+        set name    [lindex $member 0]
+        set record  [dict get $cells $name]
+        lassign [split [dict get $record binding] /] corner mode
+        lassign [dict get $record $mode] - slack - start end
+        lappend examples [format "%s, %s (%s): %s to %s, %.3f ns at %s" [cause_label $cause] $name \
+                              [dict get $record master] $start $end $slack [dict get $record binding]]
+    }
+}
+lappend sections "The two tightest cells of each cause are these:"
+lappend sections [join [lmap example $examples {string cat "* " $example}] \n]
+
+# ----------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------
+
+set channel [open $summary_file w]
+puts $channel "Hold cells of [file tail $::env(HOLD_DATABASE)], timed at the corners $corners in\
+the modes $modes with the parasitics [join [lmap spef $::env(CHECK_SPEF) {file tail $spef}] {, }].\
+The standard-cell area, without macros, fillers and decaps, is [format %.1f $cell_area] um2.\n"
+puts $channel [join $sections \n\n]
+close $channel
+
+set channel [open $list_file w]
+puts $channel "# name master area_um2 cause mode binding slack_ns"
+puts $channel "# cause: sram, scan, other, untimed or the clock pair as launch-capture"
+puts $channel "# mode: the modes that time a hold path through the cell"
+puts $channel "# binding: corner/mode of the least hold slack"
+foreach name [lsort -dictionary [dict keys $cells]] {
+    set record [dict get $cells $name]
+    set modes_served [dict get $record modes]
+    set mode [expr {[llength $modes_served] == 2 ? "both" : ([llength $modes_served] ? $modes_served : "none")}]
+    set slack [dict get $record slack]
+    if {$slack ne "-"} {
+        set slack [format %.3f $slack]
+    }
+    puts $channel [format "%-14s %-22s %8.3f %-10s %-5s %-11s %s" $name [dict get $record master] \
+        [dict get $record area] [dict get $record cause] $mode [dict get $record binding] $slack]
+}
+close $channel
 
 # ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 
-foreach cause $causes {
-    figure hold_cells_$cause    [dict get $counts $cause]
-    figure hold_area_um2_$cause [format %.1f [dict get $areas $cause]]
-    figure hold_area_pct_$cause [format %.3f [expr {100.0 * [dict get $areas $cause] / $cell_area}]]
+dict for {cause area} $areas {
+    lappend figures "FIGURE hold_area_um2_[string map {- _to_} $cause] [format %.1f $area]"
 }
-figure hold_cells       $total_count
-figure hold_area_um2    [format %.1f $total_area]
-figure hold_area_pct    [format %.3f $total_share]
-figure stdcell_area_um2 [format %.1f $cell_area]
+lappend figures "FIGURE hold_cells [dict size $cells]" "FIGURE hold_area_um2 [format %.1f $total]" \
+    "FIGURE hold_area_pct [share $total]" "FIGURE stdcell_area_um2 [format %.1f $cell_area]"
+
+puts [join $sections \n\n]
 puts ""
 puts [join $figures \n]
-
-if {$total_share > $area_limit} {
-    lappend misses [format "hold cells take %.3f%% of standard-cell area, over %.1f%%" $total_share $area_limit]
-}
-foreach miss $misses {
-    puts "FAIL $miss"
-}
+puts [join $results \n]
 if {[llength $misses]} {
     puts "FAIL hold_report: [llength $misses] misses"
     exit 1

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------
+# corner_session.tcl
+# Final layout timed at one corner in one mode
+# ----------------------------------------------------------------------
+
+# The reports source this file from the project root once they have set
+# database, spef, corner and mode.
+
+set macros {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set domains {fclk lclk pclk rclk}
+
+proc give_up {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+set stdcell_view [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+set sram_view    [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
+set stdcell_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+read_liberty $stdcell_dir/sg13g2_stdcell_[dict get $stdcell_view $corner].lib
+foreach macro $macros {
+    read_liberty $sram_dir/${macro}_[dict get $sram_view $corner].lib
+}
+
+# ----------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------
+
+if {[file extension $database] ne ".odb" || ![file exists $database]} {
+    give_up "$database is not a layout database"
+}
+read_db $database
+
+# Before the tree is built, the registers hang straight on the clock mux
+# outputs and every insertion delay would read as that of one net.
+foreach domain $domains {
+    set root [get_pins -quiet u_clock_mux_$domain.mux/X]
+    if {![llength $root]} {
+        give_up "$database has no clock mux for $domain"
+    }
+    set direct 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $root] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+            incr direct
+        }
+    }
+    if {$direct} {
+        give_up "$direct register clock pins hang on the $domain clock mux, so $database has no clock tree"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+if {![file exists $spef]} {
+    give_up "the $corner parasitics $spef do not exist"
+}
+read_spef $spef
+
+# A SPEF of another layout still reads, with warnings only, so the
+# annotation of every driver is counted.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    give_up "the parasitic annotation of $spef could not be read"
+}
+if {$unannotated || $partial} {
+    give_up "$spef does not fit $database: $unannotated drivers lack parasitics and $partial have them in part"
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc constraints/bitplane_formatter_$mode.sdc
+
+# Port budgets in the constraints ask for clock arrivals, and a net keeps
+# the reduced parasitics of that moment, which set_load does not reach.
+# Reading the SPEF again brings the port loads in.
+read_spef $spef
