@@ -162,17 +162,23 @@ clean-flow:
 VIEW_DIR     := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
+VIEW_THREADS := 4
 
-VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(RESULTS)/6_final.odb $(LAYOUT_RUN) flow/views.tcl
+VIEW_SETTINGS = VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_DEF=$(RESULTS)/6_final.def
+VIEW_RUN      = $(VIEW_SETTINGS) $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl
 
 # Each corner is written in a session of its own, and its timing model from
-# the functional constraints without port drivers.
+# the functional constraints without port drivers. The parasitics are
+# extracted from the DEF in OpenROAD, as sign-off extracts them, because the
+# router's own extraction gave 2.2% more capacitance on this layout.
 views: finish
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/logs
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(DESIGN).v
+	VIEW_STEP=parasitics $(VIEW_SETTINGS) openroad -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl \
+	    > $(VIEW_DIR)/logs/parasitics.log 2>&1
 	VIEW_STEP=abstract $(VIEW_RUN) > $(VIEW_DIR)/logs/abstract.log 2>&1
+	VIEW_STEP=netlist $(VIEW_RUN) > $(VIEW_DIR)/logs/netlist.log 2>&1
 	for mode in $(VIEW_MODES); do \
 	    VIEW_STEP=sdc VIEW_MODE=$$mode $(VIEW_RUN) > $(VIEW_DIR)/logs/sdc_$$mode.log 2>&1 || exit 1; \
 	done
@@ -181,6 +187,92 @@ views: finish
 	    VIEW_STEP=corner VIEW_CORNER=$$corner $(VIEW_RUN) > $(VIEW_DIR)/logs/corner_$$corner.log 2>&1 || exit 1; \
 	done
 	ls $(VIEW_DIR)
+
+# ----------------------------------------------------------------------
+# View check and hand-off
+# ----------------------------------------------------------------------
+
+VIEW_CHECK_DIR := build/view-check
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_LOG    ?= build/signoff-run.log
+SIGNOFF_RUN    ?= runs/010-release.rst
+HANDOFF_DIR    := build/handoff
+
+.PHONY: view-check view-check-case handoff
+
+# The views are timed in OpenSTA, the timer of sign-off. The router's timer
+# takes the late clock arrival at a reference pin for the hold check of an
+# output, which put shift hold at typ 27 ps below sign-off's.
+VIEW_CHECK = VIEW_CHECK_REPORT=$(SIGNOFF_REPORT) sta -no_splash -exit scripts/view_check.tcl
+
+view-check: views
+	rm -rf $(VIEW_CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) $(VIEW_CHECK) > $(VIEW_CHECK_DIR)/view_check.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(VIEW_CHECK_DIR)/view_check.log; exit $$status
+
+# The kept bad SPEF replaces the slow one among links to the other views,
+# and the check must fail on it.
+VIEW_CASE_DIR := $(VIEW_CHECK_DIR)/view_check_quarter_resistance
+
+view-check-case: views
+	rm -rf $(VIEW_CASE_DIR)
+	mkdir -p $(VIEW_CASE_DIR)/views
+	for view in $(abspath $(wildcard $(VIEW_DIR)/$(DESIGN)*)); do ln -s $$view $(VIEW_CASE_DIR)/views/; done
+	rm $(VIEW_CASE_DIR)/views/$(DESIGN)_slow.spef
+	sed -f tests/cases/view_check_quarter_resistance.sed $(VIEW_DIR)/$(DESIGN)_slow.spef \
+	    > $(VIEW_CASE_DIR)/views/$(DESIGN)_slow.spef
+	VIEW_DIR=$(VIEW_CASE_DIR)/views VIEW_CHECK_DIR=$(VIEW_CASE_DIR) $(VIEW_CHECK) > $(VIEW_CASE_DIR).log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL view_check_quarter_resistance: the check passed"; exit 1; fi
+	grep -q "^FAIL slack .* slow" $(VIEW_CASE_DIR).log \
+	    || { echo "FAIL view_check_quarter_resistance: no slow slack failed"; exit 1; }
+	echo "PASS view_check_quarter_resistance: the check failed"
+
+HANDOFF_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
+                 $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+                 $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+                 $(DESIGN)_hold.rpt $(DESIGN)_hold_cells.txt
+
+# The DEF goes with the database because OpenROAD cannot read the router's
+# .odb. The manifest compares the delivered DEF and GDS with the files that
+# sign-off judged.
+handoff: views view-check hold-report
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(RESULTS)/6_final.def $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+	    $(HANDOFF_DIR)/
+	cp $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) $(HANDOFF_DIR)/
+	cp $(CHECK_DIR)/hold_report.txt $(HANDOFF_DIR)/$(DESIGN)_hold.rpt
+	cp $(CHECK_DIR)/hold_cells.txt $(HANDOFF_DIR)/$(DESIGN)_hold_cells.txt
+	verdict=$$(grep -m1 -o "^SIGNOFF [A-Z]* $(DESIGN).*" $(SIGNOFF_LOG)) \
+	    || { echo "FAIL handoff: $(SIGNOFF_LOG) holds no verdict line"; exit 1; }; \
+	judged_def=$$(grep -o '"[^"]*/6_final.def": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
+	judged_gds=$$(grep -o '"[^"]*/6_final.gds": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
+	[ -n "$$judged_def" ] && [ -n "$$judged_gds" ] \
+	    || { echo "FAIL handoff: $(SIGNOFF_REPORT) names no DEF or GDS"; exit 1; }; \
+	delivered_def=$$(sha256sum < $(HANDOFF_DIR)/$(DESIGN).def | cut -d' ' -f1); \
+	delivered_gds=$$(sha256sum < $(HANDOFF_DIR)/$(DESIGN).gds | cut -d' ' -f1); \
+	changed=$$(git status --porcelain --untracked-files=no | cut -c4- | tr '\n' ' '); \
+	{ \
+	    echo "design          $(DESIGN)"; \
+	    echo "commit          $$(git rev-parse HEAD)"; \
+	    echo "work tree       $${changed:+modified: }$${changed:-clean}"; \
+	    echo "sign-off run    $(SIGNOFF_RUN), $$(sed -n 's/.*"release": \(true\|false\).*/release \1/p' $(SIGNOFF_REPORT) | head -1)"; \
+	    echo "verdict         $$verdict"; \
+	    echo "report          $(SIGNOFF_REPORT)"; \
+	    echo "report verdict  $$(grep -o '"verdict": "[A-Z]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4)"; \
+	    echo "report sha256   $$(sha256sum < $(SIGNOFF_REPORT) | cut -d' ' -f1)"; \
+	    echo "judged DEF      $$judged_def"; \
+	    echo "delivered DEF   $$([ "$$judged_def" = "$$delivered_def" ] && echo same || echo different)"; \
+	    echo "judged GDS      $$judged_gds"; \
+	    echo "delivered GDS   $$([ "$$judged_gds" = "$$delivered_gds" ] && echo same || echo different)"; \
+	    echo ""; \
+	    (cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES)); \
+	} > $(HANDOFF_DIR)/manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt
 
 # ----------------------------------------------------------------------
 # Layout picture
