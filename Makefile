@@ -469,10 +469,23 @@ tile-width-check:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
-.PHONY: tile-width-check floorplan-check floorplan-check-case bench function-signoff early-signoff ci-layout ci signoff
+.PHONY: tile-width-check floorplan-check floorplan-check-case bench bench-case function-signoff early-signoff \
+        ci-function ci-layout ci signoff
 
 bench:
 	scripts/run_bench.sh
+
+BENCH_CASE_DIR ?= build/tb-case
+
+# The kept bad input must stop the scheduler run through the order assertion.
+bench-case:
+	mkdir -p $(BENCH_CASE_DIR)
+	BENCH_DIR=$(BENCH_CASE_DIR) BENCH_CASE=tests/cases/scheduler_order_swapped.sv scripts/run_bench.sh scheduler \
+	    > $(BENCH_CASE_DIR)/scheduler_order_swapped.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL scheduler_order_swapped: the bench passed"; exit 1; fi
+	grep -q "eligible_timers_ordered: timer falls" $(BENCH_CASE_DIR)/tb/verilator/scheduler.log \
+	    || { echo "FAIL scheduler_order_swapped: the bench failed without eligible_timers_ordered"; exit 1; }
+	echo "PASS scheduler_order_swapped: eligible_timers_ordered failed"
 
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-ci

@@ -178,7 +178,8 @@ project's own checks, and numbered runs are the records in runs/.
      - serious
      - Only fully loaded blocks compete for a reset, and a block loaded after
        its timer fell below 0 sets STATUS.LATE_RESET.
-     - ``bench test=sequencer``, ``bench test=scheduler`` (LATE_RESET and eligibility)
+     - ``bench test=sequencer``, ``bench test=scheduler`` (LATE_RESET and eligibility),
+       testbench assertion eligible_timers_ordered in every ``make bench`` run
    * - DR-20
      - At TILE_WIDTH 64 the corner turn would lose a color, because the next
        color is read into the plane registers before a 64-pixel tile fills a

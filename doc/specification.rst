@@ -1036,6 +1036,27 @@ choice is the lowest eligible timer of the previous cycle, lowest block number
 on ties. The testbench adds its own assertions on the handshakes and on
 staging.
 
+Every RTL assertion is held off while core_reset is high and until it has
+been seen high at an fclk edge (in load_formatter also core_reset_lclk at an
+lclk edge). Until then a simulation from a random start state holds random
+flops. The flags that record this feed only the assertions, so synthesis
+removes them and the netlist does not change.
+
+The testbench assertion eligible_timers_ordered, bound into reset_scheduler,
+checks that the timer of an eligible block never falls with the block number.
+The rule follows from the sequencing of section 2.8. Blocks are loaded in
+block order, entry after entry, and the first row of a block waits until its
+reset for the previous entry has been issued. Every block of an entry takes
+the same duration and all timers count down together, so the blocks of one
+entry become eligible in block order, are reset in that order, and keep
+timers that rise with the block number. A lower-numbered block that already
+holds the next entry was fully loaded at least 48 row times after every
+higher-numbered block still waiting for the current one. Had such a waiting
+block been eligible in that time, it would have been reset, so it joins the
+eligible set only when its timer reaches 0, at or above the other's. Two
+comparator mutants of reset_scheduler change the winner only where this rule
+is broken, and they remain survivors.
+
 12.3 Flow runs and own scripts
 ------------------------------
 
@@ -1093,5 +1114,7 @@ Cell area after scan        673,000 um2
 
 The plan's 31,000 cells are corrected to about 25,000 by this count (run 001).
 From the freeze on, a change to the RTL needs a reason from a report, the
-review table or a failing test.
+review table or a failing test. The one change since, which holds the
+assertions off until reset has acted, followed a failing run from a random
+start and leaves the synthesized netlist unchanged (run 009).
 

@@ -25,6 +25,7 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 006    837fd52     bench          -          -        -          -         -         -            mutants 28 of 30
 007    70b2729     sign-off       +1.101     0        +0.060     0         0         687,660      crossings, latches, bench
 008    4bf6673     sign-off       +1.034     0        +0.049     0         0         690,366      SIGNOFF PASS
+009    -           bench          -          -        -          -         -         -            random start, order check
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's

@@ -7,12 +7,17 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
+# BENCH_DIR moves the build, BENCH_CASE adds a file of a bad input
+root=${BENCH_DIR:-build}
+build=$root/tb/verilator
+
+# The list adds the order check bound into reset_scheduler, which sign-off's
+# bench must leave out because it reaches inside the design.
 files=tb/files.f
 
 # Another tile width builds from a copy of the top with its default changed
 if [ -n "${TILE_WIDTH:-}" ]; then
-    build=build/tb-w$TILE_WIDTH/verilator
+    build=$root/tb-w$TILE_WIDTH/verilator
     mkdir -p "$build"
     sed -E "s/(parameter int TILE_WIDTH = )[0-9]+/\1$TILE_WIDTH/" rtl/bitplane_formatter.sv > "$build/top.sv.new"
     grep -qE "parameter int TILE_WIDTH = $TILE_WIDTH\b" "$build/top.sv.new" \
@@ -33,22 +38,30 @@ models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 )
 
-# Runs named as arguments ("core_reset" or "reset_length +seed=2"), else all
+# Runs named as arguments ("core_reset" or "reset_length +seed=2"), else all.
+# The last run starts from a random state, which sign-off's bench list leaves
+# to its gate-level runs, so that its own starts stay as it draws them.
 if [ $# -eq 0 ]; then
-    set -- workload capture registers core_reset pixel_reset register_reset \
-           reset_length "reset_length +seed=2" write_stall markers sequencer scheduler
+    set -- workload capture registers core_reset pixel_reset register_reset reset_length \
+           "reset_length +seed=2" write_stall markers sequencer scheduler \
+           "reset_length +seed=2 +verilator+rand+reset+2 +verilator+seed+4"
 fi
 
 # Build
+cases=()
+if [ -n "${BENCH_CASE:-}" ]; then
+    cases=("$BENCH_CASE")
+fi
 mkdir -p "$build"
-if [ ! -x "$build/obj/bench" ] || [ -n "$(find tb rtl "$build" -maxdepth 1 -newer "$build/obj/bench" -name '*.sv' | head -1)" ]; then
+if [ ! -x "$build/obj/bench" ] \
+    || [ -n "$(find tb rtl "$build" "${cases[@]}" -maxdepth 1 -newer "$build/obj/bench" -name '*.sv' | head -1)" ]; then
     verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
         -Wno-INITIALDLY -Wno-WAITCONST -Wno-SPECIFYIGN \
         --x-initial unique --x-assign unique \
-        --top-module bitplane_formatter_tb --Mdir "$build/obj" -o bench -j 8 \
+        --top-module bitplane_formatter_tb --Mdir "$build/obj" -o bench -j 4 \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-split-cfuncs 1000 \
-        "${models[@]}" -f "$files" > "$build/build.log" 2>&1 \
+        "${models[@]}" -f "$files" "${cases[@]}" > "$build/build.log" 2>&1 \
         || { grep -m 5 '%Error' "$build/build.log"; exit 1; }
 fi
 
