@@ -10,62 +10,174 @@ Bit-Plane Formatter: Integration Notes
 1 Block
 =======
 
-The bit-plane formatter is a flat hard block in IHP SG13G2. It takes video from
-the scaler on pclk, writes bit-planes to frame memory through a 128-bit memory
-port on fclk, and loads them into the micromirror array over the load bus on
-lclk. Its ports and registers are defined in the interface specification, and
-its internal structure, floorplan and budgets in the design specification.
+The bit-plane formatter is a flat hard block in IHP SG13G2, 2,021.28 um wide
+and 1,443.96 um high. It takes video from the scaler on pclk, writes
+bit-planes to frame memory through a 128-bit memory port on fclk, and loads
+them into the micromirror array over the load bus on lclk. Its ports and
+registers are defined in the interface specification, and its internal
+structure, floorplan and budgets in the design specification.
 
-2 Views
-=======
+Every figure in these notes comes from the layout of commit 4bf6673, whose
+whole sign-off run (record Run 008: Whole Sign-off, in runs/) ended in
+SIGNOFF PASS.
 
-The views below are built from a clean checkout by ``make views`` and written
-under build/views/, which is never committed.
+2 Hand-off
+==========
 
-=========  ==============================================  ==========================================
-View       Content                                         Corners and modes
-=========  ==============================================  ==========================================
-GDS        merged layout with standard cells and SRAMs
-LEF        abstract with pins, routing obstructions and
-           power pins on TopMetal1
-Liberty    timing model of the routed block                slow (1.08 V, 125 C), typical (1.20 V,
-                                                           25 C), fast (1.32 V, -40 C)
-netlist    routed Verilog netlist with the scan chains
-SPEF       parasitics of the routed block                  maximum RC at slow, minimum RC at fast,
-                                                           typical
-SDC        constraints of the block                        func and shift
-=========  ==============================================  ==========================================
+``make handoff`` writes the hand-off files into build/handoff/ from the final
+routed database. They are never committed. The files are listed below.
 
-The fast corner uses the kit's fast SRAM views, which are characterised at
--55 C. The Liberty model leaves out the paths inside the block, including the
-fclk-to-lclk hand-off (section 3).
+==================================  ==========================================================
+File                                Content
+==================================  ==========================================================
+bitplane_formatter.odb              routed database in the router's own format
+bitplane_formatter.def              routed design, the exchange format for OpenROAD
+bitplane_formatter.gds              layout merged with the standard cells and SRAMs
+bitplane_formatter.lef              abstract with signal pins, supply pins and obstructions
+bitplane_formatter.v                routed netlist with the scan chains stitched
+bitplane_formatter_slow.lib         timing model at 1.08 V, 125 C
+bitplane_formatter_typ.lib          timing model at 1.20 V, 25 C
+bitplane_formatter_fast.lib         timing model at 1.32 V, -40 C
+bitplane_formatter_slow.spef        parasitics of the routed block at the slow corner
+bitplane_formatter_typ.spef         parasitics at the typical corner
+bitplane_formatter_fast.spef        parasitics at the fast corner
+bitplane_formatter_func.sdc         constraints of the functional mode
+bitplane_formatter_shift.sdc        constraints of the scan shift mode
+bitplane_formatter_hold.rpt         hold cells and their area by cause in each mode, against
+                                    the specification's 8% of standard-cell area
+bitplane_formatter_hold_cells.txt   every hold cell with its mode, master, area, cause and path
+manifest.txt                        commit, sign-off run and SHA-256 of every file above
+==================================  ==========================================================
+
+The .odb is written by the router's program in its own format, which
+OpenROAD cannot read. The DEF carries the same placement, routing and supply
+wiring and is the exchange format for OpenROAD and the other open tools.
+The SPEF of each corner holds the parasitics as sign-off extracts them at that
+corner. The fast corner uses the kit's fast SRAM views, which are
+characterised at -55 C.
+
+The SDC of each mode is written as the timer reads it after clock tree
+synthesis, with propagated clocks and every port delay referred to a register
+near the mean clock arrival of its domain (section 3.2). The Liberty models
+leave out every path inside the block, the fclk-to-lclk hand-off included, so
+the chip must time the block flat with its netlist and SPEF (section 3.3).
+They are written from the functional constraints only, so shift mode has no
+model and is timed flat as well. Their setup and hold arcs already contain
+the block's 5% derate, and their clock-to-output arcs contain none, so the
+chip applies its own derate to those. ``make view-check`` times the delivered
+netlist, SPEF and SDC of each mode and corner in OpenSTA, and fails unless
+every worst slack lies within 10 ps of sign-off's and every port arc of the
+models within 10 ps of flat timing. The reset inputs are the exception. Their
+bound is a maximum delay that no Liberty check arc can carry, so the model
+reads them 0.27 to 0.91 ns more optimistic than flat timing, and the chip
+must keep the bound of the constraints on them.
 
 3 Clocks
 ========
 
-The five clocks enter at pins in the centre of the south edge. lclk must be
-fclk divided by two with rising edges aligned at the block's pins, because
-the 128-bit hand-off from fclk to lclk inside the block is timed as a
-synchronous path in both directions. pclk and rclk are asynchronous to every
-other clock, and tclk is used only in shift mode. The periods and the block's
-insertion delay limits are listed below. The limits hold at every corner, so
-the chip can balance the memory controller and the array interface against
-them.
+3.1 Periods
+-----------
 
-=======  ===========  =====================  ========================================
-Clock    Period (ns)  Insertion, max (ns)    Note
-=======  ===========  =====================  ========================================
-fclk     8.510        2.7                    fclk and lclk within 0.3 ns of each other
-lclk     17.020       2.7                    fclk/2, rising edges aligned with fclk
-pclk     15.384       2.7                    asynchronous
-rclk     40.000       2.7                    asynchronous
-tclk     50.000       3.5                    shift mode only
-=======  ===========  =====================  ========================================
+The five clocks enter at pins in the centre of the south edge (section 8.2).
+pclk and rclk are asynchronous to every other clock, and tclk is used only in
+shift mode. The periods and the specification's insertion limits are listed
+below.
 
-Any offset between fclk and lclk at the block's pins adds to the block's own
-match of 0.3 ns and counts directly against the hand-off. The chip must keep
-the two aligned at the pins and check the hand-off with flat timing over the
-block's netlist and SPEF.
+=======  ===========  ===================  =====================================
+Clock    Period (ns)  Insertion, max (ns)  Relation
+=======  ===========  ===================  =====================================
+fclk     8.510        2.7                  main clock
+lclk     17.020       2.7                  fclk/2, rising edges aligned at pins
+pclk     15.384       2.7                  asynchronous
+rclk     40.000       2.7                  asynchronous
+tclk     50.000       3.5                  shift mode only
+=======  ===========  ===================  =====================================
+
+3.2 Insertion
+-------------
+
+The table gives the mean clock arrival at the registers of each domain, from
+its pin, as sign-off measured it in Run 008 with extracted parasitics. fclk,
+lclk, pclk and rclk are measured in func, and tclk in shift. The chip's trees
+balance the memory controller and the array interface against these figures,
+because every port budget of the block counts from the mean arrival at its
+port registers.
+
+=======  ==========  ==========  ==========  ==========
+Clock    Slow (ns)   Typ (ns)    Fast (ns)   Limit (ns)
+=======  ==========  ==========  ==========  ==========
+fclk     1.634       1.039       0.696       2.7
+lclk     1.557       0.997       0.678       2.7
+pclk     0.970       0.620       0.425       2.7
+rclk     0.687       0.436       0.297       2.7
+tclk     1.640       1.040       0.701       3.5
+=======  ==========  ==========  ==========  ==========
+
+The clock report (``make clock-report``) of the same layout gives the spread
+over every sink of each domain, SRAM clock pins included, below. Its
+arrivals are late arrivals with the constraints' 5% derate, so its means lie
+about 5% above the figures above. Skew is the spread of the late arrivals,
+and the last column the spread from the earliest early arrival to the latest
+late one, which the specification holds to 0.6 ns.
+
+=====  ======  =====  ========  =========  ========  =========  ==================
+Clock  Corner  Sinks  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Early to late (ns)
+=====  ======  =====  ========  =========  ========  =========  ==================
+fclk   slow    5784   1.599     1.715      1.795     0.196      0.348
+fclk   typ     5784   1.018     1.090      1.146     0.128      0.225
+fclk   fast    5784   0.673     0.731      0.785     0.112      0.176
+lclk   slow    148    1.614     1.634      1.656     0.042      0.196
+lclk   typ     148    1.028     1.046      1.063     0.035      0.133
+lclk   fast    148    0.684     0.712      0.726     0.042      0.107
+pclk   slow    911    1.003     1.017      1.036     0.033      0.128
+pclk   typ     911    0.640     0.650      0.660     0.020      0.081
+pclk   fast    911    0.437     0.446      0.455     0.018      0.059
+rclk   slow    132    0.701     0.720      0.724     0.024      0.090
+rclk   typ     132    0.443     0.457      0.460     0.017      0.059
+rclk   fast    132    0.300     0.311      0.314     0.014      0.042
+tclk   slow    6975   1.590     1.722      1.824     0.234      0.385
+tclk   typ     6975   1.004     1.093      1.163     0.159      0.254
+tclk   fast    6975   0.686     0.736      0.797     0.112      0.177
+=====  ======  =====  ========  =========  ========  =========  ==================
+
+3.3 Alignment of lclk to fclk
+-----------------------------
+
+lclk must be fclk divided by two, with its rising edges aligned with rising
+edges of fclk at the block's pins. The 128-bit hand-off from fclk to lclk and
+the few bits that return are timed inside the block as synchronous paths in
+both directions, with both clocks starting at time 0 at their pins. An offset
+at the pins moves every one of these checks. When lclk arrives late, the hold
+of fclk-to-lclk paths and the setup of lclk-to-fclk paths lose the offset.
+When it arrives early, the setup of fclk-to-lclk paths and the hold of
+lclk-to-fclk paths lose it.
+
+The table gives, for each corner, the block's own offset (mean lclk arrival
+less mean fclk arrival, section 3.2) and the worst slack of the paths between
+the two clocks with the pins aligned. The slacks are from the timing of
+Run 008 and already contain the block's own offset, the 5% derate and the
+setup and hold uncertainties. The last two columns are the offsets at the
+pins that use up the smaller slack in each direction.
+
+======  ==========  ============  ===========  ============  ===========  =========  ==========
+Corner  Own offset  fclk to lclk  fclk to      lclk to fclk  lclk to      lclk late  lclk early
+        (ns)        setup (ns)    lclk hold    setup (ns)    fclk hold    by at      by at
+                                  (ns)                       (ns)         most (ns)  most (ns)
+======  ==========  ============  ===========  ============  ===========  =========  ==========
+slow    -0.076      6.017         0.469        2.627         0.518        0.469      0.518
+typ     -0.042      6.795         0.265        4.964         0.308        0.265      0.308
+fast    -0.018      7.226         0.150        6.235         0.176        0.150      0.176
+======  ==========  ============  ===========  ============  ===========  =========  ==========
+
+The fast corner binds. At every corner the rising edge of lclk at its pin must
+therefore lie between 0.176 ns before and 0.150 ns after the matching rising
+edge of fclk at its pin, the chip's own skew and on-chip variation included.
+The fclk-to-lclk hold path with the least slack runs from
+``u_load_formatter.handoff_data[114]$_DFF_P_`` to
+``u_load_formatter.load_data[114]$_DFF_P_``, and the lclk-to-fclk one from
+``u_load_formatter.lclk_toggle$_DFF_P_`` to
+``u_load_formatter.lclk_toggle_seen$_DFF_P_``. The chip must confirm the
+alignment with flat timing over the block's netlist and SPEF.
 
 4 Resets
 ========
@@ -151,50 +263,314 @@ An access takes about 10 rclk cycles when the table it needs is free.
 8 Pins
 ======
 
-The pixel input is on the west edge, the memory port on the central 1,000 um
-of the north edge, and the load bus on the east edge. The register port,
-resets and scan ports are on the south edge, with the five clock pins at its
-centre. The design specification, section 7.5, lists every group with its pin
-count.
+8.1 Signal pins
+---------------
 
-9 Power
+Every signal pin is a shape 0.20 um wide and 0.72 um deep on the die edge,
+on Metal2 along the north and south edges and on Metal3 along the east and
+west edges. The
+pixel input is on the west edge, the memory port on the central 1,000 um of
+the north edge and the load bus on the east edge. The register port, the
+resets and the scan ports are on the south edge, with the five clocks at its
+centre.
+
+The table below was generated by scripts/pin_table.tcl from the final DEF of
+the signed-off layout, with the command
+``tclsh scripts/pin_table.tcl DEF build/integration SRAM_LEF...``, which
+writes it to build/integration/pins.rst. Positions are pin centres in um along
+the edge, x on the north and south edges and y on the east and west edges.
+Groups are listed in the order of their first pin, from west to east or from
+south to north. Pitch is the closest spacing between a pin of the group and
+its neighbour on the edge. Order tells whether the bits of a bus follow their
+index along the edge, and the last column names the groups that have pins
+between the first and last pin of the group.
+
+=====  =================  ====  ======  =======  =======  =====  ==========  ============================================================================================
+Side   Group              Pins  Layer   From     To       Pitch  Order       Interleaved
+=====  =================  ====  ======  =======  =======  =====  ==========  ============================================================================================
+west   pix_data           24    Metal3  171.78   331.38   0.84   mixed       pix_frame_start, pix_line_start, pix_valid
+west   pix_line_start     1     Metal3  202.02   202.02   0.84   -           -
+west   pix_frame_start    1     Metal3  216.30   216.30   0.84   -           -
+west   pix_valid          1     Metal3  217.14   217.14   0.84   -           -
+north  mem_rd_data        128   Metal2  511.20   828.96   0.96   mixed       -
+north  mem_rd_valid       1     Metal2  856.80   856.80   6.72   -           -
+north  mem_rd_ready       1     Metal2  863.52   863.52   6.72   -           -
+north  mem_wr_data        128   Metal2  972.00   1510.56  0.96   mixed       mem_rd_req_addr, mem_rd_req_ready, mem_rd_req_valid, mem_wr_addr, mem_wr_ready, mem_wr_valid
+north  mem_wr_addr        24    Metal2  1119.84  1182.24  0.96   mixed       mem_wr_data, mem_wr_ready, mem_wr_valid
+north  mem_wr_valid       1     Metal2  1128.48  1128.48  0.96   -           -
+north  mem_wr_ready       1     Metal2  1136.16  1136.16  0.96   -           -
+north  mem_rd_req_addr    24    Metal2  1196.64  1356.96  0.96   mixed       mem_rd_req_ready, mem_rd_req_valid, mem_wr_data
+north  mem_rd_req_ready   1     Metal2  1308.00  1308.00  2.88   -           -
+north  mem_rd_req_valid   1     Metal2  1312.80  1312.80  0.96   -           -
+east   load_reset_block   4     Metal3  774.06   776.58   0.84   ascending   -
+east   load_reset_strobe  1     Metal3  777.42   777.42   0.84   -           -
+east   load_row           10    Metal3  778.26   785.82   0.84   ascending   -
+east   load_strobe        1     Metal3  786.66   786.66   0.84   -           -
+east   load_data          128   Metal3  989.10   1095.78  0.84   mixed       -
+south  scan_in            6     Metal2  823.20   828.00   0.96   ascending   -
+south  scan_en            1     Metal2  907.68   907.68   53.76  -           -
+south  scan_out           6     Metal2  961.44   966.24   0.96   descending  -
+south  scan_mode          1     Metal2  967.20   967.20   0.96   -           -
+south  rst_reg_n          1     Metal2  968.16   968.16   0.96   -           -
+south  rst_pix_n          1     Metal2  969.12   969.12   0.96   -           -
+south  rst_core_n         1     Metal2  970.08   970.08   0.96   -           -
+south  pclk               1     Metal2  1007.52  1007.52  5.76   -           -
+south  tclk               1     Metal2  1013.28  1013.28  0.96   -           -
+south  fclk               1     Metal2  1014.24  1014.24  0.96   -           -
+south  rclk               1     Metal2  1016.16  1016.16  0.96   -           -
+south  lclk               1     Metal2  1017.12  1017.12  0.96   -           -
+south  reg_ack            1     Metal2  1050.72  1050.72  0.96   -           -
+south  reg_rdata          32    Metal2  1051.68  1274.40  0.96   mixed       reg_addr, reg_req, reg_wdata, reg_write
+south  reg_req            1     Metal2  1059.36  1059.36  0.96   -           -
+south  reg_addr           12    Metal2  1076.64  1138.08  0.96   mixed       reg_rdata, reg_wdata, reg_write
+south  reg_wdata          32    Metal2  1077.60  1416.48  0.96   mixed       reg_addr, reg_rdata, reg_write
+south  reg_write          1     Metal2  1114.08  1114.08  1.92   -           -
+=====  =================  ====  ======  =======  =======  =====  ==========  ============================================================================================
+
+The placer did not keep the bits of most buses in index order, and the memory
+write channel shares its span with the read requests. The chip must connect
+every bit at the position that the LEF and DEF give it.
+
+8.2 Clock pins
+--------------
+
+The five clock pins sit within 10 um of each other at the centre of the south
+edge, as listed below from west to east (same script,
+build/integration/clock_pins.rst).
+
+====  =====  ======  =======  ====  ===========
+Pin   Side   Layer   x        y     Size (um)
+====  =====  ======  =======  ====  ===========
+pclk  south  Metal2  1007.52  0.36  0.20 x 0.72
+tclk  south  Metal2  1013.28  0.36  0.20 x 0.72
+fclk  south  Metal2  1014.24  0.36  0.20 x 0.72
+rclk  south  Metal2  1016.16  0.36  0.20 x 0.72
+lclk  south  Metal2  1017.12  0.36  0.20 x 0.72
+====  =====  ======  =======  ====  ===========
+
+9 Keep-outs and Layers
+======================
+
+The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
+over the whole outline. The chip must place no cell inside the outline and
+route nothing across it on those layers. It connects only at the signal pins
+on the die edge and at the supply straps on TopMetal1 (section 10). The
+layers are used as follows.
+
+=========  ==========  ==============================================  ===========================
+Layer      Direction   Use in the block                                Use by the chip over it
+=========  ==========  ==============================================  ===========================
+Metal1     horizontal  standard-cell rails, no routed signal wire      none
+Metal2     vertical    signals, pins on the north and south edges      none
+Metal3     horizontal  signals, pins on the east and west edges        none
+Metal4     vertical    signals, SRAM supply pins                       none
+Metal5     horizontal  signals, straps over the SRAM supply pins       none
+TopMetal1  vertical    supply straps, the block's supply pins          TopVia2 onto the straps
+TopMetal2              not used                                        free over the whole block
+=========  ==========  ==============================================  ===========================
+
+Signals were routed on Metal2 to Metal5 (Run 008 counts no wire on Metal1,
+TopMetal1 or TopMetal2), within the specification's Metal1 to Metal5.
+TopMetal2 holds neither a shape nor an obstruction of the block, so the
+chip's grid and its long signals may cross the block on it anywhere.
+
+Inside the block the eight SRAMs are placed as listed below (same script,
+build/integration/keepouts.rst). Each has a placement keep-out of 30 um on
+every side, cut off at the core edge 22.56 um inside the die, and the DEF
+holds these eight placement blockages and no routing blockage. The SRAMs
+obstruct Metal1 to Metal4 over their area, which is already covered by the
+block's own obstruction.
+
+================================  ===============================  ===========  =======  =======  =======  =======
+Instance                          Master                           Orientation  x0       y0       x1       y1
+================================  ===============================  ===========  =======  =======  =======  =======
+u_bank_arbiter.bank0.macro        RM_IHPSG13_1P_512x64_c2_bm_bist  R0           22.56    1096.20  807.04   1287.54
+u_bank_arbiter.bank1.macro        RM_IHPSG13_1P_512x64_c2_bm_bist  R0           1213.92  1096.20  1998.40  1287.54
+u_bank_arbiter.bank2.macro        RM_IHPSG13_1P_512x64_c2_bm_bist  MX           22.56    582.12   807.04   773.46
+u_bank_arbiter.bank3.macro        RM_IHPSG13_1P_512x64_c2_bm_bist  MX           1213.92  582.12   1998.40  773.46
+u_degamma.degamma_blue.macro      RM_IHPSG13_1P_256x16_c2_bm_bist  MX           555.84   22.68    792.64   141.46
+u_degamma.degamma_green.macro     RM_IHPSG13_1P_256x16_c2_bm_bist  MX           288.96   22.68    525.76   141.46
+u_degamma.degamma_red.macro       RM_IHPSG13_1P_256x16_c2_bm_bist  MX           22.56    22.68    259.36   141.46
+u_sequencer.sequence_table.macro  RM_IHPSG13_1P_512x32_c2_bm_bist  MX           1582.08  22.68    1998.72  214.02
+================================  ===============================  ===========  =======  =======  =======  =======
+
+10 Power
+========
+
+10.1 Supply pins
+----------------
+
+The block has one supply pair, VDD and VSS, and the SRAM array supply joins
+VDD inside the block. Its supply pins are vertical TopMetal1 straps that run
+over the full core height, VDD and VSS alternating every 50.4 um. The straps
+are listed below (same script, build/integration/supply_pins.rst), with x
+the strap centre and y its extent, in um.
+
+===  =========  ======  =====  ======  =======  =======  ======  =======
+Net  Layer      Straps  Width  Pitch   First x  Last x   y from  y to
+===  =========  ======  =====  ======  =======  =======  ======  =======
+VDD  TopMetal1  19      4.00   100.80  98.16    1912.56  22.46   1421.50
+VSS  TopMetal1  20      4.00   100.80  47.76    1962.96  22.05   1421.91
+===  =========  ======  =====  ======  =======  =======  ======  =======
+
+The chip's grid connects to every strap from TopMetal2 through TopVia2.
+
+10.2 IR drop
+------------
+
+The specification's limit of 3% per rail (36 mV at 1.20 V) is the block's
+share of the static drop, measured from its TopMetal1 pins. Sign-off analysed
+it in Run 008 at the power of the testbench workload (40.27 mW at the typical
+corner), with an ideal supply held on every TopMetal1 pin shape over its full
+length, 19 VDD and 20 VSS straps. The results are listed below.
+
+======  ===============  ========  ===============================================  ==================
+Rail    Worst drop (mV)  Share     Worst instance                                   At (x, y in um)
+======  ===============  ========  ===============================================  ==================
+VDD     0.749            0.062%    ``u_bank_arbiter.bank_write_data[187]$_DFF_P_``  850.61, 781.97
+VSS     0.521            0.043%    ``u_sequencer.memory_write_data[20]$_DFFE_PP_``  1533.54, 121.26
+======  ===============  ========  ===============================================  ==================
+
+These figures leave out everything above the straps. The chip's budget must
+cover the drop of its own grid down to the TopMetal1 pins, together with the
+drop along each strap between the chip's TopVia2 connections, which the
+analysis took as zero. As an estimate from the mean current, a VDD strap
+carries about 1.77 mA (40.27 mW at 1.20 V over 19 straps) along 1,399 um of
+TopMetal1 at 0.021 ohm per square and 4 um width. Fed only at its two ends it
+drops i r L^2 / 8, about 1.6 mV (0.14%) at its middle. The drop falls with
+the square of the spacing of the chip's connections along the strap.
+
+11 Scan
 =======
 
-The block has one supply pair, VDD and VSS, on vertical TopMetal1 straps that
-form its power pins. TopMetal2 is left to the chip, whose grid connects to
-those pins. Inside the block the static IR drop stays within 3% of the supply
-on each rail, measured from the TopMetal1 pins at the power of the workload
-run. This 3% is the block's share only. The drop of the chip grid up to the
-block's pins adds to it, and the chip budget must allow for both.
+11.1 Chains
+-----------
 
-10 Scan
-=======
+Six chains run from scan_in[i] to scan_out[i] through every one of the 6,964
+flops, with lengths within one flop of each other. A lockup latch
+(sg13g2_dllrq_1, transparent while the clock of the flop before it is low)
+stands at every change of clock tree. The chains are listed below from the
+chain listing that the stitch writes beside the final database
+(scan_chains.txt). Flop counts leave out the latches, and the domains are
+those of the functional clock that each flop has outside shift.
 
-Six chains run from scan_in[i] to scan_out[i], balanced within one flop.
-scan_mode and scan_en are static within a mode, and only the two modes below
-are defined and timed.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 7 20 30 30
 
-=======  =========  =======  ==========================================
-Mode     scan_mode  scan_en  Clocks
-=======  =========  =======  ==========================================
-func     0          0        fclk, lclk, pclk, rclk
-shift    1          1        tclk at 50 ns on every flop
-=======  =========  =======  ==========================================
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Domains in order (flops)
+     - First flop
+     - Last flop
+   * - 0
+     - 1,161
+     - 1
+     - fclk (250), pclk (911)
+     - ``u_dither.operand_line_start$_DFF_P_``
+     - ``u_pixel_fifo.entries[366]$_DFFE_PP_``
+   * - 1
+     - 1,161
+     - 0
+     - fclk
+     - ``u_pixel_fifo.marker_error$_DFF_P_``
+     - ``u_corner_turn.pending_words[80]$_DFF_P_``
+   * - 2
+     - 1,161
+     - 0
+     - fclk
+     - ``u_corner_turn.g_plane_column[2].column[9]$_DFF_P_``
+     - ``u_corner_turn.pending_words[144]$_DFF_P_``
+   * - 3
+     - 1,161
+     - 0
+     - fclk
+     - ``u_corner_turn.g_plane_column[6].column[9]$_DFF_P_``
+     - ``u_memory_port.write_skid_data[97]$_DFFE_PP_``
+   * - 4
+     - 1,160
+     - 2
+     - rclk (131), lclk (147), fclk (882)
+     - ``u_register_file.hold_wdata[28]$_DFFE_PP_``
+     - ``u_corner_turn.g_plane_column[6].column[238]$_DFF_P_``
+   * - 5
+     - 1,160
+     - 0
+     - fclk
+     - ``u_memory_port.write_skid_data[30]$_DFFE_PP_``
+     - ``u_memory_port.mem_wr_data[41]$_DFFE_PP_``
 
-In shift the SRAMs are disabled and keep their contents, and every internal
-reset is held inactive. In func scan_in is ignored and scan_out is 0 or the
-last flop of its chain. Capture with scan_mode = 1 and scan_en = 0 is not a
-constrained mode of the block. The SRAM BIST ports are tied inactive, so the
-SRAMs are tested neither by the chains nor by BIST.
+The latches are scan_lockup_0_0 (chain 0, from fclk to pclk), scan_lockup_4_1
+(chain 4, from rclk to lclk) and scan_lockup_4_2 (chain 4, from lclk to
+fclk). A full load or unload takes 1,161 tclk cycles, 58.05 us at 50 ns.
 
-11 Status
-=========
+11.2 Shift
+----------
 
-The delivered views come from the layout of commit 4bf6673, whose whole
-sign-off run is record 008 in runs/. Its figures for cell count, area,
-utilization, insertion delay and skew, timing in both modes at every corner,
-hold-cell area by cause and IR drop are given there and in the README's
-table of targets. The block's own clock insertion at the slow corner is
-1.72 ns on fclk, 1.61 ns on lclk, 1.01 ns on pclk, 0.72 ns on rclk and
-1.75 ns on tclk, which the chip's trees balance against.
+Shift is the only test mode that is constrained and signed off. It is set as
+below.
 
+=========  =====  =================================================
+Input      Value  Effect
+=========  =====  =================================================
+scan_mode  1      the four clock muxes pass tclk to every flop and
+                  SRAM clock pin, every internal reset is inactive
+scan_en    1      every flop loads its scan input, the SRAMs are
+                  disabled and keep their contents
+tclk       50 ns  shift clock, insertion in section 3.2
+=========  =====  =================================================
+
+scan_in and scan_en have 10 ns of input delay and scan_out 10 ns of output
+delay on tclk, counted from its mean arrival at the registers. In shift the
+functional ports are held to the same 10 ns on tclk, because the neighbouring
+blocks shift at the same time.
+
+11.3 Functional mode
+--------------------
+
+In func (scan_mode = 0, scan_en = 0) scan_in is ignored and every scan_out
+is 0. Each scan_out[i] is driven through a buffer by an AND gate of the last
+flop of chain i with scan_mode, which the stitch adds (flow/scan_stitch.tcl),
+and the routed netlist holds these gates as scan_out_gate_0 to
+scan_out_gate_5. In shift the same gates pass the last flop of each chain.
+
+11.4 What scan leaves out
+-------------------------
+
+The following are not covered by the chains as delivered.
+
+* Capture, with scan_mode = 1 and scan_en = 0, is not a constrained mode. No
+  SDC is delivered for it and it was not timed, so a test program that
+  captures must be timed by the chip, flat over the netlist and SPEF.
+* The SRAMs are tested neither by the chains nor by BIST. Their BIST ports are
+  tied inactive inside the block, and in shift the SRAMs are disabled.
+* The clock gates (sg13g2_slgcp_1) take scan_en as their test enable, so every
+  gate passes tclk in shift and every gated register shifts. Their functional
+  enables are observed only in capture.
+* The flops of the synchronisers, for data and for resets, are in the chains
+  and shift like any other. No chain ends on the first stage of a
+  synchroniser, and no first stage feeds a lockup latch. The reset
+  synchronisers are held inactive by scan_mode, so the reset inputs have no
+  effect in shift.
+
+12 Sources
+==========
+
+The figures in these notes were taken from the following results of the
+signed-off layout of commit 4bf6673.
+
+==================================  =====================================================
+Figures                             Source
+==================================  =====================================================
+Insertion, IR drop                  sign-off report of Run 008
+Hand-off slack (section 3.3)        worst paths between fclk and lclk, on the database,
+                                    parasitics and constraints of Run 008
+Pins, supply straps, SRAMs          final DEF, through scripts/pin_table.tcl
+Scan chains                         chain listing of the stitch, scan_chains.txt
+scan_out in func                    routed netlist and flow/scan_stitch.tcl
+==================================  =====================================================
+
+The block's other results (cell count, area, timing in both modes at every
+corner, hold cells by cause) are in the run record and in the README's table
+of targets.
