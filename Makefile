@@ -500,10 +500,21 @@ ci-layout:
 	$(MAKE) early-signoff
 	$(MAKE) floorplan-check
 
-# What every landing runs
-ci: tile-width-check function-signoff ci-layout
+# The function half of CI, in order; the bench adds the scheduler order check
+# and the run from a random start, which sign-off's bench leaves out.
+ci-function:
+	$(MAKE) tile-width-check
+	$(MAKE) function-signoff
+	$(MAKE) bench
 
-# Every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks
-signoff: views checks check-cases floorplan-check floorplan-check-case
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# What every landing runs
+ci: ci-function ci-layout
+
+# Every level from a clean checkout to GDS, the project's own checks, the
+# whole sign-off, and then the hand-off set, whose view check and manifest
+# read the sign-off report
+signoff: views checks check-cases bench-case floorplan-check floorplan-check-case
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
+	    | tee $(SIGNOFF_LOG)
+	exit $$(cat $(SIGNOFF_LOG).status)
+	$(MAKE) --no-print-directory view-check-case handoff
