@@ -470,7 +470,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
 .PHONY: tile-width-check floorplan-check floorplan-check-case bench bench-case function-signoff early-signoff \
-        ci-function ci-layout ci signoff
+        ci-function ci-layout ci signoff drc-extra
 
 bench:
 	scripts/run_bench.sh
@@ -509,6 +509,17 @@ ci-function:
 
 # What every landing runs
 ci: ci-function ci-layout
+
+# The whole runs leave out the deck's extra rules, as a release over 10,000
+# cells does. They take over an hour on one core each, so they run apart, on
+# a copy of the configuration that turns them on.
+DRC_EXTRA_DIR := build/signoff-drc-extra
+
+drc-extra: finish
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/$(DESIGN).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(DESIGN).toml
+	signoff run $(DRC_EXTRA_DIR)/$(DESIGN).toml --only drc -j 4 --out $(DRC_EXTRA_DIR)/out
 
 # Every level from a clean checkout to GDS, the project's own checks, the
 # whole sign-off, and then the hand-off set, whose view check and manifest

@@ -17,9 +17,10 @@ them into the micromirror array over the load bus on lclk. Its ports and
 registers are defined in the interface specification, and its internal
 structure, floorplan and budgets in the design specification.
 
-Every figure in these notes comes from the layout of commit 4bf6673, whose
-whole sign-off run (record Run 008: Whole Sign-off, in runs/) ended in
-SIGNOFF PASS.
+Every figure in these notes comes from the layout of release 1.0, whose
+whole sign-off run with the release bars (record Run 010: Release 1.0, in
+runs/) ended in SIGNOFF PASS. Its DEF is byte for byte that of commit 4bf6673,
+signed off in Run 008 with the same figures.
 
 2 Hand-off
 ==========
@@ -97,7 +98,7 @@ tclk     50.000       3.5                  shift mode only
 -------------
 
 The table gives the mean clock arrival at the registers of each domain, from
-its pin, as sign-off measured it in Run 008 with extracted parasitics. fclk,
+its pin, as sign-off measured it in Run 010 with extracted parasitics. fclk,
 lclk, pclk and rclk are measured in func, and tclk in shift. The chip's trees
 balance the memory controller and the array interface against these figures,
 because every port budget of the block counts from the mean arrival at its
@@ -155,7 +156,7 @@ lclk-to-fclk paths lose it.
 The table gives, for each corner, the block's own offset (mean lclk arrival
 less mean fclk arrival, section 3.2) and the worst slack of the paths between
 the two clocks with the pins aligned. The slacks are from the timing of
-Run 008 and already contain the block's own offset, the 5% derate and the
+Run 010 and already contain the block's own offset, the 5% derate and the
 setup and hold uncertainties. The last two columns are the offsets at the
 pins that use up the smaller slack in each direction.
 
@@ -369,10 +370,15 @@ TopMetal1  vertical    supply straps, the block's supply pins          TopVia2 o
 TopMetal2              not used                                        free over the whole block
 =========  ==========  ==============================================  ===========================
 
-Signals were routed on Metal2 to Metal5 (Run 008 counts no wire on Metal1,
+Signals were routed on Metal2 to Metal5 (Run 010 counts no wire on Metal1,
 TopMetal1 or TopMetal2), within the specification's Metal1 to Metal5.
 TopMetal2 holds neither a shape nor an obstruction of the block, so the
 chip's grid and its long signals may cross the block on it anywhere.
+
+The block's GDS holds no metal fill, and the kit's density rules were not run
+on it. Fill of Metal1 to TopMetal1 over the block is left to the chip's fill
+step, which must read the block's GDS rather than its abstract, so that the
+fill keeps its spacing to the block's wires.
 
 Inside the block the eight SRAMs are placed as listed below (same script,
 build/integration/keepouts.rst). Each has a placement keep-out of 30 um on
@@ -420,7 +426,7 @@ The chip's grid connects to every strap from TopMetal2 through TopVia2.
 
 The specification's limit of 3% per rail (36 mV at 1.20 V) is the block's
 share of the static drop, measured from its TopMetal1 pins. Sign-off analysed
-it in Run 008 at the power of the testbench workload (40.27 mW at the typical
+it in Run 010 at the power of the testbench workload (40.27 mW at the typical
 corner), with an ideal supply held on every TopMetal1 pin shape over its full
 length, 19 VDD and 20 VSS straps. The results are listed below.
 
@@ -558,14 +564,14 @@ The following are not covered by the chains as delivered.
 ==========
 
 The figures in these notes were taken from the following results of the
-signed-off layout of commit 4bf6673.
+release layout (Run 010).
 
 ==================================  =====================================================
 Figures                             Source
 ==================================  =====================================================
-Insertion, IR drop                  sign-off report of Run 008
+Insertion, IR drop                  sign-off report of Run 010
 Hand-off slack (section 3.3)        worst paths between fclk and lclk, on the database,
-                                    parasitics and constraints of Run 008
+                                    parasitics and constraints of Run 010
 Pins, supply straps, SRAMs          final DEF, through scripts/pin_table.tcl
 Scan chains                         chain listing of the stitch, scan_chains.txt
 scan_out in func                    routed netlist and flow/scan_stitch.tcl

@@ -25,7 +25,8 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 006    837fd52     bench          -          -        -          -         -         -            mutants 28 of 30
 007    70b2729     sign-off       +1.101     0        +0.060     0         0         687,660      crossings, latches, bench
 008    4bf6673     sign-off       +1.034     0        +0.049     0         0         690,366      SIGNOFF PASS
-009    -           bench          -          -        -          -         -         -            random start, order check
+009    4fb71a0     bench          -          -        -          -         -         -            random start, order check
+010    ccfdfb1     release        +1.034     0        +0.049     0         0         690,366      SIGNOFF PASS, release 1.0
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
