@@ -158,7 +158,7 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | the test command (about @CI@ minutes): function sign-off with coverage and mutants and the thirteen bench runs, and beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check |
+| `make -j 2 ci` | the test command (about 20 minutes; 1,194 s in a clean clone with an empty HOME): function sign-off with coverage and mutants and the thirteen bench runs, and beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check |
 | `make bench` | the twelve runs of sign-off's bench list, one from a random start, and the scheduler order check, in Verilator |
 | `make synth`, `make place`, `make finish` | synthesis, placement, the routed database and GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlist and both SDCs in `build/views/` |
