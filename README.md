@@ -13,8 +13,8 @@ sequence table are placed as a hub in the upper half of the die.
 ## Release 1.0
 
 Release 1.0 is the layout of commit ccfdfb1. The tag `v1.0` stands on the
-commit that records it, after which nothing but records, documents and the
-`make drc-extra` target changed. `make signoff SIGNOFF_FLAGS=--release`, run
+last commit of its records. Between the two, only records, documents and
+the `make drc-extra` target changed. `make signoff SIGNOFF_FLAGS=--release`, run
 in a clean checkout of commit ccfdfb1, rebuilt
 every result from synthesis to GDS, ran the project's own checks and their
 failing cases, and ended the whole sign-off run with the release bars
