@@ -42,6 +42,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/summary.txt
 
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	$(SYNTH_ENVIRONMENT) SYNTH_TOP=$(DESIGN) SYNTH_PARAMETERS="TILE_WIDTH $(TILE_WIDTH)" \
+	    $(SYNTHESIS_TOOL) tools/synth.tcl $(ECO_SYNTH_DIR) $(FLOW_SDC) $(ECO_RTL_FILES) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(ECO_SYNTH_DIR)/synth.log || true
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
 $(SCHEDULER_DIR)/summary.txt: $(SCHEDULER_DIR)/inputs.sha
 	$(SYNTH_ENVIRONMENT) SYNTH_TOP=reset_scheduler SYNTH_PARAMETERS="" \
 	    $(SYNTHESIS_TOOL) tools/synth.tcl $(SCHEDULER_DIR) $(SCHEDULER_SDC) $(SCHEDULER_FILES) \
