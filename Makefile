@@ -45,6 +45,16 @@ SCHEDULER_DIR   := build/synth-scheduler
 SCHEDULER_SDC   := constraints/reset_scheduler.sdc
 SCHEDULER_FILES := rtl/reset_scheduler.sv
 
+# Release 1.1 is an ECO on release 1.0: its RTL and testbench are a copy of
+# rtl/, tb/ and the bench script with the patch applied, and are synthesized
+# with the same script and settings.
+ECO_PATCH         := eco/load_late.patch
+ECO_DIR           := build/eco
+ECO_SOURCE        := $(ECO_DIR)/source
+ECO_RTL_FILES      = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
 include tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
@@ -54,6 +64,42 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(CONSTRAINTS),$(SYNTH_SETTINGS))
 
 synth-scheduler: $(SCHEDULER_DIR)/summary.txt
+
+# ----------------------------------------------------------------------
+# Release 1.1 source and synthesis
+# ----------------------------------------------------------------------
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_DIR)/source.sha: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(ECO_PATCH),)
+
+$(ECO_SOURCE)/patched: $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/scripts
+	cp -r rtl tb $(ECO_SOURCE)/
+	cp scripts/run_bench.sh $(ECO_SOURCE)/scripts/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	touch $@
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SOURCE)/patched FORCE
+	$(call content_stamp,$@,$(ECO_RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(CONSTRAINTS),$(SYNTH_SETTINGS))
+
+# Registers added by the patch and the logic cones of those whose next state
+# it changes; the ECO's goals are set from this report.
+ECO_CHANGED_REGISTERS := u_register_file.read_data[3]$$_DFFE_PP_
+
+.PHONY: eco-difference
+
+eco-difference: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	DIFFERENCE_BEFORE=$(SYNTH_NETLIST) DIFFERENCE_AFTER=$(ECO_SYNTH_NETLIST) \
+	    DIFFERENCE_REGISTERS='$(ECO_CHANGED_REGISTERS)' DIFFERENCE_REPORT=$(ECO_DIR)/difference.txt \
+	    sta -no_splash -exit scripts/eco_difference.tcl > $(ECO_DIR)/difference.log 2>&1; \
+	    status=$$?; cat $(ECO_DIR)/difference.txt; grep -E "^(PASS|FAIL)" $(ECO_DIR)/difference.log; exit $$status
 
 $(SCHEDULER_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(SCHEDULER_FILES) tools/synth.tcl $(SCHEDULER_SDC) constraints/environment.tcl,$(SYNTH_SETTINGS))

@@ -405,6 +405,19 @@ rst_core_n. A block shown for entry e therefore stays between DURATION and
 DURATION + 1 row times, plus the time it waits for its next load, before it
 is eligible again.
 
+7.7 Late rows
+-------------
+
+This rule is new in release 1.1. A row is due from the start of a pass until
+the sequencer has requested the last row of the last entry before it stops
+(section 7.2). A row is staged once all eight of its beats have arrived from
+frame memory and been written into staging. STATUS.LOAD_LATE is set in every
+fclk cycle in which the next row to be requested is due, is not held back by
+its block's reset (section 7.3), and is not yet staged. It is not set while
+the first row after a start from idle waits for 16 rows to be staged. At full
+rate, with read data returned within the latency of section 5.4 and without
+gaps, staging stays ahead of the load bus and the bit stays 0.
+
 8 Register port
 ===============
 
@@ -432,7 +445,8 @@ Address        Name              Access  Reset       Contents
 0x002          PLANES            RW      0x777       [2:0] red, [6:4] green, [10:8] blue: N_c - 1
 0x003          FRAME_BASE        RW      0x0         [3:0] BASE, frame memory address bits 23:20
 0x004          SEQUENCE_START    RW      0x0         [8:0] first entry of a pass
-0x005          STATUS            RW1C    0x0         [0] OVERFLOW, [1] MARKER_ERROR, [2] LATE_RESET
+0x005          STATUS            RW1C    0x0         [0] OVERFLOW, [1] MARKER_ERROR, [2] LATE_RESET,
+                                                     [3] LOAD_LATE (release 1.1)
 0x006          FRAME_STATUS      RO      0x0         [1:0] newest complete buffer, [2] a frame is
                                                      complete, [5:4] buffer being written, [9:8]
                                                      buffer being loaded, [31:16] frames completed
@@ -467,7 +481,9 @@ Write to PLANES or FRAME_BASE during   Takes effect at the next frame start (cap
 a frame or a pass                      at the next pass (FRAME_BASE for loading).
 Clearing VIDEO_ENABLE during a frame   The frame is abandoned and never made complete.
 Load request for a row not yet staged  Not made: the sequencer waits until the row is
-                                       staged, and the row goes out late.
+                                       staged, and the row goes out late. Each fclk
+                                       cycle of the wait sets STATUS.LOAD_LATE (section
+                                       7.7).
 Four kinds of bank access in one       Priority: load read, corner-turn write,
 cycle (internal)                       corner-turn read, staging write. Not visible at the
                                        ports except through the rates in sections 5 and 7.
