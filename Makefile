@@ -202,25 +202,65 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ----------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------
+
+# The ECO script starts from the routed release 1.0 database, in a flow
+# variant of its own, and writes the filled database of that variant. The
+# flow's final report and GDS merge then run on it as on the main layout.
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_SCRIPT  := flow/eco_load_late.tcl
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco-layout
+
+$(FLOW_DIR)/eco-layout.sha: FORCE
+	$(call content_stamp,$@,$(RESULTS)/6_final.def $(RESULTS)/scan_chains.txt $(ECO_SCRIPT) flow/config.mk \
+	    $(FLOW_SDC) $(CONSTRAINTS),$(LAYOUT_VERSION) $(NUM_CORES))
+
+$(ECO_RESULTS)/6_final.def: $(FLOW_DIR)/eco-layout.sha
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_load_late run
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+
+$(FLOW_DIR)/eco-gds.sha: FORCE
+	$(call content_stamp,$@,$(ECO_RESULTS)/6_final.def,)
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_DIR)/eco-gds.sha
+	$(ECO_ORFS) do-gds
+
+# The release 1.0 layout is finished first, since the ECO starts from it.
+eco-layout: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
-VIEW_DIR     := build/views
+VIEW_DIR     ?= build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_THREADS := 4
 
-VIEW_SETTINGS = VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_DEF=$(RESULTS)/6_final.def
+# The views, checks and hand-off set are written from the layout of release
+# 1.0 unless VIEW_RESULTS and VIEW_LAYOUT name the ECO's.
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_LAYOUT  ?= finish
+
+VIEW_SETTINGS = VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(VIEW_RESULTS)/6_final.odb VIEW_DEF=$(VIEW_RESULTS)/6_final.def
 VIEW_RUN      = $(VIEW_SETTINGS) $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl
 
 # Each corner is written in a session of its own, and its timing model from
 # the functional constraints without port drivers. The parasitics are
 # extracted from the DEF in OpenROAD, as sign-off extracts them, because the
 # router's own extraction gave 2.2% more capacitance on this layout.
-views: finish
+views: $(VIEW_LAYOUT)
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/logs
-	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
 	VIEW_STEP=parasitics $(VIEW_SETTINGS) openroad -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl \
 	    > $(VIEW_DIR)/logs/parasitics.log 2>&1
 	VIEW_STEP=abstract $(VIEW_RUN) > $(VIEW_DIR)/logs/abstract.log 2>&1
@@ -238,11 +278,11 @@ views: finish
 # View check and hand-off
 # ----------------------------------------------------------------------
 
-VIEW_CHECK_DIR := build/view-check
+VIEW_CHECK_DIR ?= build/view-check
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 SIGNOFF_LOG    ?= build/signoff-run.log
 SIGNOFF_RUN    ?= runs/010-release.rst
-HANDOFF_DIR    := build/handoff
+HANDOFF_DIR    ?= build/handoff
 
 .PHONY: view-check view-check-case handoff
 
@@ -285,8 +325,8 @@ HANDOFF_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v $(DESIGN)
 handoff: views view-check hold-report
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS)/6_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
-	cp $(RESULTS)/6_final.def $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(VIEW_RESULTS)/6_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(VIEW_RESULTS)/6_final.def $(HANDOFF_DIR)/$(DESIGN).def
 	cp $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
 	    $(HANDOFF_DIR)/
@@ -295,8 +335,8 @@ handoff: views view-check hold-report
 	cp $(CHECK_DIR)/hold_cells.txt $(HANDOFF_DIR)/$(DESIGN)_hold_cells.txt
 	verdict=$$(grep -m1 -o "^SIGNOFF [A-Z]* $(DESIGN).*" $(SIGNOFF_LOG)) \
 	    || { echo "FAIL handoff: $(SIGNOFF_LOG) holds no verdict line"; exit 1; }; \
-	judged_def=$$(grep -o '"[^"]*/6_final.def": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
-	judged_gds=$$(grep -o '"[^"]*/6_final.gds": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
+	judged_def=$$(grep -o '"[^"]*/$(notdir $(VIEW_RESULTS))/6_final.def": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
+	judged_gds=$$(grep -o '"[^"]*/$(notdir $(VIEW_RESULTS))/6_final.gds": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
 	[ -n "$$judged_def" ] && [ -n "$$judged_gds" ] \
 	    || { echo "FAIL handoff: $(SIGNOFF_REPORT) names no DEF or GDS"; exit 1; }; \
 	delivered_def=$$(sha256sum < $(HANDOFF_DIR)/$(DESIGN).def | cut -d' ' -f1); \
@@ -352,10 +392,10 @@ ci-flow: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/place.clean
 # Own checks
 # ----------------------------------------------------------------------
 
-CHECK_DIR      := build/checks
-FINAL_DATABASE := $(RESULTS)/6_final.odb
-FINAL_NETLIST  := $(RESULTS)/6_final.v
-SCAN_ORDER     := $(RESULTS)/scan_chains.txt
+CHECK_DIR      ?= build/checks
+FINAL_DATABASE ?= $(VIEW_RESULTS)/6_final.odb
+FINAL_NETLIST  ?= $(VIEW_RESULTS)/6_final.v
+SCAN_ORDER     ?= $(VIEW_RESULTS)/scan_chains.txt
 KIT_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
@@ -440,7 +480,7 @@ check-cases: $(CHECK_DIR)/reset_xcheck.f exception-report-case clock-report-case
 	    || { echo "FAIL reset_xcheck_short_reset: reset_xcheck did not fail"; exit 1; }
 	echo "PASS reset_xcheck_short_reset: reset_xcheck failed"
 
-EXCEPTION_DIR := build/exceptions
+EXCEPTION_DIR ?= build/exceptions
 
 exception-report exception-report-case: NUM_CORES = 4
 
@@ -569,9 +609,55 @@ drc-extra: finish
 
 # Every level from a clean checkout to GDS, the project's own checks, the
 # whole sign-off, and then the hand-off set, whose view check and manifest
-# read the sign-off report
+# read the sign-off report. Release 1.1 follows on the same build.
 signoff: views checks check-cases bench-case floorplan-check floorplan-check-case
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
 	    | tee $(SIGNOFF_LOG)
 	exit $$(cat $(SIGNOFF_LOG).status)
 	$(MAKE) --no-print-directory view-check-case handoff
+	$(MAKE) --no-print-directory eco-signoff
+
+# ----------------------------------------------------------------------
+# Release 1.1 checks, sign-off and hand-off
+# ----------------------------------------------------------------------
+
+ECO_CONFIG   := signoff/$(DESIGN)_eco.toml
+ECO_SETTINGS := VIEW_RESULTS=$(ECO_RESULTS) VIEW_LAYOUT=eco-layout VIEW_DIR=build/views-eco \
+                CHECK_DIR=build/checks-eco VIEW_CHECK_DIR=build/view-check-eco EXCEPTION_DIR=build/exceptions-eco \
+                HANDOFF_DIR=build/handoff-eco SIGNOFF_REPORT=build/signoff/$(DESIGN)-eco/report.json \
+                SIGNOFF_LOG=build/signoff-eco-run.log SIGNOFF_RUN=runs/011-eco-load-late.rst
+ECO_MAKE      = $(MAKE) --no-print-directory $(ECO_SETTINGS)
+
+.PHONY: eco-bench eco-views eco-checks eco-handoff eco-signoff eco-function-signoff eco-drc-extra
+
+# The patched bench builds and runs inside the patched copy.
+eco-bench: eco-source
+	$(ECO_SOURCE)/scripts/run_bench.sh
+
+eco-views:
+	$(ECO_MAKE) views
+
+eco-checks:
+	$(ECO_MAKE) checks
+
+eco-handoff:
+	$(ECO_MAKE) handoff
+
+eco-function-signoff: eco-source
+	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-eco-ci
+
+# The patched synthesis, the ECO on the release 1.0 layout, its checks and
+# bench, its own sign-off, and its hand-off set
+eco-signoff: eco-synth eco-difference
+	$(ECO_MAKE) views checks
+	$(MAKE) --no-print-directory eco-bench
+	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-eco-run.log.status; } 2>&1 \
+	    | tee build/signoff-eco-run.log
+	exit $$(cat build/signoff-eco-run.log.status)
+	$(ECO_MAKE) handoff
+
+eco-drc-extra: eco-layout
+	mkdir -p $(DRC_EXTRA_DIR)-eco
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > $(DRC_EXTRA_DIR)-eco/$(DESIGN)_eco.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-eco/$(DESIGN)_eco.toml
+	signoff run $(DRC_EXTRA_DIR)-eco/$(DESIGN)_eco.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-eco/out

@@ -288,6 +288,13 @@ the duration (0 taken as 1) and awaiting_reset is cleared. late_reset pulses
 when the last row of a block is sent while its timer is below 0, except for
 the first entry after start.
 
+From release 1.1 the sequencer also drives load_late, a combinational event
+that is 1 when a row is due, no load request is up, the row's block is free
+for loading and row_staged is 0, outside the priming after a start from idle.
+A row is due while the fetch side is in READ, WAIT or ROWS, while send_row is
+not 0, or while next_duration_valid shows an entry whose first row is still
+to be requested (section 14).
+
 2.9 Reset scheduler
 -------------------
 
@@ -317,8 +324,8 @@ request, reg_ack and reply_data.
 
 The registers of the interface specification (section 8.2) live in fclk and
 are reset by core_reset. STATUS bit 0 is set by fifo_overflow or
-tile_overflow, bit 1 by marker_error and bit 2 by late_reset, and a set in the
-same cycle as a clearing write wins. FRAME_STATUS is formed from newest_valid,
+tile_overflow, bit 1 by marker_error, bit 2 by late_reset and, from release
+1.1, bit 3 by load_late, and a set in the same cycle as a clearing write wins. FRAME_STATUS is formed from newest_valid,
 newest_buffer, write_buffer, load_buffer and a 16-bit count of frame_done
 pulses, and SEQUENCE_STATUS from current_entry and sequencer_running.
 
@@ -1117,4 +1124,73 @@ From the freeze on, a change to the RTL needs a reason from a report, the
 review table or a failing test. The one change since, which holds the
 assertions off until reset has acted, followed a failing run from a random
 start and leaves the synthesized netlist unchanged (run 009).
+
+14 Release 1.1
+==============
+
+14.1 Change
+-----------
+
+Release 1.1 adds STATUS.LOAD_LATE (interface specification, section 7.7) to
+the signed-off layout of release 1.0 as an ECO. The RTL and the scripts of
+release 1.0 stay as they are, so ``make`` still rebuilds that layout byte for
+byte. The RTL and testbench change is the patch eco/load_late.patch, which
+``make eco-source`` applies to a copy of rtl/ and tb/. In the RTL the
+sequencer drives load_late (section 2.8), the register file widens status to
+four bits, and the STATUS read returns bit 3. No port, clock, SRAM or other
+register changes.
+
+14.2 Targets
+------------
+
+The patched RTL is synthesized with the script and settings of release 1.0,
+and ``make eco-difference`` compares the two netlists. The new register's
+logic cone holds 88 cells and the cone of read_data[3] grows by 8, so copied
+whole the change would add 98 cells with the register and its tie cell. With
+10 buffers for timing and hold repair, the ECO may add 108 cells, remove and
+move none, and reroute 214 nets. Run record 011 derives these bounds, which
+stand as goals in signoff/bitplane_formatter_eco.toml.
+
+14.3 ECO
+--------
+
+flow/eco_load_late.tcl runs on the routed release 1.0 database in a flow
+variant of its own (``make eco-layout``). It finds every net it needs by
+name, since the registers keep their RTL names, and adds the logic as the
+gates below, built from register outputs so that its function does not rest
+on internal nets of release 1.0.
+
+=========================  =====  ==================================================
+Function                   Cells  Inputs
+=========================  =====  ==================================================
+row due                    6      fetch_state, send_row, next_duration_valid
+block free for loading     8      block_busy by send_block (five mux4), send_offset
+row staged                 2      staged_waiting
+load_late                  2      priming, send_request and the three above
+address 0x005              5      access_address
+clear and next state       5      active, access_write, access_wdata[3], core_reset
+read of bit 3              3      status[3], the STATUS access, access_write
+register and tie cell      2      sg13g2_sdfrbpq_1, sg13g2_tiehi
+fanout buffers             4      send_row[6], send_row[7], send_block[0], send_block[1]
+=========================  =====  ==================================================
+
+Bit 3 of the register read is 0 at address 0x005 in release 1.0, so the new
+bit is ORed into the next state of read_data[3] whenever a read of STATUS
+ends, and read_data[3] keeps its own logic otherwise. core_reset is taken
+from the AND of the fclk reset synchronizer and the inverted scan_mode. A
+register output that the new loads would take past the fanout limit of 8
+drives them through a buffer, and where it had eight loads already, its
+nearest old load moves behind that buffer too (send_row[6] and send_row[7]).
+
+The cells of release 1.0 are locked, fill cells are taken out, and the new
+cells start at the mean place of the cells that drive them and are legalized
+into the nearest free sites. The register stands beside STATUS bit 2 and takes
+its clock from the nearest leaf of the ungated fclk tree that has a free load,
+so no clock buffer is added. It enters scan chain 4 ahead of the nearest fclk
+register of that chain, with the scan enable of a nearby register, and the
+chain grows by one flop. Only the nets on new cells are routed again. On
+extracted parasitics the script repairs timing only where setup is below 0 or
+hold below the release ECO margin of 0.03 ns, with buffers and cells of the
+same footprint, and then fills the rows again. The flow's final report and
+GDS merge follow as for the main layout.
 
