@@ -93,13 +93,23 @@ $(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SOURCE)/patched FORCE
 # it changes; the ECO's goals are set from this report.
 ECO_CHANGED_REGISTERS := u_register_file.read_data[3]$$_DFFE_PP_
 
-.PHONY: eco-difference
+.PHONY: eco-difference eco-difference-case
 
 eco-difference: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	DIFFERENCE_BEFORE=$(SYNTH_NETLIST) DIFFERENCE_AFTER=$(ECO_SYNTH_NETLIST) \
 	    DIFFERENCE_REGISTERS='$(ECO_CHANGED_REGISTERS)' DIFFERENCE_REPORT=$(ECO_DIR)/difference.txt \
 	    sta -no_splash -exit scripts/eco_difference.tcl > $(ECO_DIR)/difference.log 2>&1; \
 	    status=$$?; cat $(ECO_DIR)/difference.txt; grep -E "^(PASS|FAIL)" $(ECO_DIR)/difference.log; exit $$status
+
+# A register that neither netlist holds must make the report fail.
+eco-difference-case: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	DIFFERENCE_BEFORE=$(SYNTH_NETLIST) DIFFERENCE_AFTER=$(ECO_SYNTH_NETLIST) \
+	    DIFFERENCE_REGISTERS="$$(cat tests/cases/eco_difference_unknown_register.txt)" \
+	    DIFFERENCE_REPORT=$(ECO_DIR)/difference_case.txt \
+	    sta -no_splash -exit scripts/eco_difference.tcl > $(ECO_DIR)/difference_case.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL eco_difference_unknown_register: the report passed"; exit 1; fi
+	grep -q "^FAIL register .* not found" $(ECO_DIR)/difference_case.log
+	echo "PASS eco_difference_unknown_register: the report failed"
 
 $(SCHEDULER_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(SCHEDULER_FILES) tools/synth.tcl $(SCHEDULER_SDC) constraints/environment.tcl,$(SYNTH_SETTINGS))
@@ -556,7 +566,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
 .PHONY: tile-width-check floorplan-check floorplan-check-case bench bench-case function-signoff early-signoff \
-        ci-function ci-layout ci signoff drc-extra
+        ci-function ci-layout ci-eco ci signoff drc-extra
 
 bench:
 	scripts/run_bench.sh
@@ -593,8 +603,13 @@ ci-function:
 	$(MAKE) function-signoff
 	$(MAKE) bench
 
+# Release 1.1: the patch applies to a copy, and the patched bench runs
+ci-eco:
+	$(MAKE) eco-source
+	$(MAKE) eco-bench
+
 # What every landing runs
-ci: ci-function ci-layout
+ci: ci-function ci-layout ci-eco
 
 # The whole runs leave out the deck's extra rules, as a release over 10,000
 # cells does. They take over an hour on one core each, so they run apart, on
@@ -648,7 +663,7 @@ eco-function-signoff: eco-source
 
 # The patched synthesis, the ECO on the release 1.0 layout, its checks and
 # bench, its own sign-off, and its hand-off set
-eco-signoff: eco-synth eco-difference
+eco-signoff: eco-synth eco-difference eco-difference-case
 	$(ECO_MAKE) views checks
 	$(MAKE) --no-print-directory eco-bench
 	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-eco-run.log.status; } 2>&1 \

@@ -560,7 +560,40 @@ The following are not covered by the chains as delivered.
   synchronisers are held inactive by scan_mode, so the reset inputs have no
   effect in shift.
 
-12 Sources
+12 Release 1.1
+==============
+
+Release 1.1 adds one register bit, STATUS.LOAD_LATE (interface specification,
+sections 7.7 and 8.2), by an ECO on the routed layout of release 1.0. Chip
+firmware reads it to see that a mirror row went out late because its data
+had not arrived from frame memory in time. The bit is set, read and cleared
+like the other STATUS bits, and reset by rst_core_n.
+
+Nothing changes at the boundary. The ports, pin shapes, pin order, outline,
+supply pins and keep-outs are those of release 1.0, and the sign-off of the
+ECO holds them frozen against the release 1.0 DEF. The LEF abstract written
+from the ECO layout is the same file as that of release 1.0. The timing
+models, netlist and parasitics are written anew from the ECO layout.
+
+The ECO adds 37 cells in free sites of the core, beside the register file and
+the sequencer, moves and removes none, and routes 123 nets again. The new
+wires and vias lie on Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1,
+which carries the supply grid, TopVia2 and TopMetal2 are unchanged. The new
+register is clocked from an existing leaf of the fclk tree, so the tree has
+one more sink and no new buffer.
+
+The register enters scan chain 4 ahead of u_register_file.status[2]$_DFF_P_.
+Chain 4 grows from 1,160 to 1,161 flops, so every chain but chain 5 now has
+1,161 flops, and a full load or unload still takes 1,161 tclk cycles. Test
+patterns of release 1.0 must be regenerated for chain 4. The chain listing
+of release 1.1 stands beside its final database (scan_chains.txt).
+
+``make eco-handoff`` writes the hand-off set of release 1.1 into
+build/handoff-eco/, with the files of section 2 and a manifest naming the
+sign-off run of the ECO. ``make handoff`` still writes the set of release
+1.0.
+
+13 Sources
 ==========
 
 The figures in these notes were taken from the following results of the
