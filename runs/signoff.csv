@@ -13,3 +13,17 @@ bitplane_formatter,setup_slack_ns,1.03439
 bitplane_formatter,synth_cells,24972
 bitplane_formatter,timed_endpoints,29045
 bitplane_formatter,wire_length_um,2.51514e+06
+bitplane_formatter-eco,bench_plane_lclk_cycles,6144
+bitplane_formatter-eco,cell_area_um2,690943
+bitplane_formatter-eco,core_area_um2,2.76386e+06
+bitplane_formatter-eco,die_area_um2,2.91865e+06
+bitplane_formatter-eco,excepted_endpoints,14474
+bitplane_formatter-eco,exceptions,19
+bitplane_formatter-eco,hold_slack_ns,0.049468
+bitplane_formatter-eco,max_delays_ns,12.5
+bitplane_formatter-eco,period_ns,8.51
+bitplane_formatter-eco,power_mw,40.2851
+bitplane_formatter-eco,setup_slack_ns,1.03439
+bitplane_formatter-eco,synth_cells,25032
+bitplane_formatter-eco,timed_endpoints,29049
+bitplane_formatter-eco,wire_length_um,2.51888e+06
