@@ -1064,6 +1064,31 @@ eligible set only when its timer reaches 0, at or above the other's. Two
 comparator mutants of reset_scheduler change the winner only where this rule
 is broken, and they remain survivors.
 
+Two control mutants of the pixel reset survive too, in release 1.0 and 1.1
+alike. Mutant 106 removes the pixel and core reset from operand_valid in
+dither. operand_valid is read only by stage_valid, which the same condition
+clears, so the mutant can differ only at the first edge after the reset ends,
+where it passes on the linear_valid of the last reset cycle. The pixel FIFO
+clears pixel_valid under either reset, and degamma's three valid stages
+follow one cycle apart, so linear_valid is 0 from the fourth reset cycle on.
+The minimum rst_pix_n of 62 ns gives at least 7 fclk cycles of
+pix_reset_fclk through its two-flop synchronizer, and rst_core_n at least 18
+of core_reset (sections 5.3 and 5.4), so the mutant is equivalent under the
+reset rules. A run comparing both versions at every edge where stage_valid
+samples operand_valid found no difference in the 13 bench runs.
+
+Mutant 99 removes ~pix_reset from pixel_taken in corner_turn. It differs
+only in the first fclk cycle of pix_reset_fclk, since dithered_valid is
+cleared from the second. There it takes the pixel at the dither output, and
+if that pixel ends a buffer half, the half of the abandoned frame is written
+to frame memory one cycle earlier than the design writes it, at the same
+address and with the same data. A sweep of rst_pix_n over 64 quarter-cycle
+offsets around the end of a half found such writes at four offsets with the
+mutant and at the next offset without it. The interface specification lets a
+reset act two to three cycles after the port (section 2.2), so both cut-offs
+are within it, and no check written from the specification can tell them
+apart. The mutant is left as a survivor with this reason.
+
 12.3 Flow runs and own scripts
 ------------------------------
 
@@ -1194,3 +1219,19 @@ hold below the release ECO margin of 0.03 ns, with buffers and cells of the
 same footprint, and then fills the rows again. The flow's final report and
 GDS merge follow as for the main layout.
 
+
+14.4 Verification
+-----------------
+
+The patched testbench checks LOAD_LATE in three runs of sign-off's list:
+workload never allows it at full rate, registers starves staging in
+mid-plane by holding frame memory reads and checks the bit set, kept by a
+clearing write during the starvation and cleared after it, and sequencer
+checks a row held by its block reset and a stall in the last pass. The
+reference model allows the bit while one of the next eight rows that could be
+requested has not returned from frame memory, and requires it while the load
+bus waits inside an entry on such a row. A checker bound into the register
+file checks, in ``make eco-bench`` only, that an event in the cycle of a
+clearing write keeps the bit. Sign-off proves the ECO's netlist equal to the
+patched synthesis and to the patched RTL, and holds placement, ports, pins,
+outline, clock tree and the top metals of release 1.0 frozen.
