@@ -21,6 +21,10 @@ Every figure in these notes comes from the layout of release 1.0, whose
 whole sign-off run with the release bars (record Run 010: Release 1.0, in
 runs/) ended in SIGNOFF PASS. Its DEF is byte for byte that of commit 4bf6673,
 signed off in Run 008 with the same figures.
+Section 12 gives what release 1.1 changes, from its release run (record Run
+011: Release 1.1, LOAD_LATE as an ECO), which also ended in SIGNOFF PASS. Its
+timing, clock and hold figures differ from those of release 1.0 by 2 ps or
+less, or not at all.
 
 2 Hand-off
 ==========

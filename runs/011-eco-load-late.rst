@@ -213,7 +213,7 @@ SRAM pins / fclk-lclk / scan / other   646 / 45 / 71 / 90         646 / 45 / 71 
 fclk insertion max, slow / typ / fast  1.795 / 1.146 / 0.785 ns   1.796 / 1.146 / 0.785 ns
 fclk skew, slow / typ / fast           0.196 / 0.128 / 0.112 ns   0.196 / 0.127 / 0.110 ns
 fclk sinks                             5,784                      5,785
-Static IR drop, VDD / VSS              0.062% / 0.043%           0.062% / 0.043%
+Static IR drop, VDD / VSS              0.062% / 0.043%            0.062% / 0.043%
 Power, workload at typ                 40.27 mW                   40.29 mW
 DRC markers, LVS                       0, clean                   0, clean
 Router violations                      0                          0
@@ -240,3 +240,40 @@ and the share fell by 0.001 points as the area grew.
     Number of DRC errors for maximum rule set: 0
 
 Metal density was not checked, since the block carries no fill.
+
+7 Release Run
+=============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+ea99fa6 with an empty build folder, in 6,012 s. It rebuilt release 1.0 from
+synthesis to GDS, ran its own checks, bad-input cases and whole sign-off, and
+wrote its hand-off set. It then applied the patch, synthesized the patched
+RTL, wrote the difference report and saw its bad-input case fail, ran the
+ECO, the views and own checks of the ECO's layout and the 13 patched bench
+runs, judged the ECO with the release bars, and wrote the hand-off set of
+release 1.1. Both verdicts are below.
+
+::
+
+    SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release 1.0 DEF of the clean build is that of the release manifest
+(67696a4b...4597d), and the ECO's DEF is byte for byte the one judged in
+sections 4 to 6 (7901609d...1fe2). Its GDS differs from that of section 6
+only in the merge's date records. The record check compared 16 figures of
+each design with runs/signoff.csv and found all within their bounds, and
+the goals held as in section 4 (37 cells added, 0 removed, 0 moved, 123
+nets rerouted). Mutants, coverage (99.8% of lines, 99.5% of branches) and
+the frozen items came out as in sections 3 and 4.
+
+The manifest of build/handoff-eco/ names commit ea99fa6 with a clean work
+tree, record 011 and the verdict above, and finds the delivered DEF and GDS
+equal to those judged. ``make view-check`` timed the delivered views of
+release 1.1 within 2.1 ps of all 12 sign-off slacks and the Liberty port
+arcs within 7.0 ps of flat timing. As in release 1.0, the reset inputs'
+maximum-delay bound has no Liberty arc (the model reads 0.27 to 0.91 ns
+optimistic) and shift has no Liberty model.
+
+Not run for release 1.1: metal density (no fill in the block), and the
+deck's extra rules within the whole run (run apart, section 6).

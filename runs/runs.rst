@@ -27,6 +27,7 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 008    4bf6673     sign-off       +1.034     0        +0.049     0         0         690,366      SIGNOFF PASS
 009    4fb71a0     bench          -          -        -          -         -         -            random start, order check
 010    ccfdfb1     release        +1.034     0        +0.049     0         0         690,366      SIGNOFF PASS, release 1.0
+011    ea99fa6     ECO, release   +1.034     0        +0.049     0         0         690,943      SIGNOFF PASS, release 1.1
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
