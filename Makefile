@@ -603,10 +603,10 @@ ci-function:
 	$(MAKE) function-signoff
 	$(MAKE) bench
 
-# Release 1.1: the patch applies to a copy, and the patched bench runs
+# Release 1.1: the patch must apply to a copy. Its bench added eight minutes
+# to CI (1,609 s in all), so it runs in make signoff only.
 ci-eco:
 	$(MAKE) eco-source
-	$(MAKE) eco-bench
 
 # What every landing runs
 ci: ci-function ci-layout ci-eco
