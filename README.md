@@ -10,42 +10,59 @@ one 1,024-bit row per 8 lclk cycles, under a sequence table with per-block
 resets. Four 512x64 SRAM banks, three 256x16 degamma tables and one 512x32
 sequence table are placed as a hub in the upper half of the die.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of commit ccfdfb1. The tag `v1.0` stands on the
+Release 1.1 adds the status bit STATUS.LOAD_LATE, which tells the chip's
+firmware that a mirror row went out late because its data had not arrived
+from frame memory in time (interface specification, section 7.7). It was
+made as an ECO on the routed database of release 1.0, whose RTL and scripts
+stay unchanged: the RTL and testbench change is the patch
+`eco/load_late.patch`, and `flow/eco_load_late.tcl` adds 37 cells in free
+sites, moves and removes none, and reroutes 123 nets (specification, section
+14, record 011 in runs/). Nothing changes at the pins. Scan chain 4 grows by
+one flop.
+
+Release 1.1 is the layout of commit ea99fa6. The tag `v1.1` stands on the
 last commit of its records. Between the two, only records, documents and
-the `make drc-extra` target changed. `make signoff SIGNOFF_FLAGS=--release`, run
-in a clean checkout of commit ccfdfb1, rebuilt
-every result from synthesis to GDS, ran the project's own checks and their
-failing cases, and ended the whole sign-off run with the release bars
-(record 010 in runs/):
+the CI target changed (CI leaves the patched bench to `make signoff`). `make signoff SIGNOFF_FLAGS=--release`, run in a clean checkout of
+commit ea99fa6 (6,012 s, record 011 in runs/), rebuilt
+release 1.0 from synthesis to GDS and judged it, then applied the patch,
+synthesized it, ran the ECO and judged that, both with the release bars:
 
     SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The same command then wrote the hand-off set to `build/handoff/`: routed
-database and DEF, GDS, routed netlist, LEF abstract, Liberty model and SPEF
-for each corner, the SDC of func and of shift, and the hold report, with a
-manifest that names the commit, the sign-off run and the SHA-256 of every
-file. How the chip team reads them is in
-[doc/integration.rst](doc/integration.rst). The RTL and the outline have
-been frozen since commit 7885b29. The one RTL change since then holds the
-assertions off until reset has acted and leaves the netlist unchanged
-(run 009).
+The same command wrote the hand-off set of release 1.1 to
+`build/handoff-eco/` (`make eco-handoff`) and that of release 1.0 to
+`build/handoff/` (`make handoff`), each with its manifest. What changed for
+the chip is in [doc/integration.rst](doc/integration.rst), section 12.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit ccfdfb1, tagged `v1.0` on the last
+commit of its records, and `make` still rebuilds it byte for byte. Its
+release run (record 010) ended in
+`SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`. The RTL and the outline have been frozen since
+commit 7885b29. The one RTL change since then holds the assertions off until
+reset has acted and leaves the netlist unchanged (run 009).
 
 ![Routed layout](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.tcl` (`make picture`) from
-the final DEF of the release layout, which is byte for byte that of
-commit 4bf6673: the four banks in two rows with the capture and
-plane-select channel between them and the spine in the middle, the degamma
-tables in the south-west and the sequence table in the south-east.
+the final DEF of release 1.0: the four banks in two rows with the capture
+and plane-select channel between them and the spine in the middle, the
+degamma tables in the south-west and the sequence table in the south-east.
+The 37 cells of release 1.1 lie beside the register file and the sequencer
+and do not show at this scale.
 
 ## Targets and results
 
-The table holds the specification's targets against the release layout.
-Sign-off figures come from the release run (record 010), the clock, hold
-and path figures from the project's own reports of the same build
-(`make checks`), and the throughput from the testbench.
+The table holds the specification's targets against the layout of release
+1.1. Sign-off figures come from its release run (record 011), the clock and
+hold figures from the project's own reports of the same build (`make
+eco-checks`), and the throughput from the testbench. Release 1.0's figures
+are in record 010; the ECO moved none of its slacks and added no hold cell.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -53,20 +70,23 @@ and path figures from the project's own reports of the same build
 | Setup, shift, slow / typ / fast | slack >= 0, tclk at 50 ns | +3.056 / +3.440 / +3.640 ns | sign-off slack |
 | Hold, func, slow / typ / fast | slack >= 0 | +0.185 / +0.108 / +0.049 ns | sign-off slack |
 | Hold, shift, slow / typ / fast | slack >= 0 | +0.256 / +0.153 / +0.075 ns | sign-off slack |
-| Insertion fclk, lclk, pclk, rclk | <= 2.7 ns | at most 1.795 ns (fclk, slow) | clock report |
+| Insertion fclk, lclk, pclk, rclk | <= 2.7 ns | at most 1.796 ns (fclk, slow) | clock report |
 | Insertion tclk (shift) | <= 3.5 ns | at most 1.824 ns (slow) | clock report |
-| Skew per domain, SRAM pins in | <= 0.6 ns | at most 0.385 ns (tclk, slow, early to late) | clock report |
-| fclk and lclk insertion match | within 0.3 ns, lclk about 0.1 ns early | lclk 0.080 / 0.044 / 0.019 ns early | clock report |
-| SRAM clock lead on fclk registers | <= 0.15 ns | 0.115 / 0.072 / 0.058 ns | clock report |
-| Hold cells, as built | < 8% of cell area | 1.652% (852 cells, 11,405 um2) | hold report |
+| Skew per domain, SRAM pins in | <= 0.6 ns | at most 0.386 ns (tclk, slow, early to late) | clock report |
+| fclk and lclk insertion match | within 0.3 ns, lclk about 0.1 ns early | lclk 0.081 / 0.045 / 0.019 ns early | clock report |
+| SRAM clock lead on fclk registers | <= 0.15 ns | 0.115 / 0.072 / 0.056 ns | clock report |
+| Hold cells, as built | < 8% of cell area | 1.651% (852 cells, 11,405 um2) | hold report |
 | Outline | at most 2,918,648 um2, 1.4:1, long side north | 2,021.28 x 1,443.96 um (2,918,647 um2, 1.400) | sign-off goals, floorplan check |
-| Starting utilization | 52% | 52.0% (52.6% routed) | floorplan check, sign-off |
+| Starting utilization | 52% | 52.0% (52.7% routed) | floorplan check, sign-off |
 | Static IR drop per rail | <= 3% | VDD 0.062%, VSS 0.043% | sign-off ir |
 | Plane load | <= 6,144 lclk | 6,144 lclk | bench workload |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, TopMetal2 empty | floorplan check |
 | DRC and LVS | no marker | 0 DRC markers, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| DRC with the extra rules | no marker | 0 markers over 862 rules | sign-off drc, `make drc-extra` |
-| Cells | about 31,000 planned | 24,972 synthesized, 22,091 logic | sign-off size |
+| DRC with the extra rules | no marker | 0 markers over 862 rules | sign-off drc, `make eco-drc-extra` |
+| Cells | about 31,000 planned | 25,032 synthesized, 22,020 logic | sign-off size |
+| ECO cells added, removed, moved | at most 108, 0, 0 | 37, 0, 0 | sign-off frozen, goals |
+| ECO nets rerouted | at most 214 | 123 | sign-off frozen, goals |
+| ECO frozen items | unchanged | placement, ports, pins, pin order, outline, clock tree, TopMetal1 and 2 | sign-off frozen |
 
 Slow, typ and fast are the corners 1.08 V 125 C, 1.20 V 25 C and 1.32 V
 -40 C. The clock trees at each corner, from `make clock-report`, are given
@@ -77,9 +97,9 @@ latest late one, which the specification holds to 0.6 ns.
 
 | Clock | Corner | Sinks | Min (ns) | Mean (ns) | Max (ns) | Skew (ns) | Early to late (ns) |
 |---|---|---|---|---|---|---|---|
-| fclk | slow | 5784 | 1.599 | 1.715 | 1.795 | 0.196 | 0.348 |
-| fclk | typ | 5784 | 1.018 | 1.090 | 1.146 | 0.128 | 0.225 |
-| fclk | fast | 5784 | 0.673 | 0.731 | 0.785 | 0.112 | 0.176 |
+| fclk | slow | 5785 | 1.600 | 1.715 | 1.796 | 0.196 | 0.348 |
+| fclk | typ | 5785 | 1.019 | 1.091 | 1.146 | 0.127 | 0.224 |
+| fclk | fast | 5785 | 0.675 | 0.731 | 0.785 | 0.110 | 0.175 |
 | lclk | slow | 148 | 1.614 | 1.634 | 1.656 | 0.042 | 0.196 |
 | lclk | typ | 148 | 1.028 | 1.046 | 1.063 | 0.035 | 0.133 |
 | lclk | fast | 148 | 0.684 | 0.712 | 0.726 | 0.042 | 0.107 |
@@ -89,28 +109,28 @@ latest late one, which the specification holds to 0.6 ns.
 | rclk | slow | 132 | 0.701 | 0.720 | 0.724 | 0.024 | 0.090 |
 | rclk | typ | 132 | 0.443 | 0.457 | 0.460 | 0.017 | 0.059 |
 | rclk | fast | 132 | 0.300 | 0.311 | 0.314 | 0.014 | 0.042 |
-| tclk | slow | 6975 | 1.590 | 1.722 | 1.824 | 0.234 | 0.385 |
-| tclk | typ | 6975 | 1.004 | 1.093 | 1.163 | 0.159 | 0.254 |
-| tclk | fast | 6975 | 0.686 | 0.736 | 0.797 | 0.112 | 0.177 |
+| tclk | slow | 6976 | 1.590 | 1.722 | 1.824 | 0.234 | 0.386 |
+| tclk | typ | 6976 | 1.004 | 1.093 | 1.163 | 0.159 | 0.254 |
+| tclk | fast | 6976 | 0.686 | 0.736 | 0.798 | 0.112 | 0.177 |
 
 | Corner | lclk mean less fclk mean (ns) | SRAM lead (ns) | Leading SRAM |
 |---|---|---|---|
-| slow | -0.080 | 0.115 | u_bank_arbiter.bank3.macro |
-| typ | -0.044 | 0.072 | u_bank_arbiter.bank3.macro |
-| fast | -0.019 | 0.058 | u_degamma.degamma_blue.macro |
+| slow | -0.081 | 0.115 | u_bank_arbiter.bank3.macro |
+| typ | -0.045 | 0.072 | u_bank_arbiter.bank3.macro |
+| fast | -0.019 | 0.056 | u_degamma.degamma_blue.macro |
 
-The hold cells of the release layout by cause, counted once each under the
+The hold cells of release 1.1 by cause, counted once each under the
 mode and corner of their least slack, are below. Every cell binds at the
 fast corner (673 in func, 179 in shift).
 
 | Cause | Cells | Area (um2) | Share | Allotment |
 |---|---|---|---|---|
-| SRAM input pins | 646 | 9,583.7 | 1.388% | 2.5% |
+| SRAM input pins | 646 | 9,583.7 | 1.387% | 2.5% |
 | cross-domain, fclk to lclk | 44 | 399.2 | 0.058% | 1% with lclk to fclk |
 | cross-domain, lclk to fclk | 1 | 7.3 | 0.001% | |
 | scan shift | 71 | 517.1 | 0.075% | 2.5% |
 | other (input ports) | 90 | 898.1 | 0.130% | 1% |
-| total | 852 | 11,405.3 | 1.652% | 8% |
+| total | 852 | 11,405.3 | 1.651% | 8% |
 
 ## Open items and weak points
 
@@ -118,8 +138,14 @@ Nothing is pending in `signoff/pending`. The points below are open or weak,
 each with its record:
 
 * The whole sign-off runs leave out the deck's extra DRC rules, as a
-  release over 10,000 cells allows. They ran apart on the release layout
-  (`make drc-extra`, 4,216 s) with no marker, and CI does not run them.
+  release over 10,000 cells allows. They ran apart with no marker on the
+  layout of release 1.0 (`make drc-extra`, 4,216 s, record 010) and on that
+  of release 1.1 (`make eco-drc-extra`, 5,216 s, record 011), and CI does
+  not run them.
+* That a LOAD_LATE event in the very cycle of a clearing write keeps the
+  bit set is checked by a checker bound into the register file, in `make
+  eco-bench` only. Sign-off's bench sees it only through a sustained
+  starvation, in which every cycle has an event (record 011).
 * Two drawn mutants survive in the reset scheduler (28 of 30 caught, bar
   26). Both change the winner only when a higher-numbered eligible block
   has a strictly lower timer than a lower-numbered one. The sequencing rules
@@ -129,6 +155,15 @@ each with its record:
   rule in every cycle of `make bench` and fails on the kept bad input of
   `make bench-case` (runs 006 and 009). Sign-off's bench leaves it out,
   because it is bound inside the design.
+* Two control mutants of the pixel reset survive as well (18 of 20 control
+  mutants caught, in release 1.0 and 1.1 alike), which the records of
+  release 1.0 did not list. Mutant 106 (dither) is equivalent under the
+  minimum reset lengths. Mutant 99 (corner_turn) makes a pixel reset cut
+  off one fclk cycle earlier, which the interface's two-to-three-cycle
+  reset latency allows, so no check from the specification can catch it.
+  A sweep of rst_pix_n over 64 offsets was tried in a scratch build and
+  did not kill it; the sweep is not in the bench (specification, section
+  12.2, record 011).
 * The run from a random start is part of `make bench` (and CI), not of
   sign-off's bench list, which holds its maximum of twelve runs and draws
   its own starts for the gate-level runs. The simulator's two-state mode
@@ -158,14 +193,18 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci` | the test command (about 20 minutes; 1,194 s in a clean clone with an empty HOME): function sign-off with coverage and mutants and the thirteen bench runs, and beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check |
+| `make -j 3 ci` | the test command (about 20 minutes; 1,402 s in a clean clone with an empty HOME): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check; and the release 1.1 patch applied to a copy. The patched bench added eight minutes (1,609 s in all), so it runs in `make signoff` and `make eco-bench` only |
 | `make bench` | the twelve runs of sign-off's bench list, one from a random start, and the scheduler order check, in Verilator |
 | `make synth`, `make place`, `make finish` | synthesis, placement, the routed database and GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlist and both SDCs in `build/views/` |
 | `make checks` | clock, hold, worst-path and exception reports, scan shift and reset checks of the final layout |
 | `make handoff` | the hand-off set with its manifest in `build/handoff/`, after the view check |
 | `make drc-extra` | DRC with the deck's extra rules on the final layout, over an hour |
-| `make signoff` | everything from a clean checkout, the whole sign-off (`SIGNOFF_FLAGS=--release` for a release), then the hand-off set |
+| `make eco-source`, `make eco-synth`, `make eco-difference` | the patched copy of rtl/ and tb/, its synthesis, and the netlist difference that set the ECO's targets |
+| `make eco-layout` | the ECO on the routed release 1.0 database, to DEF and GDS |
+| `make eco-bench`, `make eco-checks`, `make eco-handoff` | the patched bench, the own checks of the ECO's layout, and the hand-off set of release 1.1 in `build/handoff-eco/` |
+| `make eco-drc-extra` | DRC with the deck's extra rules on the ECO's layout, over an hour |
+| `make signoff` | everything from a clean checkout: release 1.0 and its whole sign-off, then the ECO and its whole sign-off (`SIGNOFF_FLAGS=--release` for a release), each followed by its hand-off set |
 
 ## Contents
 
@@ -181,3 +220,4 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 | `runs/` | run table and records |
 | `tools/` | tool commands and notes |
 | `tests/cases/` | bad inputs that the own checks must fail on |
+| `eco/` | the release 1.1 patch of rtl/ and tb/, and its design description |
