@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source constraints/periods.tcl
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -11,13 +12,13 @@ source /opt/signoff/sdc.tcl
 
 # lclk is fclk divided by two outside the block. Both start at time 0,
 # so their rising edges align and every path between them is timed.
-create_clock -name fclk -period  8.510 -waveform {0.000  4.255} [get_ports fclk]
-create_clock -name lclk -period 17.020 -waveform {0.000  8.510} [get_ports lclk]
+create_clock -name fclk -period $fclk_period -waveform [list 0.000 [expr {$fclk_period / 2.0}]] [get_ports fclk]
+create_clock -name lclk -period $lclk_period -waveform [list 0.000 [expr {$lclk_period / 2.0}]] [get_ports lclk]
 create_clock -name pclk -period 15.384 -waveform {0.000  7.692} [get_ports pclk]
 create_clock -name rclk -period 40.000 -waveform {0.000 20.000} [get_ports rclk]
 
-set_clock_uncertainty -setup 0.256 [get_clocks fclk]
-set_clock_uncertainty -setup 0.511 [get_clocks lclk]
+set_clock_uncertainty -setup $fclk_setup [get_clocks fclk]
+set_clock_uncertainty -setup $lclk_setup [get_clocks lclk]
 set_clock_uncertainty -setup 0.462 [get_clocks pclk]
 set_clock_uncertainty -setup 1.200 [get_clocks rclk]
 set_clock_uncertainty -hold  0.050 [get_clocks {fclk lclk pclk rclk}]
@@ -95,6 +96,6 @@ if {[llength $scan_data]} {
     # A chain runs through every domain, and its scan data pins load only while
     # scan_en is high, under tclk. Under the functional clocks they are only
     # bounded, like a crossing, and have no hold check.
-    set_max_delay 8.500 -ignore_clock_latency -from $functional_clocks -to $scan_data
+    set_max_delay $crossing_bound -ignore_clock_latency -from $functional_clocks -to $scan_data
     set_false_path -hold                      -from $functional_clocks -to $scan_data
 }
