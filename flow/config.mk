@@ -37,7 +37,10 @@ export CORNERS = slow fast typ
 # Netlist and constraints
 # ----------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/bitplane_formatter.v
+# A grade gives its own netlist in BITPLANE_NETLIST.
+BITPLANE_NETLIST ?= $(PROJECT_DIR)/build/synth/bitplane_formatter.v
+
+export SYNTH_NETLIST_FILES = $(BITPLANE_NETLIST)
 export SDC_FILE            = $(PROJECT_DIR)/constraints/bitplane_formatter_flow.sdc
 
 # The hooks read the constraints again in later stages, where SDC_FILE is no
@@ -72,6 +75,12 @@ export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
 # are placed against the first global placement, because pin constraints are
 # not kept from one stage to the next.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
+
+# A grade is a drop-in for release 1.1: its pins are copied from the table
+# in BITPLANE_PIN_TABLE instead, and fixed.
+ifneq ($(BITPLANE_PIN_TABLE),)
+export PRE_IO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/pins_fixed.tcl
+endif
 
 # Chains are stitched by location once the global placement is known.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl

@@ -93,6 +93,13 @@ foreach inst [$block getInsts] {
 set core_width      [expr {$core_urx - $core_llx}]
 set channel_area    [expr {$cell_area * $flop_channel / max($flop_total, 1)}]
 set channel_rows    [expr {int(ceil($channel_area / ($channel_density * $core_width) / $row_height))}]
+
+# A grade keeps the channel of release 1.0, 69 rows, so that every macro
+# stays where the chip has it.
+if {[info exists ::env(BITPLANE_CHANNEL_ROWS)] && $::env(BITPLANE_CHANNEL_ROWS) ne ""} {
+  puts "macros: the netlist asks for $channel_rows channel rows, $::env(BITPLANE_CHANNEL_ROWS) kept"
+  set channel_rows $::env(BITPLANE_CHANNEL_ROWS)
+}
 set channel_height  [expr {$channel_rows * $row_height}]
 set channel_gap     [expr {$channel_height + 2.0 * $halo}]
 
