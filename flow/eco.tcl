@@ -44,7 +44,23 @@ set hold_before  [sta::worst_slack_cmd min]
 puts [format "eco: before repair, setup %.3f ns, hold %.3f ns" [expr {$setup_before * 1e9}] \
         [expr {$hold_before * 1e9}]]
 
-if {$setup_before >= 0 && $hold_before >= $hold_margin * 1e-9} {
+# A grade that delays its SRAM capture registers brings each group to its
+# lag on the extracted parasitics, by BITPLANE_ROUTED_LAG.
+source [file join [file dirname [info script]] capture.tcl]
+
+set capture_short {}
+if {[info exists ::env(BITPLANE_ROUTED_LAG)] && $::env(BITPLANE_ROUTED_LAG) ne ""} {
+  set routed_lag $::env(BITPLANE_ROUTED_LAG)
+  foreach sram [capture_srams] {
+    set lag [capture_relation $sram [capture_group $sram]]
+    puts [format "eco: capture registers of %s %.3f ns after it" $sram $lag]
+    if {$lag < $routed_lag} {
+      lappend capture_short $sram
+    }
+  }
+}
+
+if {$setup_before >= 0 && $hold_before >= $hold_margin * 1e-9 && ![llength $capture_short]} {
   puts "eco: timing met on extracted parasitics, nothing to repair"
   return
 }
@@ -63,6 +79,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+foreach sram $capture_short {
+  lassign [capture_trim $sram [capture_group $sram] $routed_lag] lag steps
+  puts [format "eco: capture registers of %s %.3f ns after it, %d changes" $sram $lag $steps]
+}
+
+set setup_before [sta::worst_slack_cmd max]
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
 }

@@ -23,6 +23,17 @@ estimate_parasitics -placement
 set trim_cell  sg13g2_buf_4
 set least_lead 0.05
 
+# The 135 MHz grade asks for a larger lead, since its fast corner kept only
+# 0.019 ns of release 1.0's 0.08 ns at slow.
+if {[info exists ::env(BITPLANE_LCLK_LEAD)] && $::env(BITPLANE_LCLK_LEAD) ne ""} {
+  set least_lead $::env(BITPLANE_LCLK_LEAD)
+}
+
+# Behind the mux the buffers also delay the fclk sinks under tclk, which
+# at the grade's larger lead spread the shift tree beyond its skew limit.
+# BITPLANE_FCLK_TRIM = port puts them ahead of the mux, on fclk alone.
+set trim_ahead [expr {[info exists ::env(BITPLANE_FCLK_TRIM)] && $::env(BITPLANE_FCLK_TRIM) eq "port"}]
+
 proc register_mean {clock} {
   set sum   0.0
   set count 0
@@ -47,8 +58,13 @@ for {set trims 0} {$trims < 4} {incr trims} {
   if {$lead >= $least_lead} {
     break
   }
-  set root [get_nets -of_objects [get_pins u_clock_mux_fclk.mux/X]]
-  insert_buffer -buffer_cell $trim_cell -net $root -buffer_name fclk_delay -net_name fclk_delay_net
+  if {$trim_ahead} {
+    insert_buffer -buffer_cell $trim_cell -load_pins [get_pins u_clock_mux_fclk.mux/A0] \
+      -buffer_name fclk_delay -net_name fclk_delay_net
+  } else {
+    set root [get_nets -of_objects [get_pins u_clock_mux_fclk.mux/X]]
+    insert_buffer -buffer_cell $trim_cell -net $root -buffer_name fclk_delay -net_name fclk_delay_net
+  }
   estimate_parasitics -placement
 }
 
@@ -63,8 +79,9 @@ for {set trims 0} {$trims < 4} {incr trims} {
 set sram_delay_cell sg13g2_buf_1
 set sram_most_lead  0.06
 
-set fclk_mean [register_mean fclk]
-set sram_delays 0
+set fclk_mean      [register_mean fclk]
+set dbu_per_micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set sram_delays    0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -83,9 +100,130 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "post_cts: $sram_delays buffers in front of SRAM clock pins"
+
+# ----------------------------------------------------------------------
+# Capture SRAM clock lead
+# ----------------------------------------------------------------------
+
+# The later the banks and the sequence table are clocked, the later their
+# capture registers must be, and the 0.6 ns skew limit runs out. A grade
+# that sets BITPLANE_SRAM_LEAD moves each of these clock pins to the nearby
+# fclk tree net whose arrival gives the lead closest to it, from a net with
+# a free fanout slot. The leaf buffer left without load is removed below.
+source [file join [file dirname [info script]] capture.tcl]
+
+set sram_moves 0
+if {[info exists ::env(BITPLANE_SRAM_LEAD)] && $::env(BITPLANE_SRAM_LEAD) ne ""} {
+  set sram_lead  $::env(BITPLANE_SRAM_LEAD)
+  set reach      [expr {250.0 * $dbu_per_micron}]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/X]
+    if {"fclk" ni [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+      continue
+    }
+    lappend candidates [list $net [get_property $pin arrival_max_rise] [$inst getLocation]]
+  }
+  foreach sram [capture_srams] {
+    set iterm [[[ord::get_db_block] findInst $sram] findITerm A_CLK]
+    set box   [$iterm getBBox]
+    set lead  [expr {$fclk_mean - [get_property [get_pins $sram/A_CLK] arrival_max_rise]}]
+    set best  {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival location
+      set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
+      if {$distance > $reach || $net eq [$iterm getNet]} {
+        continue
+      }
+      set error [expr {abs($fclk_mean - $arrival - $sram_lead)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $net $error]
+      }
+    }
+    if {$best eq "" || [lindex $best 1] >= abs($lead - $sram_lead)} {
+      puts [format "post_cts: %s stays at a lead of %.3f ns" $sram $lead]
+      continue
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    estimate_parasitics -placement
+    set moved [expr {$fclk_mean - [get_property [get_pins $sram/A_CLK] arrival_max_rise]}]
+    if {$moved > $sram_most_lead + 0.04} {
+      $iterm disconnect
+      $iterm connect $old
+      estimate_parasitics -placement
+      puts [format "post_cts: %s would lead by %.3f ns, left at %.3f" $sram $moved $lead]
+      continue
+    }
+    puts [format "post_cts: %s moved to %s, lead %.3f ns, was %.3f" $sram [[lindex $best 0] getName] $moved $lead]
+    incr sram_moves
+  }
+}
+puts "post_cts: $sram_moves SRAM clock pins moved"
+
+# ----------------------------------------------------------------------
+# SRAM capture lag
+# ----------------------------------------------------------------------
+
+# At 135 MHz a read from a bank or from the sequence table into its capture
+# registers fails unless the registers are clocked after the SRAM. The
+# branch of each capture group is therefore delayed until its earliest
+# register clock comes BITPLANE_CAPTURE_LAG after the SRAM clock at slow,
+# early and late derates counted. A group behind a clock gate of its own is
+# delayed at the gate output, and any other at each of its leaf nets.
+# Release 1.0 has no such step.
+set capture_cell sg13g2_buf_2
+set capture_delays 0
+if {[info exists ::env(BITPLANE_CAPTURE_LAG)] && $::env(BITPLANE_CAPTURE_LAG) ne ""} {
+  set capture_lag $::env(BITPLANE_CAPTURE_LAG)
+  foreach sram [capture_srams] {
+    set group [capture_group $sram]
+    if {![llength $group]} {
+      error "post_cts: $sram has no capture registers"
+    }
+    set root [gate_root $group]
+    for {set trims 0} {$trims <= 6} {incr trims} {
+      set relation [capture_relation $sram $group]
+      puts [format "post_cts: %d capture registers of %s %.3f ns after it" [llength $group] $sram $relation]
+      if {$trims > 0 && $relation >= $capture_lag} {
+        break
+      }
+      if {$trims == 6} {
+        error "post_cts: the capture registers of $sram stay [format %.3f $relation] ns after it"
+      }
+      if {[llength $root]} {
+        insert_buffer -buffer_cell $capture_cell -net [get_nets $root] \
+          -buffer_name capture_delay -net_name capture_delay_net
+        incr capture_delays
+      } else {
+        set leaves [dict create]
+        foreach cell $group {
+          set pin [get_pins $cell/CLK]
+          dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        dict for {net pins} $leaves {
+          insert_buffer -buffer_cell $capture_cell -load_pins $pins \
+            -buffer_name capture_delay -net_name capture_delay_net
+          incr capture_delays
+        }
+      }
+      estimate_parasitics -placement
+    }
+  }
+}
+puts "post_cts: $capture_delays buffers delay the SRAM capture registers"
 unset_case_analysis [get_ports scan_mode]
 
-set trim_cells [get_cells -quiet {fclk_delay* sram_clock_delay*}]
+set trim_cells [get_cells -quiet {fclk_delay* sram_clock_delay* capture_delay*}]
 if {[llength $trim_cells]} {
   set_dont_touch $trim_cells
 }
@@ -154,6 +292,58 @@ if {[llength $sram_hold_cells]} {
 
 estimate_parasitics -placement
 repair_timing_helper -hold
+
+# ----------------------------------------------------------------------
+# Unloaded cells
+# ----------------------------------------------------------------------
+
+# Setup repair can leave a rebuffered inverter whose output drives nothing.
+# Such cells are removed, and so are the drivers they leave unloaded.
+proc unloaded_cells {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outputs 0
+    set loaded  0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        incr loaded
+      }
+    }
+    if {$outputs && !$loaded} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set block   [ord::get_db_block]
+set removed 0
+while {[llength [set unloaded [unloaded_cells $block]]]} {
+  foreach inst $unloaded {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+  }
+}
+puts "post_cts: $removed unloaded cells removed"
 
 detailed_placement
 check_placement -verbose
