@@ -36,7 +36,8 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES        ?= $(DESIGN_RTL_FILES)
 
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -51,9 +52,30 @@ SCHEDULER_FILES := rtl/reset_scheduler.sv
 ECO_PATCH         := eco/load_late.patch
 ECO_DIR           := build/eco
 ECO_SOURCE        := $(ECO_DIR)/source
-ECO_RTL_FILES      = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_RTL_FILES      = $(addprefix $(ECO_SOURCE)/,$(DESIGN_RTL_FILES))
 ECO_SYNTH_DIR     := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+# ----------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------
+
+# The 135 MHz grade is release 1.1's RTL implemented again at a faster
+# clock. Its settings come in through these variables, whose defaults build
+# release 1.0. The constraints and the flow's hooks read them from the
+# environment.
+BITPLANE_GRADE        ?= 117
+BITPLANE_PIN_TABLE    ?=
+BITPLANE_CHANNEL_ROWS ?=
+BITPLANE_CAPTURE_LAG  ?=
+BITPLANE_LCLK_LEAD    ?=
+BITPLANE_FCLK_TRIM    ?=
+BITPLANE_ROUTED_LAG   ?=
+BITPLANE_SRAM_LEAD    ?=
+FLOW_NAME             ?= $(DESIGN)
+
+export BITPLANE_GRADE BITPLANE_PIN_TABLE BITPLANE_CHANNEL_ROWS BITPLANE_CAPTURE_LAG BITPLANE_LCLK_LEAD BITPLANE_FCLK_TRIM \
+       BITPLANE_ROUTED_LAG BITPLANE_SRAM_LEAD
 
 include tools/tools.mk
 
@@ -61,7 +83,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(CONSTRAINTS),$(SYNTH_SETTINGS))
+	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(CONSTRAINTS),$(SYNTH_SETTINGS) $(BITPLANE_GRADE))
 
 synth-scheduler: $(SCHEDULER_DIR)/summary.txt
 
@@ -118,21 +140,23 @@ $(SCHEDULER_DIR)/inputs.sha: FORCE
 # Layout
 # ----------------------------------------------------------------------
 
-FLOW_DIR := $(abspath build/flow-$(DESIGN))
+FLOW_DIR := $(abspath build/flow-$(FLOW_NAME))
 RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/base
 REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 
 FLOORPLAN_INPUTS := flow/config.mk flow/post_floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
                     flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/pins.tcl flow/scan_stitch.tcl
-CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
+PLACE_INPUTS     := flow/pins.tcl flow/pins_fixed.tcl $(BITPLANE_PIN_TABLE) flow/scan_stitch.tcl
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/capture.tcl
 ROUTE_INPUTS     := flow/global_route.tcl flow/detail_route.tcl
-ECO_INPUTS       := flow/eco.tcl
+ECO_INPUTS       := flow/eco.tcl flow/capture.tcl
 
 # The flow's own stages run one at a time, even under make -j, since its
 # rules race when run in parallel. The copied netlist and every project file
 # of the flow are declared old, so that the stamps below alone decide which
 # stages are redone.
+export BITPLANE_NETLIST := $(abspath $(SYNTH_NETLIST))
+
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
        $(addprefix -o ,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
@@ -140,19 +164,21 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                $(ROUTE_INPUTS) $(ECO_INPUTS)))
 
 $(FLOW_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(NUM_CORES))
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(NUM_CORES) \
+	    $(BITPLANE_GRADE) $(BITPLANE_CHANNEL_ROWS))
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/floorplan.sha $(PLACE_INPUTS),)
+	$(call content_stamp,$@,$(FLOW_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE))
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS))
+	$(call content_stamp,$@,$(FLOW_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CAPTURE_LAG) $(BITPLANE_LCLK_LEAD) \
+	    $(BITPLANE_FCLK_TRIM) $(BITPLANE_SRAM_LEAD))
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.sha FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/cts.sha $(ROUTE_INPUTS),)
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/route.sha $(ECO_INPUTS),)
+	$(call content_stamp,$@,$(FLOW_DIR)/route.sha $(ECO_INPUTS),$(BITPLANE_ROUTED_LAG))
 
 # A changed stamp removes the results of its stage and of all later ones.
 $(RESULTS)/1_2_yosys.v: $(FLOW_DIR)/floorplan.sha
@@ -420,6 +446,11 @@ CHECK_SPEF    ?= $(foreach corner,$(CHECK_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corne
 
 checks: clock-report hold-report worst-paths exception-report scan-shift reset-xcheck
 
+# A grade that delays its SRAM capture registers sets the least lag that
+# the clock report holds them to.
+CLOCK_CAPTURE_LAG ?=
+export CLOCK_CAPTURE_LAG
+
 # Each report times one corner and mode at a time, in sessions of four threads.
 clock-report hold-report worst-paths: NUM_CORES = 4
 
@@ -586,8 +617,10 @@ bench-case:
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-ci
 
+EARLY_OUT ?= build/signoff-early
+
 early-signoff: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(EARLY_OUT)
 
 # The layout half of CI, in order; it can run beside the function sign-off.
 ci-layout:
@@ -609,7 +642,7 @@ ci-eco:
 	$(MAKE) eco-source
 
 # What every landing runs
-ci: ci-function ci-layout ci-eco
+ci: ci-function ci-layout ci-eco ci-grade
 
 # The whole runs leave out the deck's extra rules, as a release over 10,000
 # cells does. They take over an hour on one core each, so they run apart, on
@@ -631,6 +664,7 @@ signoff: views checks check-cases bench-case floorplan-check floorplan-check-cas
 	exit $$(cat $(SIGNOFF_LOG).status)
 	$(MAKE) --no-print-directory view-check-case handoff
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 # ----------------------------------------------------------------------
 # Release 1.1 checks, sign-off and hand-off
@@ -676,3 +710,120 @@ eco-drc-extra: eco-layout
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > $(DRC_EXTRA_DIR)-eco/$(DESIGN)_eco.toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-eco/$(DESIGN)_eco.toml
 	signoff run $(DRC_EXTRA_DIR)-eco/$(DESIGN)_eco.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-eco/out
+
+# ----------------------------------------------------------------------
+# 135 MHz grade
+# ----------------------------------------------------------------------
+
+GRADE_NAME      := $(DESIGN)_135
+GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
+GRADE_PINS      := flow/pins_release_1_1.txt
+GRADE_DIR       := build/grade
+RELEASE_1_1_DEF := $(ECO_RESULTS)/6_final.def
+RELEASE_1_1_LEF := build/views-eco/$(DESIGN).lef
+
+# Release 1.1's RTL from its patched copy, with the grade's clocks, the
+# pins of release 1.1, the macro channel of release 1.0 and the grade's
+# clock steps. The channel of 69 rows is the one release 1.0's netlist
+# asked for.
+GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS)) BITPLANE_CHANNEL_ROWS=69 \
+                  BITPLANE_CAPTURE_LAG=-0.06 BITPLANE_ROUTED_LAG=0.065 BITPLANE_LCLK_LEAD=0.10 BITPLANE_FCLK_TRIM=port \
+                  BITPLANE_SRAM_LEAD=0.08 \
+                  CLOCK_CAPTURE_LAG=0.10 \
+                  FLOW_NAME=$(GRADE_NAME) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
+                  EQCHECK_PLACED_DIR=$(GRADE_DIR)/eq-placed EARLY_OUT=build/signoff-early-135 \
+                  VIEW_DIR=build/views-135 CHECK_DIR=build/checks-135 VIEW_CHECK_DIR=build/view-check-135 \
+                  EXCEPTION_DIR=build/exceptions-135 HANDOFF_DIR=build/handoff-135 \
+                  SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=build/signoff/$(GRADE_NAME)/report.json \
+                  SIGNOFF_LOG=build/signoff-135-run.log SIGNOFF_RUN=runs/013-grade-135-release.rst
+GRADE_MAKE      = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+
+.PHONY: grade-synth grade-place grade-layout grade-pins grade-lef-pins grade-lef-pins-case grade-placed-lef \
+        grade-views grade-checks grade-handoff grade-signoff grade-early-signoff grade-function-signoff \
+        grade-drc-extra ci-grade
+
+grade-synth: eco-source
+	$(GRADE_MAKE) synth
+
+# Through global placement, with each mode's constraints checked there
+grade-place: grade-synth
+	$(GRADE_MAKE) ci-flow
+
+grade-layout: grade-synth
+	$(GRADE_MAKE) finish
+
+# The committed pin table must still be the one that release 1.1's DEF gives.
+grade-pins: eco-layout
+	mkdir -p $(GRADE_DIR)
+	tclsh scripts/pin_placement.tcl $(RELEASE_1_1_DEF) $(GRADE_DIR)/pins_release_1_1.txt
+	cmp $(GRADE_DIR)/pins_release_1_1.txt $(GRADE_PINS) \
+	    && echo "PASS grade pins: $(GRADE_PINS) is the table of $(RELEASE_1_1_DEF)" \
+	    || { echo "FAIL grade pins: $(GRADE_PINS) differs from the table of $(RELEASE_1_1_DEF)"; exit 1; }
+
+# The grade's LEF, written from its first global placement for CI
+GRADE_PLACED_LEF_DIR := $(GRADE_DIR)/placed-lef
+
+grade-placed-lef: grade-place
+	mkdir -p $(GRADE_PLACED_LEF_DIR)
+	VIEW_STEP=abstract VIEW_DIR=$(GRADE_PLACED_LEF_DIR) \
+	    VIEW_DATABASE=$(abspath build/flow-$(GRADE_NAME))/results/ihp-sg13g2/$(DESIGN)/base/3_3_place_gp.odb \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl > $(GRADE_PLACED_LEF_DIR)/abstract.log 2>&1
+
+# Every signal pin of the grade's LEF against release 1.1's: the committed
+# table in CI, and release 1.1's own LEF once both are written.
+grade-lef-pins: grade-placed-lef
+	tclsh scripts/lef_pins.tcl $(GRADE_PLACED_LEF_DIR)/$(DESIGN).lef $(GRADE_PINS)
+
+grade-lef-pins-case: grade-placed-lef
+	sed -f tests/cases/lef_pins_moved.sed $(GRADE_PLACED_LEF_DIR)/$(DESIGN).lef > $(GRADE_PLACED_LEF_DIR)/moved.lef
+	tclsh scripts/lef_pins.tcl $(GRADE_PLACED_LEF_DIR)/moved.lef $(GRADE_PINS) > $(GRADE_PLACED_LEF_DIR)/moved.log; \
+	    if [ $$? -eq 0 ]; then echo "FAIL lef_pins_moved: the comparison passed"; exit 1; fi
+	grep -q "^FAIL lef_pins: .* differ" $(GRADE_PLACED_LEF_DIR)/moved.log
+	echo "PASS lef_pins_moved: the comparison failed"
+
+grade-early-signoff: grade-place
+	$(GRADE_MAKE) early-signoff
+
+grade-function-signoff: eco-source
+	signoff run $(GRADE_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-135-ci
+
+# The grade's flow through global placement, its floorplan check, the
+# early sign-off, the equivalence of the placed netlist and the pins
+ci-grade:
+	$(MAKE) grade-place
+	$(GRADE_MAKE) floorplan-check
+	$(GRADE_MAKE) equivalence-placed
+	$(MAKE) grade-early-signoff
+	$(MAKE) grade-lef-pins
+	$(MAKE) grade-lef-pins-case
+
+grade-views: grade-layout
+	$(GRADE_MAKE) views
+
+grade-checks: grade-layout
+	$(GRADE_MAKE) checks
+
+grade-handoff: grade-layout
+	$(GRADE_MAKE) handoff
+
+# The grade's layout, the pins against release 1.1, its own sign-off and
+# hand-off set, and then the project's checks on its layout, every one run
+# even where another fails. Release 1.1 is built first, since the frozen
+# check reads its DEF.
+grade-signoff: eco-layout grade-pins grade-layout
+	$(GRADE_MAKE) views
+	test -f $(RELEASE_1_1_LEF) || $(MAKE) --no-print-directory eco-views
+	tclsh scripts/lef_pins.tcl build/views-135/$(DESIGN).lef $(GRADE_PINS)
+	tclsh scripts/pin_placement.tcl $(RELEASE_1_1_DEF) $(GRADE_DIR)/release_1_1_pins.txt
+	tclsh scripts/lef_pins.tcl $(RELEASE_1_1_LEF) $(GRADE_DIR)/release_1_1_pins.txt
+	{ signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-135-run.log.status; } 2>&1 \
+	    | tee build/signoff-135-run.log
+	exit $$(cat build/signoff-135-run.log.status)
+	$(GRADE_MAKE) handoff
+	$(GRADE_MAKE) -k checks floorplan-check
+
+grade-drc-extra: grade-layout
+	mkdir -p $(DRC_EXTRA_DIR)-135
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(GRADE_CONFIG) > $(DRC_EXTRA_DIR)-135/$(GRADE_NAME).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-135/$(GRADE_NAME).toml
+	signoff run $(DRC_EXTRA_DIR)-135/$(GRADE_NAME).toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-135/out

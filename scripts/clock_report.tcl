@@ -13,9 +13,47 @@ set lclk_lead_aim   0.1
 set sram_lead_limit 0.15
 set sram_count      8
 
+# A grade whose SRAM reads need their capture registers clocked late sets
+# CLOCK_CAPTURE_LAG, the least lag at slow in the functional mode.
+set capture_lag ""
+if {[info exists ::env(CLOCK_CAPTURE_LAG)] && $::env(CLOCK_CAPTURE_LAG) ne ""} {
+    set capture_lag $::env(CLOCK_CAPTURE_LAG)
+}
+set capture_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+
 # ----------------------------------------------------------------------
 # Sink arrivals of one mode at one corner
 # ----------------------------------------------------------------------
+
+# Registers whose D a net drives, directly or through buffers
+proc read_loads {net} {
+    set registers {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set master [get_property [get_cells $cell] ref_name]
+        if {[string match sg13g2_buf_* $master]} {
+            set registers [concat $registers [read_loads [get_nets -of_objects [get_pins $cell/X]]]]
+        } elseif {[get_property $pin lib_pin_name] eq "D" && [llength [get_pins -quiet $cell/CLK]]} {
+            lappend registers $cell
+        }
+    }
+    return $registers
+}
+
+# Register whose Q drives a net, directly or through buffers
+proc port_driver {net} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set master [get_property [get_cells $cell] ref_name]
+        if {[string match sg13g2_buf_* $master]} {
+            return [port_driver [get_nets -of_objects [get_pins $cell/A]]]
+        }
+        if {[llength [get_pins -quiet $cell/CLK]]} {
+            return $cell
+        }
+    }
+    return {}
+}
 
 if {[info exists ::env(CLOCK_SESSION)]} {
     lassign $::env(CLOCK_SESSION) mode corner
@@ -35,6 +73,56 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         }
         set kind [expr {[get_property $cell ref_name] in $macros ? "sram" : "register"}]
         puts [list SINK [get_full_name $clocks] $kind [get_full_name $cell] $late $early]
+    }
+
+    # Registers fed from an SRAM's read data with no logic between, against
+    # the late arrival at the SRAM clock pin
+    foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        set sram_name [get_full_name $sram]
+        set earliest  ""
+        set count     0
+        set registers {}
+        foreach pin [get_pins $sram_name/A_DOUT*] {
+            set registers [concat $registers [read_loads [get_nets -of_objects $pin]]]
+        }
+        foreach cell [lsort -unique $registers] {
+            set early [get_property [get_pins $cell/CLK] arrival_min_rise]
+            if {$earliest eq "" || $early < $earliest} {
+                set earliest $early
+            }
+            incr count
+        }
+        set late [get_property [get_pins $sram_name/A_CLK] arrival_max_rise]
+        if {$count} {
+            puts [list CAPTURE $sram_name [get_property $sram ref_name] $count [expr {$earliest - $late}]]
+        } else {
+            puts [list CAPTURE $sram_name [get_property $sram ref_name] 0 ""]
+        }
+    }
+
+    # Registers at the data ports of each interface
+    if {$mode eq "func"} {
+        foreach {interface pattern} {pixel pix_* memory mem_* load load_* register reg_*} {
+            set registers {}
+            foreach port [get_ports $pattern] {
+                set net [get_nets -quiet -of_objects $port]
+                if {![llength $net]} {
+                    continue
+                }
+                if {[get_property $port direction] eq "input"} {
+                    set registers [concat $registers [read_loads $net]]
+                } else {
+                    lappend registers [port_driver $net]
+                }
+            }
+            foreach cell [lsort -unique $registers] {
+                if {$cell eq ""} {
+                    continue
+                }
+                set pin [get_pins $cell/CLK]
+                puts [list PORT $interface $cell [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+            }
+        }
     }
     exit 0
 }
@@ -83,6 +171,8 @@ set late     [dict create]
 set early    [dict create]
 set register [dict create]
 set srams    [dict create]
+set captures [dict create]
+set ports    [dict create]
 set misses   {}
 foreach {mode corner} $sessions {
     set ::env(CLOCK_SESSION) "$mode $corner"
@@ -98,6 +188,14 @@ foreach {mode corner} $sessions {
         switch -- [lindex $line 0] {
             UNCLOCKED {
                 incr unclocked
+            }
+            PORT {
+                lassign $line - interface cell arrival early_arrival
+                dict lappend ports [list $corner $interface] $arrival
+            }
+            CAPTURE {
+                lassign $line - sram master count relation
+                dict set captures [list $mode $corner $sram] [list $master $count $relation]
             }
             SINK {
                 lassign $line - clock kind cell arrival early_arrival
@@ -233,6 +331,50 @@ foreach corner $corners {
     dict set offsets $corner sram $cell
 }
 
+# Capture registers of each SRAM: the earliest early register clock less
+# the late SRAM clock, so a positive lag has the registers clocked after it
+set capture_rows {}
+foreach key [lsort [dict keys $captures {func *}]] {
+    lassign $key mode corner sram
+    lassign [dict get $captures $key] master count relation
+    if {!$count} {
+        lappend capture_rows [list $sram $corner 0 -]
+        continue
+    }
+    lappend capture_rows [list $sram $corner $count [format %+.3f $relation]]
+    lappend figures [format "FIGURE clock_capture_lag_ns_%s_%s %.3f" $corner $sram $relation]
+    if {$capture_lag ne "" && $corner eq "slow" && $master in $capture_masters} {
+        judge [expr {$relation >= $capture_lag}] "capture lag $sram" \
+            [format "%d registers %.3f ns after the SRAM clock at slow, aim at least %.2f" $count $relation $capture_lag]
+    }
+}
+if {$capture_lag ne ""} {
+    foreach master $capture_masters {
+        set found [llength [lsearch -all -index 0 [dict values $captures] $master]]
+        judge [expr {$found > 0}] "capture lag $master" "$found sessions show a $master"
+    }
+}
+
+# Window of the late clock arrivals at the port registers of each
+# interface, which the chip balances its own trees against
+set port_rows {}
+foreach interface {pixel memory load register} {
+    foreach corner $corners {
+        set key [list $corner $interface]
+        if {![dict exists $ports $key]} {
+            judge 0 "port registers $interface $corner" "none found"
+            continue
+        }
+        set values  [lsort -real [dict get $ports $key]]
+        set average [mean $values]
+        lappend port_rows [list $interface $corner [llength $values] [format %.3f [lindex $values 0]] \
+            [format %.3f $average] [format %.3f [lindex $values end]]]
+        foreach {name value} [list min [lindex $values 0] mean $average max [lindex $values end]] {
+            lappend figures [format "FIGURE clock_port_%s_ns_%s_%s %.3f" $name $interface $corner $value]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------
@@ -296,16 +438,33 @@ set offset_introduction "The offsets of lclk and of the SRAM clock pins against 
 lclk should lead fclk by about $lclk_lead_aim ns and lie within $match_limit ns of it,\
 and no SRAM clock pin may lead the fclk register mean by more than $sram_lead_limit ns."
 
+set port_header {Interface Corner Registers "Min (ns)" "Mean (ns)" "Max (ns)"}
+set port_introduction "The late clock arrivals at the registers of each interface's data ports,\
+in the functional mode, are listed below."
+set capture_header {SRAM Corner Registers "Lag (ns)"}
+set capture_introduction "Each SRAM's capture registers, fed from its read data with no logic between,\
+are listed below in the functional mode with their lag, the earliest early arrival at\
+their clock pins less the late arrival at the SRAM clock pin. A positive lag has the\
+registers clocked after the SRAM."
+
 set channel [open $table_file w]
 puts $channel "$introduction\n"
 puts $channel "Markdown:\n"
 puts $channel "[markdown $header $cells]\n"
 puts $channel "$offset_introduction\n"
 puts $channel "[markdown $offset_header $offset_cells]\n"
+puts $channel "$capture_introduction\n"
+puts $channel "[markdown $capture_header $capture_rows]\n"
+puts $channel "$port_introduction\n"
+puts $channel "[markdown $port_header $port_rows]\n"
 puts $channel "reStructuredText:\n"
 puts $channel "[restructured $header $cells]\n"
 puts $channel "$offset_introduction\n"
 puts $channel "[restructured $offset_header $offset_cells]\n"
+puts $channel "$capture_introduction\n"
+puts $channel "[restructured $capture_header $capture_rows]\n"
+puts $channel "$port_introduction\n"
+puts $channel "[restructured $port_header $port_rows]\n"
 close $channel
 
 # ----------------------------------------------------------------------
@@ -315,6 +474,10 @@ close $channel
 puts [restructured $header $cells]
 puts ""
 puts [restructured $offset_header $offset_cells]
+puts ""
+puts [restructured $capture_header $capture_rows]
+puts ""
+puts [restructured $port_header $port_rows]
 puts ""
 puts [join $figures \n]
 puts [join $results \n]
