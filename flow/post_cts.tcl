@@ -79,9 +79,8 @@ for {set trims 0} {$trims < 4} {incr trims} {
 set sram_delay_cell sg13g2_buf_1
 set sram_most_lead  0.06
 
-set fclk_mean      [register_mean fclk]
-set dbu_per_micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set sram_delays    0
+set fclk_mean [register_mean fclk]
+set sram_delays 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -101,74 +100,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "post_cts: $sram_delays buffers in front of SRAM clock pins"
 
-# ----------------------------------------------------------------------
-# Capture SRAM clock lead
-# ----------------------------------------------------------------------
-
-# The later the banks and the sequence table are clocked, the later their
-# capture registers must be, and the 0.6 ns skew limit runs out. A grade
-# that sets BITPLANE_SRAM_LEAD moves each of these clock pins to the nearby
-# fclk tree net whose arrival gives the lead closest to it, from a net with
-# a free fanout slot. The leaf buffer left without load is removed below.
-source [file join [file dirname [info script]] capture.tcl]
-
-set sram_moves 0
-if {[info exists ::env(BITPLANE_SRAM_LEAD)] && $::env(BITPLANE_SRAM_LEAD) ne ""} {
-  set sram_lead  $::env(BITPLANE_SRAM_LEAD)
-  set reach      [expr {250.0 * $dbu_per_micron}]
-  set candidates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/X]
-    if {"fclk" ni [lmap found [get_property $pin clocks] {get_full_name $found}]} {
-      continue
-    }
-    lappend candidates [list $net [get_property $pin arrival_max_rise] [$inst getLocation]]
-  }
-  foreach sram [capture_srams] {
-    set iterm [[[ord::get_db_block] findInst $sram] findITerm A_CLK]
-    set box   [$iterm getBBox]
-    set lead  [expr {$fclk_mean - [get_property [get_pins $sram/A_CLK] arrival_max_rise]}]
-    set best  {}
-    foreach candidate $candidates {
-      lassign $candidate net arrival location
-      set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
-      if {$distance > $reach || $net eq [$iterm getNet]} {
-        continue
-      }
-      set error [expr {abs($fclk_mean - $arrival - $sram_lead)}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $net $error]
-      }
-    }
-    if {$best eq "" || [lindex $best 1] >= abs($lead - $sram_lead)} {
-      puts [format "post_cts: %s stays at a lead of %.3f ns" $sram $lead]
-      continue
-    }
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [lindex $best 0]
-    estimate_parasitics -placement
-    set moved [expr {$fclk_mean - [get_property [get_pins $sram/A_CLK] arrival_max_rise]}]
-    if {$moved > $sram_most_lead + 0.04} {
-      $iterm disconnect
-      $iterm connect $old
-      estimate_parasitics -placement
-      puts [format "post_cts: %s would lead by %.3f ns, left at %.3f" $sram $moved $lead]
-      continue
-    }
-    puts [format "post_cts: %s moved to %s, lead %.3f ns, was %.3f" $sram [[lindex $best 0] getName] $moved $lead]
-    incr sram_moves
-  }
-}
-puts "post_cts: $sram_moves SRAM clock pins moved"
 
 # ----------------------------------------------------------------------
 # SRAM capture lag
@@ -176,11 +107,15 @@ puts "post_cts: $sram_moves SRAM clock pins moved"
 
 # At 135 MHz a read from a bank or from the sequence table into its capture
 # registers fails unless the registers are clocked after the SRAM. The
-# branch of each capture group is therefore delayed until its earliest
-# register clock comes BITPLANE_CAPTURE_LAG after the SRAM clock at slow,
-# early and late derates counted. A group behind a clock gate of its own is
-# delayed at the gate output, and any other at each of its leaf nets.
-# Release 1.0 has no such step.
+# branch of each capture group is therefore delayed by buffers of about
+# 0.09 ns, at least one, until its lag at slow reaches BITPLANE_CAPTURE_LAG.
+# That is set short of the aim, because routing added 0.00 to 0.11 ns to
+# the lag, and the ECO stage brings each group to the aim on extracted
+# parasitics. A group behind a clock gate of its own is delayed at the gate
+# output, and any other at each of its leaf nets. Release 1.0 has no such
+# step.
+source [file join [file dirname [info script]] capture.tcl]
+
 set capture_cell sg13g2_buf_2
 set capture_delays 0
 if {[info exists ::env(BITPLANE_CAPTURE_LAG)] && $::env(BITPLANE_CAPTURE_LAG) ne ""} {
