@@ -806,7 +806,9 @@ grade-handoff: grade-layout
 
 # The grade's layout, the pins against release 1.1, its own sign-off and
 # hand-off set, and then the project's checks on its layout, every one run
-# even where another fails. Release 1.1 is built first, since the frozen
+# even where another fails. The hand-off set is written whatever the
+# verdict, which its manifest records, and the target fails at the end if
+# sign-off or a check failed. Release 1.1 is built first, since the frozen
 # check reads its DEF.
 grade-signoff: eco-layout grade-pins grade-layout
 	$(GRADE_MAKE) views
@@ -816,9 +818,10 @@ grade-signoff: eco-layout grade-pins grade-layout
 	tclsh scripts/lef_pins.tcl $(RELEASE_1_1_LEF) $(GRADE_DIR)/release_1_1_pins.txt
 	{ signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-135-run.log.status; } 2>&1 \
 	    | tee build/signoff-135-run.log
-	exit $$(cat build/signoff-135-run.log.status)
 	$(GRADE_MAKE) handoff
-	$(GRADE_MAKE) -k checks floorplan-check
+	status=$$(cat build/signoff-135-run.log.status); \
+	    $(GRADE_MAKE) -k checks floorplan-check || status=1; \
+	    exit $$status
 
 grade-drc-extra: grade-layout
 	mkdir -p $(DRC_EXTRA_DIR)-135
