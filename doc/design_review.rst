@@ -187,3 +187,70 @@ project's own checks, and numbered runs are the records in runs/.
      - serious
      - A buffer half holds max(W, 128) pixels, two tiles at W = 64.
      - all twelve bench runs at TILE_WIDTH 64 (``TILE_WIDTH=64 scripts/run_bench.sh``), run 006
+
+2 The 135 MHz Grade
+===================
+
+The findings below were worked on the plan of the 135 MHz grade. Each is
+covered by the run or check named, and where that check fails the row says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Rebuilt at 7.407 ns with release 1.0's clocking, bank 0 stays 0.095 ns
+       behind its capture registers after derates and its read fails by
+       0.036 ns on every bit at slow. The banks cannot move earlier within
+       the 0.15 ns lead bound.
+     - serious
+     - Each bank's capture group is delayed behind its clock gate until it
+       is at least 0.10 ns after its bank at slow (specification, section
+       15.4).
+     - run 012 (first placed timing, clock steps), clock report: lags 0.127
+       to 0.144 ns at slow, sign-off slack of run 013. The clock report's
+       0.6 ns skew limit fails at slow (fclk 0.669, tclk 0.759 ns).
+   * - G2
+     - The sequence table is read straight into entry_word, only 0.04 ns
+       faster than a bank, so the same clocking fails it too.
+     - serious
+     - entry_word is a capture group of G1, delayed at its leaves.
+     - run 012, clock report (lag 0.131 ns at slow), worst paths into
+       entry_word in run 013
+   * - G3
+     - A new synthesis moves the pins, and the chip balances against the
+       block's mean insertion and port-register windows.
+     - serious
+     - Every pin is copied from the release 1.1 DEF and fixed; the frozen
+       check holds ports, pins, pin order and outline; the integration notes
+       give insertion and windows beside release 1.1's.
+     - sign-off frozen check, ``make ci-grade`` (LEF pins against release
+       1.1's), integration notes section 13
+   * - G4
+     - The 256-cycle drain after a core reset is 1.90 us at 135 MHz, and a
+       beat returned 2.0 us after its request would start a new row.
+     - serious
+     - The interface specification (section 5.4) and the integration notes
+       give the rule per grade, in cycles and in time, for the chip to
+       confirm.
+     - interface specification section 5.4, integration notes section 5;
+       ``bench test=core_reset`` at 7.407 ns fails at the testbench's
+       watchdog (run 012, section 6)
+   * - G5
+     - The reset scheduler's compare is 5.0 to 5.4 ns deep, not 3.3 ns, and
+       keeps 1.8 to 2.2 ns at 7.407 ns.
+     - minor
+     - The figure is corrected in the plan.
+     - run 012 (0.98 ns at placement), worst paths of run 013
+   * - G6
+     - Setup uncertainties of 0.222 and 0.444 ns lie 0.2 ps under 3% of the
+       grade's periods.
+     - minor
+     - 0.223 and 0.445 ns in the limits and in constraints/periods.tcl.
+     - sign-off sdc and clocks checks of run 013

@@ -218,8 +218,10 @@ rules.
   block uses them in the same cycle.
 * The eight beats of a read request come back in address order, and the
   requests in the order they were accepted.
-* Every beat of an accepted request comes back within 256 fclk cycles
-  (2.18 us) of the request.
+* Every beat of an accepted request comes back within 256 fclk cycles of
+  the request: 2.18 us at 117.5 MHz, and 1.90 us for the 135 MHz grade
+  (section 13). A controller whose latency is bounded in time must meet the
+  figure of its grade, and the chip must confirm it.
 * While requests are outstanding and mem_rd_ready is 1, no gap between beats
   reaches 256 fclk cycles.
 * While video runs, mem_wr_ready stays low for no more than 128 fclk cycles in
@@ -597,7 +599,91 @@ build/handoff-eco/, with the files of section 2 and a manifest naming the
 sign-off run of the ECO. ``make handoff`` still writes the set of release
 1.0.
 
-13 Sources
+13 The 135 MHz Grade
+====================
+
+13.1 What the Chip Sees
+-----------------------
+
+The 135 MHz grade is the function of release 1.1, laid out again for fclk at
+7.407 ns and lclk at 14.814 ns. It replaces release 1.1 in the chip without a
+change to the chip's floorplan or routing. Its outline, ports, pin shapes,
+pin order, supply pins and keep-outs are those of release 1.1, and the
+SRAMs stand in the same places. Sign-off holds ports, pins, pin order and
+outline frozen against the release 1.1 DEF, and CI compares the grade's LEF
+pins with release 1.1's. The delays outside the block stay in ns, and the
+block's budgets become those below.
+
+==============  =====  ===========  ===================  =====================
+Interface       Clock  Period (ns)  External delay (ns)  Left inside (ns)
+==============  =====  ===========  ===================  =====================
+pixel input     pclk   15.384       6.9                  8.0
+memory port     fclk   7.407        4.3                  2.884
+load bus        lclk   14.814       7.7                  6.669
+register port   rclk   40.000       14.0                 24.8
+==============  =====  ===========  ===================  =====================
+
+The memory controller's latency rule of section 5 is counted in fclk
+cycles. At this grade every beat of an accepted read request must come back
+within 256 cycles, 1.90 us, and the chip must confirm this for its
+controller. The power of the workload and the IR drop are in run 013.
+
+13.2 Clock Insertion and Port Registers
+---------------------------------------
+
+The chip balances its trees against the block's mean insertion and the
+clock arrival at its port registers. The table gives the mean late arrival
+at the registers of each domain, and the spread of the late arrivals at the
+registers of each interface's data ports, for release 1.1 and the grade,
+from the clock reports of both layouts (``make eco-checks`` and the grade's
+``make clock-report``).
+
+=====================  ======  ===================  ===================
+Figure                 Corner  Release 1.1 (ns)     135 MHz grade (ns)
+=====================  ======  ===================  ===================
+fclk mean              slow    1.715                1.890
+fclk mean              typ     1.091                1.187
+fclk mean              fast    0.731                0.789
+lclk mean              slow    1.634                1.714
+lclk mean              typ     1.046                1.098
+lclk mean              fast    0.712                0.750
+pclk mean              slow    1.017                1.042
+rclk mean              slow    0.720                0.760
+tclk mean (shift)      slow    1.722                1.887
+memory port registers  slow    1.654 to 1.777       1.780 to 1.911
+memory port registers  typ     1.036 to 1.125       1.123 to 1.193
+memory port registers  fast    0.684 to 0.750       0.749 to 0.788
+load bus registers     slow    1.614 to 1.656       1.673 to 1.745
+load bus registers     typ     1.029 to 1.063       1.068 to 1.117
+load bus registers     fast    0.685 to 0.726       0.722 to 0.761
+pixel input registers  slow    1.017 to 1.021       1.037 to 1.041
+register port          slow    0.717 to 0.723       0.756 to 0.764
+=====================  ======  ===================  ===================
+
+The chip must absorb two differences. The fclk registers, the memory port
+among them, arrive 0.13 to 0.18 ns later at slow (0.04 to 0.06 ns at fast),
+because the grade delays fclk by one buffer ahead of its clock mux to give
+lclk its lead, and the load bus registers arrive 0.04 to 0.09 ns later. The
+memory controller and the array interface must be balanced to the grade's
+figures, not release 1.1's. The other domains move by 0.04 ns or less.
+
+13.3 What Differs Inside
+------------------------
+
+The grade is a new synthesis, placement, tree and routing. Its capture
+registers of the four banks and the sequence table are clocked 0.13 to
+0.14 ns after their SRAM at slow by delay buffers behind their clock gates
+(specification, section 15.4). The scan chains are stitched anew: each of
+the six chains holds 1,161 flops but chain 4, which holds 1,160, so test
+patterns of release 1.1 must be regenerated. The chain listing stands
+beside the grade's final database (scan_chains.txt).
+
+``make grade-signoff`` writes the grade's hand-off set into
+build/handoff-135/, with the files of section 2 and a manifest that names the
+grade's sign-off run and verdict. The sets of release 1.0 and 1.1 are still
+written by ``make handoff`` and ``make eco-handoff``.
+
+14 Sources
 ==========
 
 The figures in these notes were taken from the following results of the

@@ -253,6 +253,19 @@ request within 256 fclk cycles of the request, and must leave no gap of 256
 cycles or more between beats while requests are outstanding and mem_rd_ready
 is 1 (see the integration notes).
 
+Both bounds are counted in fclk cycles, so their time depends on the grade,
+as the table below gives. A controller whose read latency is bounded in time
+must meet the figure of the grade it is paired with, and the chip
+must confirm this for its controller. A beat that arrived later would be
+taken as beat 0 of a new row.
+
+==================================  =========  ==============  ==========
+Grade                               fclk (ns)  Bound (cycles)  Bound (us)
+==================================  =========  ==============  ==========
+117.5 MHz, releases 1.0 and 1.1     8.510      256             2.18
+135 MHz                             7.407      256             1.90
+==================================  =========  ==============  ==========
+
 5.5 Write back-pressure
 -----------------------
 

@@ -1235,3 +1235,119 @@ file checks, in ``make eco-bench`` only, that an event in the cycle of a
 clearing write keeps the bit. Sign-off proves the ECO's netlist equal to the
 patched synthesis and to the patched RTL, and holds placement, ports, pins,
 outline, clock tree and the top metals of release 1.0 frozen.
+
+15 The 135 MHz Grade
+====================
+
+15.1 Grade
+----------
+
+The 135 MHz grade runs fclk at 7.407 ns and lclk at 14.814 ns, so a plane of
+6,144 lclk cycles loads in 91 us. Its function is that of release 1.1 and its
+RTL is release 1.1's patched copy (``make eco-source``), implemented again from
+synthesis to GDS. Its settings enter the Makefile and the flow through
+variables whose defaults build release 1.0, so ``make`` still rebuilds the
+layouts of releases 1.0 and 1.1 byte for byte. The grade's level is
+bitplane_formatter_135, with its own design description (design_135.json),
+sign-off configuration and flow folder. pclk, rclk, tclk, the modes, the
+clock-tree targets of section 6, the hold budget of section 11, the layers
+and the IR drop limit are unchanged.
+
+15.2 Clocks and Bounds
+----------------------
+
+The grade's constraints are release 1.0's files, read with BITPLANE_GRADE
+set to 135, and constraints/periods.tcl gives the values below. Setup
+uncertainty is 3% of the period rounded up to the next picosecond, and a
+bound that was one fclk period is one period rounded down to 0.1 ns.
+
+=====================================  ===============  ===============
+Quantity                               117.5 MHz (ns)   135 MHz (ns)
+=====================================  ===============  ===============
+fclk period                            8.510            7.407
+lclk period                            17.020           14.814
+fclk setup uncertainty                 0.256            0.223
+lclk setup uncertainty                 0.511            0.445
+crossing and scan data bound           8.500            7.400
+Gray-pointer bound                     4.000            4.000
+=====================================  ===============  ===============
+
+The Gray-pointer bound keeps the bits of one pointer within less than the
+shorter period of the two clocks, so that two successive values never
+overlap at the synchronizer's first stage. That period is fclk's 7.407 ns,
+and 4.0 ns leaves 3.4 ns of it. The chip's delays outside the block stay in
+ns, so the port budgets of section 9.3 become those below.
+
+==============  =====  ===================  ================================
+Interface       Clock  External delay (ns)  Internal budget (ns)
+==============  =====  ===================  ================================
+pixel input     pclk   6.9                  15.384 - 0.462 - 6.9 = 8.0
+memory port     fclk   4.3                  7.407 - 0.223 - 4.3 = 2.884
+load bus        lclk   7.7                  14.814 - 0.445 - 7.7 = 6.669
+register port   rclk   14.0                 40.000 - 1.200 - 14.0 = 24.8
+==============  =====  ===================  ================================
+
+15.3 SRAM Read
+--------------
+
+The bank read of section 9.1 sets the grade. Release 1.0 measured 6.80 ns from
+A_CLK to A_DOUT of a 512x64 bank at slow with the late derate, and the
+sequence table's read into entry_word is only 0.04 ns shorter. The budget
+below shows that the read passes with equal clock arrival by a few
+picoseconds only, so each capture group is clocked at least 0.10 ns after its
+SRAM, early and late derates counted.
+
+====================================================  ==========
+Item                                                  ns
+====================================================  ==========
+fclk period                                           7.407
+setup uncertainty                                     -0.223
+512x64 clock to A_DOUT, slow, late derate             -6.800
+capture setup, wire and unshared derate               -0.325
+slack with equal arrival after derates                +0.059
+capture registers 0.10 ns after their bank            +0.159
+====================================================  ==========
+
+The banks cannot be clocked earlier, because the tree builder already puts
+them up to 0.11 ns ahead of the register mean against the limit of 0.15 ns
+in section 6. The delay therefore goes into the capture registers' branch,
+behind the clock gate of each bank's capture group (section 2.5), and at the
+leaves of entry_word, which has no gate of its own. The paths that start at
+the delayed registers (plane select, beat assembly and the sequencer's entry
+decode) are timed and repaired with the delay in.
+
+15.4 Clock Steps
+----------------
+
+The post-CTS hook of the grade adds delay buffers to each capture group
+until its lag at slow, estimated on placement parasitics, reaches -0.06 ns,
+with at least one buffer. Routing added 0 to 0.11 ns to that estimate, and a
+buffer adds about 0.09 ns, so the tree step stops short of the aim. The ECO
+stage then measures each group on extracted parasitics and gives its delay
+buffers slower sizes, or a further buffer, until its lag reaches 0.065 ns
+by the stage's own estimate, which reads about 0.05 ns below the views'
+extraction. The sizes buf_2, buf_8, buf_1, buf_4 and buf_16 differ by about
+0.01 ns. The grade's lclk lead uses one buffer ahead of the fclk clock mux
+rather than behind it, so that shift mode does not carry it, and the hook
+adds it while lclk leads by less than 0.10 ns at the tree. Run 012 gives the
+attempts behind these choices.
+
+15.5 Drop-in
+------------
+
+The grade replaces release 1.1 without a change to the chip. The outline is
+release 1.0's (section 7.1), every signal pin takes the layer, rectangle and
+order of the release 1.1 DEF from flow/pins_release_1_1.txt, generated by
+scripts/pin_placement.tcl, and is fixed before the pin placer runs. The macro
+channel keeps release 1.0's 69 rows, so every SRAM stays in place, and the
+power grid and keep-outs are those of release 1.0. Sign-off's frozen check
+holds ports, pins, pin order and outline against the release 1.1 DEF.
+
+15.6 Memory Controller
+----------------------
+
+The read drain after rst_core_n and the staging lead of 16 rows cover 256
+fclk cycles, which is 2.18 us at 117.5 MHz and 1.90 us at 135 MHz. A
+controller whose read latency is bounded in time must return every beat
+within 1.90 us at this grade (interface specification, section 5.4).
+Lengthening the drain would change the RTL and is outside the grade.
