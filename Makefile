@@ -738,7 +738,7 @@ GRADE_MAKE      = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 .PHONY: grade-synth grade-place grade-layout grade-pins grade-lef-pins grade-lef-pins-case grade-placed-lef \
         grade-views grade-checks grade-handoff grade-signoff grade-early-signoff grade-function-signoff \
-        grade-drc-extra ci-grade
+        grade-drc-extra grade-picture ci-grade
 
 grade-synth: eco-source
 	$(GRADE_MAKE) synth
@@ -822,6 +822,12 @@ grade-signoff: eco-layout grade-pins grade-layout
 	status=$$(cat build/signoff-135-run.log.status); \
 	    $(GRADE_MAKE) -k checks floorplan-check || status=1; \
 	    exit $$status
+
+# The grade's picture in doc/, drawn from its final DEF
+grade-picture: grade-layout
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath build/flow-$(GRADE_NAME))/results/ihp-sg13g2/$(DESIGN)/base/6_final.def \
+	    LAYOUT_PNG=$(abspath doc/layout_135.png) LAYOUT_WIDTH=760 \
+	    openroad -no_init -threads 4 -exit scripts/layout_picture.tcl > build/picture-135.log 2>&1
 
 grade-drc-extra: grade-layout
 	mkdir -p $(DRC_EXTRA_DIR)-135
