@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
 # placed_paths.tcl
-# Worst setup paths of a placed block at slow
+# Worst setup paths of each interface at slow
 # ----------------------------------------------------------------------
 
 # PATHS_DATABASE is a placed database, before the clock tree, so clocks
-# are ideal. The functional constraints are read with their derates and
-# uncertainties, and wires are estimated from placement.
+# are ideal, and wires are estimated from placement. The functional
+# constraints are read with their derates and uncertainties.
 set kit_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -14,9 +14,18 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist R
   read_liberty $kit_dir/${macro}_slow_1p08V_125C.lib
 }
 read_db $::env(PATHS_DATABASE)
-read_sdc constraints/bitplane_formatter_func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed database is timed with its slow parasitics in PATHS_SPEF and the
+# clocks propagated.
+if {[info exists ::env(PATHS_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc constraints/bitplane_formatter_func.sdc
+  read_spef $::env(PATHS_SPEF)
+} else {
+  read_sdc constraints/bitplane_formatter_func.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------
 # Endpoints
