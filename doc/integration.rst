@@ -626,7 +626,9 @@ register port   rclk   40.000       14.0                 24.8
 The memory controller's latency rule of section 5 is counted in fclk
 cycles. At this grade every beat of an accepted read request must come back
 within 256 cycles, 1.90 us, and the chip must confirm this for its
-controller. The power of the workload and the IR drop are in run 013.
+controller. The workload of the testbench draws 45.1 mW at the typical
+corner at the grade's clocks, against 40.3 mW for release 1.1, and the
+static IR drop of the worst rail is 0.112% of the supply (run 012).
 
 13.2 Clock Insertion and Port Registers
 ---------------------------------------

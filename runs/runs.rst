@@ -10,7 +10,8 @@ Run Table
 The table lists every run that decided something, with a record of its own
 in this folder where one was written. WNS and TNS are the worst setup slack
 and its total at the slow corner in the functional mode, hold is the worst
-hold slack over the three corners and both modes, overflow is the global
+hold slack over the three corners and both modes, all at the block's
+clock of the run (7.407 ns from run 012 on), overflow is the global
 route's, and DRC counts the router's and the deck's markers. Area is the
 standard-cell area. A dash marks a figure that the run did not produce.
 
@@ -28,6 +29,8 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 009    4fb71a0     bench          -          -        -          -         -         -            random start, order check
 010    ccfdfb1     release        +1.034     0        +0.049     0         0         690,366      SIGNOFF PASS, release 1.0
 011    ea99fa6     ECO, release   +1.034     0        +0.049     0         0         690,943      SIGNOFF PASS, release 1.1
+012    d99eca8     135 MHz grade  +0.256     0        +0.078     0         0         691,773      capture clock steps, skew open
+013    3d8b4cb     release, 135   +0.256     0        +0.078     0         0         691,773      grade not signed off
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
