@@ -1,7 +1,8 @@
 # bitplane_formatter
 
 The bit-plane formatter and mirror sequencer of a micromirror projector
-controller, as a flat hard block in IHP SG13G2 at 117.5 MHz. It takes 24-bit
+controller, as a flat hard block in IHP SG13G2 at 117.5 MHz, with a 135 MHz
+grade. It takes 24-bit
 RGB video on pclk, maps each color through a degamma table to 12-bit linear
 light, dithers it with a rotating 8 x 8 ordered matrix to at most eight
 binary-weighted bit-planes, turns 256-pixel tiles into 128-bit plane words
@@ -9,6 +10,72 @@ in frame memory, and loads the planes back into a 1024 x 768 mirror array,
 one 1,024-bit row per 8 lclk cycles, under a sequence table with per-block
 resets. Four 512x64 SRAM banks, three 256x16 degamma tables and one 512x32
 sequence table are placed as a hub in the upper half of the die.
+
+## Releases
+
+| Release | fclk | Layout commit | Record | Sign-off with the release bars |
+|---|---|---|---|---|
+| 1.0 | 117.5 MHz | ccfdfb1 | runs/010-release.rst | `SIGNOFF PASS bitplane_formatter` |
+| 1.1, STATUS.LOAD_LATE by ECO | 117.5 MHz | ea99fa6 | runs/011-eco-load-late.rst | `SIGNOFF PASS bitplane_formatter-eco` |
+| 135 MHz grade of 1.1 | 135 MHz | 3d8b4cb | runs/013-grade-135-release.rst | `SIGNOFF FAIL bitplane_formatter_135`, not signed off, see below |
+
+Nothing depends on a tag. `make signoff SIGNOFF_FLAGS=--release` in a
+clean checkout rebuilds and judges release 1.0, release 1.1 and the grade,
+in that order, each followed by its hand-off set. Run at commit 3d8b4cb
+(9,429 s, record 013), it rebuilt the DEFs of releases 1.0 and 1.1 byte for
+byte and ended in these verdicts:
+
+    SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL bitplane_formatter_135 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, record; not applicable: rebuilt, levels, faults
+
+The grade's record item failed because its rows of `runs/signoff.csv` were
+recorded after that commit (9feed7e); without the release bars its sign-off
+ends in `SIGNOFF OPEN bitplane_formatter_135: 26 passed; open: bench,
+coverage, mutants, gatesim`.
+
+## The 135 MHz grade
+
+The grade is release 1.1's function for the chip's faster product, with
+fclk at 135 MHz (7.407 ns) and lclk at 67.5 MHz, so a plane loads in 91 us
+instead of 105 us. It is laid out again from synthesis to GDS and is a
+drop-in for release 1.1: same outline, ports, pin shapes and pin order,
+macro places and grid (specification, section 15; integration notes,
+section 13). Its settings enter the flow by variables whose defaults build
+release 1.0, and the rebuild of releases 1.0 and 1.1 stays byte for byte.
+
+The grade is not signed off. Its sign-off (`signoff run
+signoff/bitplane_formatter_135.toml`, runs 012 and 013) passes every check
+but the four that repeat one bench run, and two targets of the
+specification are missed:
+
+* The locked testbench's `test=core_reset` run fails at 7.407 ns at its
+  watchdog, in the bench, gate-level, coverage and mutant items, which
+  stand in `signoff/pending`. After stopping video the test waits for a
+  write held by the memory during a read burst. At the grade's period the
+  block has written every beat by then, so mem_wr_valid stays low (0 of
+  320,000 cycles in a probe of the wait) and the wait never ends. The run
+  passes at 8.51 ns. The testbench and RTL are locked for the grade, so no
+  test was changed, and no check of the core reset at 135 MHz stands in
+  for it.
+* The specification's clock skew of 0.6 ns, earliest early to latest late
+  arrival, is missed at slow: fclk 0.669 ns and tclk 0.759 ns (typ and fast
+  pass). The capture registers of the banks and the sequence table must be
+  clocked at least 0.10 ns after their SRAM at slow (0.127 to 0.144 ns on
+  the layout), and with the derates, the spread of the fclk tree and delay
+  steps of 0.09 ns that puts them past the limit. Seven clocking attempts
+  are recorded in run 012; the project's clock report fails on this item.
+* lclk leads fclk by 0.176, 0.089 and 0.039 ns at slow, typ and fast,
+  within the 0.3 ns match but short of the aim of about 0.1 ns at fast.
+
+Its setup slack at slow is +0.256 ns (func) on the bank reads, hold
++0.078 ns at fast, hold cells 1.678% of the cell area, IR drop 0.112%, and
+DRC, LVS and the frozen check of ports, pins, pin order and outline pass,
+as do the deck's extra DRC rules (862 rules, no marker). The hand-off set
+of the grade is written from its routed database (`make grade-signoff`,
+`build/handoff-135/`) with a manifest that names its verdict.
+
+![Routed layout of the 135 MHz grade](doc/layout_135.png)
 
 ## Release 1.1
 
@@ -134,8 +201,9 @@ fast corner (673 in func, 179 in shift).
 
 ## Open items and weak points
 
-Nothing is pending in `signoff/pending`. The points below are open or weak,
-each with its record:
+`signoff/pending` holds only the grade's core-reset rows (above). The
+points below are open or weak in releases 1.0 and 1.1, each with its
+record:
 
 * The whole sign-off runs leave out the deck's extra DRC rules, as a
   release over 10,000 cells allows. They ran apart with no marker on the
@@ -193,7 +261,7 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | the test command (about 20 minutes; 1,402 s in a clean clone with an empty HOME): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check; and the release 1.1 patch applied to a copy. The patched bench added eight minutes (1,609 s in all), so it runs in `make signoff` and `make eco-bench` only |
+| `make -j 3 ci` | the test command (about 25 minutes; 1,474 s in a clean clone with an empty HOME at commit d99eca8, beside a sign-off run): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check of release 1.0 and of the grade, with the grade's LEF pins compared with release 1.1's; and the release 1.1 patch applied to a copy. The patched bench (eight minutes more) and the grade's bench run in `make signoff` only |
 | `make bench` | the twelve runs of sign-off's bench list, one from a random start, and the scheduler order check, in Verilator |
 | `make synth`, `make place`, `make finish` | synthesis, placement, the routed database and GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlist and both SDCs in `build/views/` |
@@ -204,7 +272,10 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 | `make eco-layout` | the ECO on the routed release 1.0 database, to DEF and GDS |
 | `make eco-bench`, `make eco-checks`, `make eco-handoff` | the patched bench, the own checks of the ECO's layout, and the hand-off set of release 1.1 in `build/handoff-eco/` |
 | `make eco-drc-extra` | DRC with the deck's extra rules on the ECO's layout, over an hour |
-| `make signoff` | everything from a clean checkout: release 1.0 and its whole sign-off, then the ECO and its whole sign-off (`SIGNOFF_FLAGS=--release` for a release), each followed by its hand-off set |
+| `make grade-synth`, `make grade-layout` | the grade's synthesis and its flow to DEF and GDS, in `build/flow-bitplane_formatter_135/` |
+| `make grade-signoff` | the grade's views, pin comparisons against release 1.1, whole sign-off, hand-off set in `build/handoff-135/` and own checks |
+| `make ci-grade`, `make grade-drc-extra` | the grade through global placement with its checks, as in CI; DRC with the extra rules on its layout |
+| `make signoff` | everything from a clean checkout: release 1.0 and its whole sign-off, then the ECO and its whole sign-off, then the grade and its sign-off (`SIGNOFF_FLAGS=--release` for a release), each followed by its hand-off set |
 
 ## Contents
 
@@ -221,3 +292,4 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 | `tools/` | tool commands and notes |
 | `tests/cases/` | bad inputs that the own checks must fail on |
 | `eco/` | the release 1.1 patch of rtl/ and tb/, and its design description |
+| `design_135.json` | the design description of the 135 MHz grade |
