@@ -102,7 +102,9 @@ $(ECO_SOURCE)/patched: $(ECO_DIR)/source.sha
 	mkdir -p $(ECO_SOURCE)/scripts
 	cp -r rtl tb $(ECO_SOURCE)/
 	cp scripts/run_bench.sh $(ECO_SOURCE)/scripts/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 < $(ECO_PATCH) > $(ECO_DIR)/patch.log \
+	    || { cat $(ECO_DIR)/patch.log; exit 1; }
+	cat $(ECO_DIR)/patch.log
 	touch $@
 
 eco-synth: $(ECO_SYNTH_NETLIST)
