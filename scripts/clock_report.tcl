@@ -14,11 +14,17 @@ set sram_lead_limit 0.15
 set sram_count      8
 
 # A grade whose SRAM reads need their capture registers clocked late sets
-# CLOCK_CAPTURE_LAG, the least lag at slow in the functional mode.
-set capture_lag ""
-if {[info exists ::env(CLOCK_CAPTURE_LAG)] && $::env(CLOCK_CAPTURE_LAG) ne ""} {
-    set capture_lag $::env(CLOCK_CAPTURE_LAG)
+# CLOCK_CAPTURE_MOST, the most credited lag at slow in the functional mode:
+# the lag as sign-off times the read, with the shared clock path credited.
+set capture_most ""
+if {[info exists ::env(CLOCK_CAPTURE_MOST)] && $::env(CLOCK_CAPTURE_MOST) ne ""} {
+    set capture_most $::env(CLOCK_CAPTURE_MOST)
 }
+
+# lclk leads fclk at every corner, within the match limit, and by about
+# 0.1 ns at typ, taken as 0.05 to 0.15 ns; a lead built from cells scales
+# with the corner, so the aim is stated at typ.
+set lclk_lead_typ {0.05 0.15}
 set capture_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 # ----------------------------------------------------------------------
@@ -94,9 +100,23 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         }
         set late [get_property [get_pins $sram_name/A_CLK] arrival_max_rise]
         if {$count} {
-            puts [list CAPTURE $sram_name [get_property $sram ref_name] $count [expr {$earliest - $late}]]
+            # The worst read into the group as sign-off times it, with the
+            # clock path that SRAM and register share credited
+            set ends [find_timing_paths -from [get_pins $sram_name/A_CLK] -path_delay max -group_path_count 1]
+            if {$mode eq "func" && [llength $ends]} {
+                set end [lindex $ends 0]
+                set credit [expr {[$end check_crpr] * 1e9}]
+                set credited [expr {[$end target_clk_delay] * 1e9 - $late + $credit}]
+                set read_slack [expr {[$end slack] * 1e9}]
+            } else {
+                set credit ""
+                set credited ""
+                set read_slack ""
+            }
+            puts [list CAPTURE $sram_name [get_property $sram ref_name] $count [expr {$earliest - $late}] \
+                      $credited $credit $read_slack]
         } else {
-            puts [list CAPTURE $sram_name [get_property $sram ref_name] 0 ""]
+            puts [list CAPTURE $sram_name [get_property $sram ref_name] 0 "" "" "" ""]
         }
     }
 
@@ -194,8 +214,8 @@ foreach {mode corner} $sessions {
                 dict lappend ports [list $corner $interface] $arrival
             }
             CAPTURE {
-                lassign $line - sram master count relation
-                dict set captures [list $mode $corner $sram] [list $master $count $relation]
+                lassign $line - sram master count relation credited credit read_slack
+                dict set captures [list $mode $corner $sram] [list $master $count $relation $credited $credit $read_slack]
             }
             SINK {
                 lassign $line - clock kind cell arrival early_arrival
@@ -297,7 +317,13 @@ foreach corner $corners {
     }
     set difference [expr {[dict get $means $lclk_key] - [dict get $means $fclk_key]}]
     judge [expr {abs($difference) <= $match_limit}] "match $corner" \
-        [format "lclk mean %+.3f ns from fclk mean, limit %.1f (aim %.1f early)" $difference $match_limit $lclk_lead_aim]
+        [format "lclk mean %+.3f ns from fclk mean, limit %.1f" $difference $match_limit]
+    judge [expr {$difference < 0}] "lclk early $corner" [format "lclk mean %.3f ns before fclk mean" [expr {-$difference}]]
+    if {$corner eq "typ"} {
+        lassign $lclk_lead_typ least most
+        judge [expr {-$difference >= $least && -$difference <= $most}] "lclk lead typ" \
+            [format "%.3f ns, aim about %.1f (%.2f to %.2f)" [expr {-$difference}] $lclk_lead_aim $least $most]
+    }
     lappend figures [format "FIGURE clock_lclk_minus_fclk_ns_%s %.3f" $corner $difference]
     dict set offsets $corner difference $difference
 }
@@ -336,19 +362,29 @@ foreach corner $corners {
 set capture_rows {}
 foreach key [lsort [dict keys $captures {func *}]] {
     lassign $key mode corner sram
-    lassign [dict get $captures $key] master count relation
+    lassign [dict get $captures $key] master count relation credited credit read_slack
     if {!$count} {
-        lappend capture_rows [list $sram $corner 0 -]
+        lappend capture_rows [list $sram $corner 0 - - - -]
         continue
     }
-    lappend capture_rows [list $sram $corner $count [format %+.3f $relation]]
+    if {$credited eq ""} {
+        judge 0 "capture read $sram $corner" "no timed read into its capture registers"
+        continue
+    }
+    lappend capture_rows [list $sram $corner $count [format %+.3f $relation] [format %+.3f $credited] \
+        [format %.3f $credit] [format %+.3f $read_slack]]
     lappend figures [format "FIGURE clock_capture_lag_ns_%s_%s %.3f" $corner $sram $relation]
-    if {$capture_lag ne "" && $corner eq "slow" && $master in $capture_masters} {
-        judge [expr {$relation >= $capture_lag}] "capture lag $sram" \
-            [format "%d registers %.3f ns after the SRAM clock at slow, aim at least %.2f" $count $relation $capture_lag]
+    lappend figures [format "FIGURE clock_capture_credited_lag_ns_%s_%s %.3f" $corner $sram $credited]
+    lappend figures [format "FIGURE clock_capture_read_slack_ns_%s_%s %.3f" $corner $sram $read_slack]
+    if {$capture_most ne "" && $corner eq "slow" && $master in $capture_masters} {
+        judge [expr {$credited <= $capture_most}] "capture lag $sram" \
+            [format "%d registers %.3f ns after the SRAM clock at slow as the read is timed (%.3f uncredited),\
+                     at most %.2f" $count $credited $relation $capture_most]
+        judge [expr {$read_slack >= 0}] "capture read $sram" \
+            [format "read setup slack %.3f ns at slow" $read_slack]
     }
 }
-if {$capture_lag ne ""} {
+if {$capture_most ne ""} {
     foreach master $capture_masters {
         set found [llength [lsearch -all -index 0 [dict values $captures] $master]]
         judge [expr {$found > 0}] "capture lag $master" "$found sessions show a $master"
@@ -435,17 +471,20 @@ those arrivals, and the limit of [format %.1f $skew_limit] ns is held against th
 spread from the earliest early arrival to the latest late one. The layout is\
 [file tail $::env(CLOCK_DATABASE)] with the parasitics $spef_names."
 set offset_introduction "The offsets of lclk and of the SRAM clock pins against fclk are listed below.\
-lclk should lead fclk by about $lclk_lead_aim ns and lie within $match_limit ns of it,\
-and no SRAM clock pin may lead the fclk register mean by more than $sram_lead_limit ns."
+lclk should lead fclk at every corner, by about $lclk_lead_aim ns at typ, and lie within $match_limit ns\
+of it, and no SRAM clock pin may lead the fclk register mean by more than $sram_lead_limit ns."
 
 set port_header {Interface Corner Registers "Min (ns)" "Mean (ns)" "Max (ns)"}
 set port_introduction "The late clock arrivals at the registers of each interface's data ports,\
 in the functional mode, are listed below."
-set capture_header {SRAM Corner Registers "Lag (ns)"}
+set capture_header {SRAM Corner Registers "Lag (ns)" "Credited lag (ns)" "Credit (ns)" "Read slack (ns)"}
 set capture_introduction "Each SRAM's capture registers, fed from its read data with no logic between,\
-are listed below in the functional mode with their lag, the earliest early arrival at\
-their clock pins less the late arrival at the SRAM clock pin. A positive lag has the\
-registers clocked after the SRAM."
+are listed below in the functional mode with their lag both ways. The lag is the earliest\
+early arrival at their clock pins less the late arrival at the SRAM clock pin. The credited\
+lag is that of the worst read into the group as sign-off times it: the early arrival at\
+its register's clock pin less the late arrival at the SRAM clock pin, plus the credit for\
+the clock path that both share. The read slack is that path's setup slack. A positive lag\
+has the registers clocked after the SRAM."
 
 set channel [open $table_file w]
 puts $channel "$introduction\n"

@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------
+# clock_report_capture_lag.mk
+# Bad input: capture groups clocked further out than their bound
+# ----------------------------------------------------------------------
+
+# The grade's layout against a bound on the credited capture lag that it
+# exceeds, as the layout of run 013 exceeded 0.12 ns: the clock report must
+# fail on each capture group and name it.
+CLOCK_CAPTURE_MOST = -0.2
