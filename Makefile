@@ -67,14 +67,15 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
 BITPLANE_GRADE        ?= 117
 BITPLANE_PIN_TABLE    ?=
 BITPLANE_CHANNEL_ROWS ?=
-BITPLANE_CAPTURE_LAG  ?=
+BITPLANE_CTS_READ_SLACK ?=
 BITPLANE_LCLK_LEAD    ?=
 BITPLANE_FCLK_TRIM    ?=
-BITPLANE_ROUTED_LAG   ?=
+BITPLANE_READ_SLACK   ?=
+BITPLANE_TCLK_LEGS    ?=
 FLOW_NAME             ?= $(DESIGN)
 
-export BITPLANE_GRADE BITPLANE_PIN_TABLE BITPLANE_CHANNEL_ROWS BITPLANE_CAPTURE_LAG BITPLANE_LCLK_LEAD BITPLANE_FCLK_TRIM \
-       BITPLANE_ROUTED_LAG
+export BITPLANE_GRADE BITPLANE_PIN_TABLE BITPLANE_CHANNEL_ROWS BITPLANE_CTS_READ_SLACK BITPLANE_LCLK_LEAD \
+       BITPLANE_FCLK_TRIM BITPLANE_READ_SLACK BITPLANE_TCLK_LEGS
 
 include tools/tools.mk
 
@@ -172,14 +173,14 @@ $(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.sha FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE))
 
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CAPTURE_LAG) $(BITPLANE_LCLK_LEAD) \
-	    $(BITPLANE_FCLK_TRIM))
+	$(call content_stamp,$@,$(FLOW_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CTS_READ_SLACK) $(BITPLANE_LCLK_LEAD) \
+	    $(BITPLANE_FCLK_TRIM) $(BITPLANE_TCLK_LEGS))
 
 $(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.sha FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/cts.sha $(ROUTE_INPUTS),)
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/route.sha $(ECO_INPUTS),$(BITPLANE_ROUTED_LAG))
+	$(call content_stamp,$@,$(FLOW_DIR)/route.sha $(ECO_INPUTS),$(BITPLANE_READ_SLACK))
 
 # A changed stamp removes the results of its stage and of all later ones.
 $(RESULTS)/1_2_yosys.v: $(FLOW_DIR)/floorplan.sha
@@ -449,8 +450,8 @@ checks: clock-report hold-report worst-paths exception-report scan-shift reset-x
 
 # A grade that delays its SRAM capture registers sets the least lag that
 # the clock report holds them to.
-CLOCK_CAPTURE_LAG ?=
-export CLOCK_CAPTURE_LAG
+CLOCK_CAPTURE_MOST ?=
+export CLOCK_CAPTURE_MOST
 
 # Each report times one corner and mode at a time, in sessions of four threads.
 clock-report hold-report worst-paths: NUM_CORES = 4
@@ -460,6 +461,25 @@ clock-report:
 	CLOCK_DATABASE=$(FINAL_DATABASE) CHECK_SPEF="$(CHECK_SPEF)" CLOCK_TABLE=$(CHECK_DIR)/clock_report.txt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/clock_report.log; exit $$status
+
+# The tree judged before routing: the clock report on the database after
+# the tree, with wires estimated from placement at each corner.
+CTS_CHECK_DIR = $(CHECK_DIR)/cts
+CTS_SPEF      = $(foreach corner,$(CHECK_CORNERS),$(CTS_CHECK_DIR)/$(DESIGN)_cts_$(corner).spef)
+
+.PHONY: cts-clock-report
+cts-clock-report: NUM_CORES = 4
+cts-clock-report:
+	mkdir -p $(CTS_CHECK_DIR)
+	for corner in $(CHECK_CORNERS); do \
+	    SPEF_DATABASE=$(RESULTS)/4_cts.odb SPEF_CORNER=$$corner SPEF_FILE=$(CTS_CHECK_DIR)/$(DESIGN)_cts_$$corner.spef \
+	        $(LAYOUT_RUN) scripts/placed_spef.tcl > $(CTS_CHECK_DIR)/placed_spef_$$corner.log 2>&1 \
+	        || { tail -5 $(CTS_CHECK_DIR)/placed_spef_$$corner.log; exit 1; }; \
+	done
+	CHECK_ESTIMATED=1 CLOCK_DATABASE=$(abspath $(RESULTS)/4_cts.odb) CHECK_SPEF="$(CTS_SPEF)" \
+	    CLOCK_TABLE=$(CTS_CHECK_DIR)/clock_report.txt \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(CTS_CHECK_DIR)/clock_report.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(CTS_CHECK_DIR)/clock_report.log; exit $$status
 
 hold-report:
 	mkdir -p $(CHECK_DIR)
@@ -489,6 +509,10 @@ clock-report-case:
 
 hold-report-case:
 	$(call report_case,hold-report,hold_report_missing_spef,parasitics .* do not exist)
+
+.PHONY: clock-report-capture-case
+clock-report-capture-case:
+	$(call report_case,clock-report,clock_report_capture_lag,FAIL capture lag u_bank_arbiter.bank0.macro)
 
 worst-paths-case:
 	$(call report_case,worst-paths,worst_paths_stale_spef,drivers lack parasitics)
@@ -728,8 +752,8 @@ RELEASE_1_1_LEF := build/views-eco/$(DESIGN).lef
 # clock steps. The channel of 69 rows is the one release 1.0's netlist
 # asked for.
 GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS)) BITPLANE_CHANNEL_ROWS=69 \
-                  BITPLANE_CAPTURE_LAG=-0.06 BITPLANE_ROUTED_LAG=0.065 BITPLANE_LCLK_LEAD=0.10 BITPLANE_FCLK_TRIM=port \
-                  CLOCK_CAPTURE_LAG=0.10 \
+                  BITPLANE_CTS_READ_SLACK=0.02 BITPLANE_READ_SLACK=0.07 BITPLANE_TCLK_LEGS=balance \
+                  BITPLANE_LCLK_LEAD=0.10 BITPLANE_FCLK_TRIM=port CLOCK_CAPTURE_MOST=0.12 \
                   FLOW_NAME=$(GRADE_NAME) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
                   EQCHECK_PLACED_DIR=$(GRADE_DIR)/eq-placed EARLY_OUT=build/signoff-early-135 \
                   VIEW_DIR=build/views-135 CHECK_DIR=build/checks-135 VIEW_CHECK_DIR=build/view-check-135 \
@@ -803,6 +827,14 @@ grade-views: grade-layout
 grade-checks: grade-layout
 	$(GRADE_MAKE) checks
 
+.PHONY: grade-cts-clock
+grade-cts-clock:
+	$(GRADE_MAKE) cts-clock-report
+
+.PHONY: grade-check-cases
+grade-check-cases: grade-layout
+	$(GRADE_MAKE) clock-report-capture-case
+
 grade-handoff: grade-layout
 	$(GRADE_MAKE) handoff
 
@@ -822,7 +854,7 @@ grade-signoff: eco-layout grade-pins grade-layout
 	    | tee build/signoff-135-run.log
 	$(GRADE_MAKE) handoff
 	status=$$(cat build/signoff-135-run.log.status); \
-	    $(GRADE_MAKE) -k checks floorplan-check || status=1; \
+	    $(GRADE_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case || status=1; \
 	    exit $$status
 
 # The grade's picture in doc/, drawn from its final DEF

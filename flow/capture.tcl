@@ -42,6 +42,24 @@ proc capture_relation {sram group} {
   expr {$earliest - [get_property [get_pins $sram/A_CLK] arrival_max_rise]}
 }
 
+# The read as sign-off times it: the worst setup path from the SRAM clock
+# pin into its capture group, with the clock path that the SRAM and the
+# capture register share credited (clock reconvergence pessimism). Its
+# credited lag is the early capture clock arrival less the late SRAM clock
+# arrival plus that credit. Returns slack, credited lag and register, in ns.
+proc read_path {sram} {
+  set ends [find_timing_paths -from [get_pins $sram/A_CLK] -path_delay max -group_path_count 1]
+  if {![llength $ends]} {
+    error "capture.tcl: no timed read from $sram"
+  }
+  set end [lindex $ends 0]
+  set register [get_full_name [get_cells -of_objects [$end pin]]]
+  set slack  [expr {[$end slack] * 1e9}]
+  set credit [expr {[$end check_crpr] * 1e9}]
+  set lag [expr {[$end target_clk_delay] * 1e9 - [get_property [get_pins $sram/A_CLK] arrival_max_rise] + $credit}]
+  list $slack $lag $register
+}
+
 proc gate_root {group} {
   set roots {}
   foreach cell $group {
@@ -115,10 +133,8 @@ proc capture_chains {group} {
   return $chains
 }
 
-# On the routed layout each group is brought to the least lag that meets
-# the target. The next buffer in a chain is first given a slower size, in
-# the order below, the same one in every chain, and a stage is added to
-# each chain only once every buffer has the slowest.
+# Sizes of the delay cells, in the order of their delay on a capture branch
+# as the trim first found it.
 set ::capture_sizes {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_16}
 
 proc swap_size {name master} {
@@ -128,48 +144,201 @@ proc swap_size {name master} {
   $inst setDoNotTouch 1
 }
 
-proc capture_trim {sram group target} {
-  set chains [capture_chains $group]
+# A stage of delay above each chain of a group; a group without chains is
+# delayed at the output of its own clock gate, or else at each of its leaf
+# nets. Returns the chains, listed from the top.
+proc capture_insert {group chains} {
+  set block [ord::get_db_block]
   if {![llength $chains]} {
-    error "capture.tcl: the capture registers of $sram have no delay cells"
-  }
-  set slowest [lindex $::capture_sizes end]
-  for {set step 0} {$step < 24} {incr step} {
-    set lag [capture_relation $sram $group]
-    if {$lag >= $target} {
-      return [list $lag $step]
+    set root [gate_root $group]
+    if {[llength $root]} {
+      insert_buffer -buffer_cell [lindex $::capture_sizes 0] -net [get_nets $root] \
+        -buffer_name capture_delay -net_name capture_delay_net
+    } else {
+      set leaves [dict create]
+      foreach cell $group {
+        set pin [get_pins $cell/CLK]
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+      dict for {net pins} $leaves {
+        insert_buffer -buffer_cell [lindex $::capture_sizes 0] -load_pins $pins \
+          -buffer_name capture_delay -net_name capture_delay_net
+      }
     }
+    set chains [capture_chains $group]
+    foreach chain $chains {
+      foreach buffer $chain {
+        [$block findInst $buffer] setDoNotTouch 1
+      }
+    }
+    return $chains
+  }
+  set grown {}
+  foreach chain $chains {
+    set top [lindex $chain 0]
+    [$block findInst $top] setDoNotTouch 0
+    insert_buffer -buffer_cell [lindex $::capture_sizes 0] -load_pins [get_pins $top/A] \
+      -buffer_name capture_delay -net_name capture_delay_net
+    set new [get_full_name [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects [get_pins $top/A]] -filter "direction == output"]]]
+    [$block findInst $new] setDoNotTouch 1
+    [$block findInst $top] setDoNotTouch 1
+    lappend grown [linsert $chain 0 $new]
+  }
+  return $grown
+}
+
+# The top stage of each chain taken out: the loads of its output net move
+# to its input net, and the cell and its output net are destroyed. The
+# input nets are listed in ::capture_rewired, whose wires the ECO takes up.
+set ::capture_rewired {}
+proc capture_remove {chains} {
+  set block [ord::get_db_block]
+  set shorter {}
+  foreach chain $chains {
+    set top [lindex $chain 0]
+    set inst [$block findInst $top]
+    if {$inst eq "NULL" || ![string match capture_delay* $top]} {
+      error "capture.tcl: $top is no delay cell of a capture chain"
+    }
+    $inst setDoNotTouch 0
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    lappend ::capture_rewired [$input getName]
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst} {
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $held
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[llength $chain] > 1} {
+      lappend shorter [lrange $chain 1 end]
+    }
+  }
+  return $shorter
+}
+
+# The clock buffer that heads a group's own subtree below its delay cells,
+# when the group has a clock gate of its own and the buffer's sinks are the
+# group alone; else none.
+proc subtree_head {group} {
+  if {![llength [gate_root $group]]} {
+    return {}
+  }
+  set net [get_nets -of_objects [get_pins [lindex $group 0]/CLK]]
+  set head {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    set buffer [get_full_name [get_cells -of_objects $driver]]
+    if {![string match sg13g2_buf_* [get_property [get_cells $buffer] ref_name]] || [string match capture_delay* $buffer]} {
+      break
+    }
+    set head $buffer
+    set net [get_nets -of_objects [get_pins $buffer/A]]
+  }
+  if {$head eq "" || [lsort -unique [tree_sinks [get_full_name [get_nets -of_objects [get_pins $head/X]]]]] ne $group} {
+    return {}
+  }
+  return $head
+}
+
+# Every assignment of the sizes to the cells that set a group's delay, the
+# same in every chain of the group, timed as the read and sorted by slack.
+# The cells are the last two of each chain and the head of the group's own
+# subtree, or the last three of each chain where the group has none.
+proc capture_assignments {sram chains head} {
+  set length [llength [lindex $chains 0]]
+  set varied [expr {min($length, [llength $head] ? 2 : 3)}]
+  set count  [expr {int(pow([llength $::capture_sizes], $varied + [llength $head]))}]
+  set timed {}
+  for {set code 0} {$code < $count} {incr code} {
+    set sizes {}
+    set rest $code
+    for {set index 0} {$index < $varied + [llength $head]} {incr index} {
+      lappend sizes [lindex $::capture_sizes [expr {$rest % [llength $::capture_sizes]}]]
+      set rest [expr {$rest / [llength $::capture_sizes]}]
+    }
+    capture_apply $chains $head $sizes
+    lassign [read_path $sram] slack lag
+    lappend timed [list $slack $lag $sizes]
+  }
+  lsort -real -index 0 $timed
+}
+
+# The sizes of an assignment: the head's first, if there is one, then the
+# last cells of each chain
+proc capture_apply {chains head sizes} {
+  if {[llength $head]} {
+    if {[get_property [get_cells $head] ref_name] ne [lindex $sizes 0]} {
+      swap_size $head [lindex $sizes 0]
+    }
+    set sizes [lrange $sizes 1 end]
+  }
+  foreach chain $chains {
+    set first [expr {[llength $chain] - [llength $sizes]}]
+    foreach buffer [lrange $chain $first end] master $sizes {
+      if {[get_property [get_cells $buffer] ref_name] ne $master} {
+        swap_size $buffer $master
+      }
+    }
+  }
+}
+
+# On the routed layout each group is brought to the least lag whose read
+# keeps the setup slack kept (BITPLANE_READ_SLACK), either way. Every
+# assignment of sizes to its delay cells is timed, and the one with the
+# least slack at or above the kept slack stands; the assignments of two
+# or three cells lie about 0.01 ns apart. When none reaches the kept
+# slack, a stage is added to each chain; when even the fastest exceeds it,
+# a stage is taken out and the group timed again, and put back if the
+# shorter chains fall short. The caller holds scan_mode at 0, so that the
+# arrivals are fclk's alone.
+proc capture_aim {sram target} {
+  set group  [capture_group $sram]
+  set chains [capture_chains $group]
+  set head   [subtree_head $group]
+  set start  [expr {[llength $head] ? [get_property [get_cells $head] ref_name] : ""}]
+  set direction ""
+  for {set round 0} {$round < 8} {incr round} {
+    if {[llength $head]} {
+      swap_size $head $start
+    }
+    set timed  [capture_assignments $sram $chains $head]
     set length [llength [lindex $chains 0]]
-    set position -1
-    for {set index 0} {$index < $length} {incr index} {
-      set master [get_property [get_cells [lindex $chains 0 $index]] ref_name]
-      if {$master ne $slowest} {
-        set position $index
+    puts "capture.tcl: $sram, $length stages, read slacks [join [lmap entry $timed {format %.3f [lindex $entry 0]}] { }]"
+    if {[lindex $timed end 0] < $target} {
+      if {$length >= 5} {
+        error "capture.tcl: the read from $sram keeps [format %.3f [lindex $timed end 0]] ns, short of $target ns"
+      }
+      set chains [capture_insert $group $chains]
+      set direction up
+      continue
+    }
+    if {[lindex $timed 0 0] >= $target && $length > 0 && $direction ne "up"} {
+      set chains [capture_remove $chains]
+      set direction down
+      continue
+    }
+    foreach entry $timed {
+      if {[lindex $entry 0] >= $target} {
+        set chosen $entry
         break
       }
     }
-    if {$position >= 0} {
-      set next [lindex $::capture_sizes [expr {[lsearch $::capture_sizes $master] + 1}]]
-      foreach chain $chains {
-        swap_size [lindex $chain $position] $next
-      }
-      continue
-    }
-    set grown {}
-    foreach chain $chains {
-      set top [lindex $chain 0]
-      [[ord::get_db_block] findInst $top] setDoNotTouch 0
-      insert_buffer -buffer_cell [lindex $::capture_sizes 0] -load_pins [get_pins $top/A] \
-        -buffer_name capture_delay -net_name capture_delay_net
-      set added [get_full_name [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects [get_pins $top/A]] -filter "direction == output"]]]
-      [[ord::get_db_block] findInst $added] setDoNotTouch 1
-      [[ord::get_db_block] findInst $top] setDoNotTouch 1
-      lappend grown [linsert [lmap buffer $chain {set buffer}] 0 $added]
-    }
-    set chains $grown
+    capture_apply $chains $head [lindex $chosen 2]
+    lassign [read_path $sram] slack lag
+    return [list $slack $lag $length [concat $head [lindex $chosen 2]]]
   }
-  error "capture.tcl: $sram stays [format %.3f [capture_relation $sram $group]] ns after its capture registers"
+  error "capture.tcl: the capture registers of $sram found no delay in $round rounds"
 }
 
 # Capture SRAMs of the grade: the banks and the sequence table

@@ -44,23 +44,24 @@ set hold_before  [sta::worst_slack_cmd min]
 puts [format "eco: before repair, setup %.3f ns, hold %.3f ns" [expr {$setup_before * 1e9}] \
         [expr {$hold_before * 1e9}]]
 
-# A grade that delays its SRAM capture registers brings each group to its
-# lag on the extracted parasitics, by BITPLANE_ROUTED_LAG.
+# A grade that delays its SRAM capture registers brings each group to the
+# least lag whose read keeps BITPLANE_READ_SLACK of setup slack, as timed
+# here on the extracted parasitics with the shared clock path credited.
 source [file join [file dirname [info script]] capture.tcl]
 
-set capture_short {}
-if {[info exists ::env(BITPLANE_ROUTED_LAG)] && $::env(BITPLANE_ROUTED_LAG) ne ""} {
-  set routed_lag $::env(BITPLANE_ROUTED_LAG)
+set capture_aimed {}
+if {[info exists ::env(BITPLANE_READ_SLACK)] && $::env(BITPLANE_READ_SLACK) ne ""} {
+  set read_slack $::env(BITPLANE_READ_SLACK)
+  set_case_analysis 0 [get_ports scan_mode]
   foreach sram [capture_srams] {
-    set lag [capture_relation $sram [capture_group $sram]]
-    puts [format "eco: capture registers of %s %.3f ns after it" $sram $lag]
-    if {$lag < $routed_lag} {
-      lappend capture_short $sram
-    }
+    lassign [read_path $sram] slack lag register
+    puts [format "eco: read from %s keeps %.3f ns, credited lag %.3f ns, at %s" $sram $slack $lag $register]
+    lappend capture_aimed $sram
   }
+  unset_case_analysis [get_ports scan_mode]
 }
 
-if {$setup_before >= 0 && $hold_before >= $hold_margin * 1e-9 && ![llength $capture_short]} {
+if {$setup_before >= 0 && $hold_before >= $hold_margin * 1e-9 && ![llength $capture_aimed]} {
   puts "eco: timing met on extracted parasitics, nothing to repair"
   return
 }
@@ -79,9 +80,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-foreach sram $capture_short {
-  lassign [capture_trim $sram [capture_group $sram] $routed_lag] lag steps
-  puts [format "eco: capture registers of %s %.3f ns after it, %d changes" $sram $lag $steps]
+if {[llength $capture_aimed]} {
+  set_case_analysis 0 [get_ports scan_mode]
+  foreach sram $capture_aimed {
+    lassign [capture_aim $sram $read_slack] slack lag stages sizes
+    puts [format "eco: read from %s keeps %.3f ns, credited lag %.3f ns, %d stages of %s" $sram $slack $lag \
+            $stages [join $sizes { }]]
+  }
+  unset_case_analysis [get_ports scan_mode]
 }
 
 set setup_before [sta::worst_slack_cmd max]
@@ -115,6 +121,14 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# A net whose loads a removed delay cell handed on has no new or moved
+# cell of its own on it.
+foreach name $::capture_rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

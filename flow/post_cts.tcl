@@ -108,18 +108,20 @@ puts "post_cts: $sram_delays buffers in front of SRAM clock pins"
 # At 135 MHz a read from a bank or from the sequence table into its capture
 # registers fails unless the registers are clocked after the SRAM. The
 # branch of each capture group is therefore delayed by buffers of about
-# 0.09 ns, at least one, until its lag at slow reaches BITPLANE_CAPTURE_LAG.
-# That is set short of the aim, because routing added 0.00 to 0.11 ns to
-# the lag, and the ECO stage brings each group to the aim on extracted
-# parasitics. A group behind a clock gate of its own is delayed at the gate
-# output, and any other at each of its leaf nets. Release 1.0 has no such
-# step.
+# 0.06 to 0.09 ns, until the read keeps BITPLANE_CTS_READ_SLACK of
+# setup slack, timed as sign-off times it, with the shared clock path
+# credited. That is set below the slack kept on the routed layout, since
+# routing moved the lag by -0.04 to +0.07 ns, and the ECO stage brings each
+# group to the kept slack on extracted parasitics in steps of about
+# 0.01 ns, either way. A group behind a clock gate of its own is delayed at
+# the gate output, and any other at each of its leaf nets. Release 1.0 has
+# no such step.
 source [file join [file dirname [info script]] capture.tcl]
 
 set capture_cell sg13g2_buf_2
 set capture_delays 0
-if {[info exists ::env(BITPLANE_CAPTURE_LAG)] && $::env(BITPLANE_CAPTURE_LAG) ne ""} {
-  set capture_lag $::env(BITPLANE_CAPTURE_LAG)
+if {[info exists ::env(BITPLANE_CTS_READ_SLACK)] && $::env(BITPLANE_CTS_READ_SLACK) ne ""} {
+  set cts_read_slack $::env(BITPLANE_CTS_READ_SLACK)
   foreach sram [capture_srams] {
     set group [capture_group $sram]
     if {![llength $group]} {
@@ -127,13 +129,14 @@ if {[info exists ::env(BITPLANE_CAPTURE_LAG)] && $::env(BITPLANE_CAPTURE_LAG) ne
     }
     set root [gate_root $group]
     for {set trims 0} {$trims <= 6} {incr trims} {
-      set relation [capture_relation $sram $group]
-      puts [format "post_cts: %d capture registers of %s %.3f ns after it" [llength $group] $sram $relation]
-      if {$trims > 0 && $relation >= $capture_lag} {
+      lassign [read_path $sram] slack lag register
+      puts [format "post_cts: read from %s keeps %.3f ns, %d capture registers %.3f ns after it (credited), %.3f ns (uncredited)" \
+              $sram $slack [llength $group] $lag [capture_relation $sram $group]]
+      if {$slack >= $cts_read_slack} {
         break
       }
       if {$trims == 6} {
-        error "post_cts: the capture registers of $sram stay [format %.3f $relation] ns after it"
+        error "post_cts: the read from $sram keeps [format %.3f $slack] ns"
       }
       if {[llength $root]} {
         insert_buffer -buffer_cell $capture_cell -net [get_nets $root] \
@@ -156,9 +159,67 @@ if {[info exists ::env(BITPLANE_CAPTURE_LAG)] && $::env(BITPLANE_CAPTURE_LAG) ne
   }
 }
 puts "post_cts: $capture_delays buffers delay the SRAM capture registers"
+
+# ----------------------------------------------------------------------
+# tclk legs
+# ----------------------------------------------------------------------
+
+# In shift mode tclk passes each clock mux, and the lclk, pclk and rclk
+# trees, shallower than fclk's, brought their sinks about 0.15 ns before
+# the fclk sinks at slow, which widened tclk's skew by that much. With
+# BITPLANE_TCLK_LEGS = balance, the leg from tclk into each of those muxes
+# gets buffers of about 0.09 ns until the mean late arrival at the
+# registers of its tree is within half a buffer of that of the fclk tree.
+# The functional inputs of the muxes are not touched, so the functional
+# relations, the fclk and lclk match among them, stay as they are.
+proc tree_registers {net} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*buf* $master] || [string match sg13g2_*lgcp* $master]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set pins [concat $pins [tree_registers [get_full_name [get_nets -of_objects $output]]]]
+      }
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc tree_mean {domain} {
+  set pins [tree_registers [get_full_name [get_nets -of_objects [get_pins u_clock_mux_$domain.mux/X]]]]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+set tclk_delays 0
+if {[info exists ::env(BITPLANE_TCLK_LEGS)] && $::env(BITPLANE_TCLK_LEGS) eq "balance"} {
+  set leg_cell sg13g2_buf_2
+  set leg_step 0.09
+  set_case_analysis 1 [get_ports scan_mode]
+  foreach domain {lclk pclk rclk} {
+    for {set trims 0} {$trims <= 4} {incr trims} {
+      set behind [expr {[tree_mean fclk] - [tree_mean $domain]}]
+      puts [format "post_cts: under tclk the %s registers %.3f ns before the fclk registers" $domain $behind]
+      if {$behind <= $leg_step / 2.0 || $trims == 4} {
+        break
+      }
+      insert_buffer -buffer_cell $leg_cell -load_pins [get_pins u_clock_mux_$domain.mux/A1] \
+        -buffer_name tclk_delay -net_name tclk_delay_net
+      estimate_parasitics -placement
+      incr tclk_delays
+    }
+  }
+}
+puts "post_cts: $tclk_delays buffers on the tclk legs"
 unset_case_analysis [get_ports scan_mode]
 
-set trim_cells [get_cells -quiet {fclk_delay* sram_clock_delay* capture_delay*}]
+set trim_cells [get_cells -quiet {fclk_delay* sram_clock_delay* capture_delay* tclk_delay*}]
 if {[llength $trim_cells]} {
   set_dont_touch $trim_cells
 }

@@ -77,6 +77,21 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     give_up "the parasitic annotation of $spef could not be read"
 }
+# A placement estimate (CHECK_ESTIMATED = 1) leaves out the constant nets
+# of the tie cells, which carry no timing; those alone are let pass.
+if {$unannotated && [info exists ::env(CHECK_ESTIMATED)] && $::env(CHECK_ESTIMATED) eq "1"} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    set others 0
+    foreach line [lrange [split [string trim $listing] \n] 1 end] {
+        set driver [string trim $line]
+        if {$driver ne "" && ![string match "Found *" $driver] && ![string match */L_HI $driver] && ![string match */L_LO $driver]} {
+            incr others
+        }
+    }
+    set unannotated $others
+}
 if {$unannotated || $partial} {
     give_up "$spef does not fit $database: $unannotated drivers lack parasitics and $partial have them in part"
 }
