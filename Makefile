@@ -476,10 +476,10 @@ cts-clock-report:
 	        $(LAYOUT_RUN) scripts/placed_spef.tcl > $(CTS_CHECK_DIR)/placed_spef_$$corner.log 2>&1 \
 	        || { tail -5 $(CTS_CHECK_DIR)/placed_spef_$$corner.log; exit 1; }; \
 	done
-	CHECK_ESTIMATED=1 CLOCK_DATABASE=$(abspath $(RESULTS)/4_cts.odb) CHECK_SPEF="$(CTS_SPEF)" \
+	CHECK_ESTIMATED=1 CLOCK_STAGE=tree CLOCK_DATABASE=$(abspath $(RESULTS)/4_cts.odb) CHECK_SPEF="$(CTS_SPEF)" \
 	    CLOCK_TABLE=$(CTS_CHECK_DIR)/clock_report.txt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(CTS_CHECK_DIR)/clock_report.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL)" $(CTS_CHECK_DIR)/clock_report.log; exit $$status
+	    status=$$?; grep -E "^(PASS|FAIL|NOTE)" $(CTS_CHECK_DIR)/clock_report.log; exit $$status
 
 hold-report:
 	mkdir -p $(CHECK_DIR)

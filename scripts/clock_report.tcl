@@ -25,6 +25,11 @@ if {[info exists ::env(CLOCK_CAPTURE_MOST)] && $::env(CLOCK_CAPTURE_MOST) ne ""}
 # 0.1 ns at typ, taken as 0.05 to 0.15 ns; a lead built from cells scales
 # with the corner, so the aim is stated at typ.
 set lclk_lead_typ {0.05 0.15}
+
+# At the tree (CLOCK_STAGE = tree), before routing adds about 0.035 ns to
+# the lead at every corner, the lead is listed but not judged against its
+# aim; the match limit is judged at every stage.
+set lead_judged [expr {!([info exists ::env(CLOCK_STAGE)] && $::env(CLOCK_STAGE) eq "tree")}]
 set capture_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 # ----------------------------------------------------------------------
@@ -318,8 +323,12 @@ foreach corner $corners {
     set difference [expr {[dict get $means $lclk_key] - [dict get $means $fclk_key]}]
     judge [expr {abs($difference) <= $match_limit}] "match $corner" \
         [format "lclk mean %+.3f ns from fclk mean, limit %.1f" $difference $match_limit]
-    judge [expr {$difference < 0}] "lclk early $corner" [format "lclk mean %.3f ns before fclk mean" [expr {-$difference}]]
-    if {$corner eq "typ"} {
+    if {!$lead_judged} {
+        lappend results [format "NOTE lclk lead %s: %.3f ns at the tree, judged on the routed layout" $corner [expr {-$difference}]]
+    } else {
+        judge [expr {$difference < 0}] "lclk early $corner" [format "lclk mean %.3f ns before fclk mean" [expr {-$difference}]]
+    }
+    if {$corner eq "typ" && $lead_judged} {
         lassign $lclk_lead_typ least most
         judge [expr {-$difference >= $least && -$difference <= $most}] "lclk lead typ" \
             [format "%.3f ns, aim about %.1f (%.2f to %.2f)" [expr {-$difference}] $lclk_lead_aim $least $most]
