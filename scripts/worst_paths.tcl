@@ -13,6 +13,16 @@ set path_sets {
 }
 set path_count 5
 
+# Named sets of the functional mode: the worst path launched from, or
+# captured by, each set of registers, at slow for setup and at fast for
+# hold. The capture groups of the SRAM reads and the reset scheduler's
+# compare are listed so.
+set named_sets {
+    "bank capture registers"     -from u_bank_arbiter.g_capture*.capture*
+    "sequence table entry_word"  -from u_sequencer.entry_word*
+    "reset scheduler"            -to   u_reset_scheduler.*
+}
+
 # fclk 10% faster, lclk with it
 set faster_period 7.740
 set uncertainty_share 0.03
@@ -123,6 +133,20 @@ if {[info exists ::env(PATHS_SESSION)]} {
         lappend endpoints $endpoint
         puts [list PATH {*}[figures $path_end]]
     }
+    if {$mode eq "func"} {
+        foreach {name direction pattern} $named_sets {
+            set cells [get_cells -quiet $pattern]
+            set ends {}
+            if {[llength $cells]} {
+                set ends [find_timing_paths -path_delay $min_max $direction $cells -group_path_count 1 -sort_by_slack]
+            }
+            if {![llength $ends]} {
+                puts [list NAMED $name]
+                continue
+            }
+            puts [list NAMED $name {*}[figures [lindex $ends 0]]]
+        }
+    }
     if {$check ne "setup"} {
         exit 0
     }
@@ -191,6 +215,7 @@ set tool   [info nameofexecutable]
 set script [file normalize [info script]]
 
 set paths     [dict create]
+set named     [dict create]
 set endpoints [dict create]
 set faster    [dict create]
 foreach {check mode corner} $path_sets {
@@ -205,6 +230,7 @@ foreach {check mode corner} $path_sets {
     foreach line $lines {
         switch -- [lindex $line 0] {
             PATH     { dict lappend paths "$check $mode $corner" [lrange $line 1 end] }
+            NAMED    { dict lappend named "$check $mode $corner" [lrange $line 1 end] }
             ENDPOINT { dict lappend endpoints [lindex $line 1] [lindex $line 2] }
             FASTER   { dict lappend faster [lindex $line 1] [lindex $line 2] }
             PERIOD   { set fclk_period [lindex $line 1] }
@@ -278,6 +304,37 @@ endpoint, are these:"
     lappend sections [restructured {No. Startpoint Endpoint "Slack (ns)" Limit} $path_rows]
     lappend sections "Their figures are these:"
     lappend sections [restructured {No. Clocks Start Launch Capture Offset "Start delay" "Cells (stages)" Nets \
+                                        "Library time"} $figure_rows]
+}
+
+# Named sets
+foreach {check mode corner} $path_sets {
+    if {$mode ne "func"} {
+        continue
+    }
+    set found [expr {[dict exists $named "$check $mode $corner"] ? [dict get $named "$check $mode $corner"] : {}}]
+    set path_rows {}
+    set figure_rows {}
+    foreach entry $found {
+        set name [lindex $entry 0]
+        if {[llength $entry] == 1} {
+            lappend misses "no $check path of $mode at $corner for the $name"
+            continue
+        }
+        lassign [lrange $entry 1 end] start end slack limit launch_clock capture_clock kind launch capture offset \
+            start_delay cells stages nets margin
+        lappend path_rows [list $name $start $end [ns $slack] $limit]
+        lappend figure_rows [list $name "$launch_clock to $capture_clock" $kind [ns $launch] [ns $capture] \
+                                 [ns $offset] [ns $start_delay] "[ns $cells] ($stages)" [ns $nets] [ns $margin]]
+    }
+    if {[llength $found] != [llength $named_sets] / 3} {
+        lappend misses "[llength $found] named $check sets of $mode at $corner, [expr {[llength $named_sets] / 3}] expected"
+    }
+    lappend sections "The worst $check path of $mode mode at the $corner corner launched from, or captured by, each\
+named set of registers is this:"
+    lappend sections [restructured {Set Startpoint Endpoint "Slack (ns)" Limit} $path_rows]
+    lappend sections "Their figures are these:"
+    lappend sections [restructured {Set Clocks Start Launch Capture Offset "Start delay" "Cells (stages)" Nets \
                                         "Library time"} $figure_rows]
 }
 
