@@ -451,7 +451,8 @@ checks: clock-report hold-report worst-paths exception-report scan-shift reset-x
 # A grade that delays its SRAM capture registers sets the least lag that
 # the clock report holds them to.
 CLOCK_CAPTURE_MOST ?=
-export CLOCK_CAPTURE_MOST
+CLOCK_LEAD_TYP     ?=
+export CLOCK_CAPTURE_MOST CLOCK_LEAD_TYP
 
 # Each report times one corner and mode at a time, in sessions of four threads.
 clock-report hold-report worst-paths: NUM_CORES = 4
@@ -460,7 +461,7 @@ clock-report:
 	mkdir -p $(CHECK_DIR)
 	CLOCK_DATABASE=$(FINAL_DATABASE) CHECK_SPEF="$(CHECK_SPEF)" CLOCK_TABLE=$(CHECK_DIR)/clock_report.txt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/clock_report.log; exit $$status
+	    status=$$?; grep -E "^(PASS|FAIL|NOTE)" $(CHECK_DIR)/clock_report.log; exit $$status
 
 # The tree judged before routing: the clock report on the database after
 # the tree, with wires estimated from placement at each corner.
@@ -754,6 +755,7 @@ RELEASE_1_1_LEF := build/views-eco/$(DESIGN).lef
 GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS)) BITPLANE_CHANNEL_ROWS=69 \
                   BITPLANE_CTS_READ_SLACK=0.02 BITPLANE_READ_SLACK=0.07 BITPLANE_TCLK_LEGS=balance \
                   BITPLANE_LCLK_LEAD=0.10 BITPLANE_FCLK_TRIM=port CLOCK_CAPTURE_MOST=0.12 \
+                  CLOCK_LEAD_TYP="0.05 0.15" \
                   FLOW_NAME=$(GRADE_NAME) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
                   EQCHECK_PLACED_DIR=$(GRADE_DIR)/eq-placed EARLY_OUT=build/signoff-early-135 \
                   VIEW_DIR=build/views-135 CHECK_DIR=build/checks-135 VIEW_CHECK_DIR=build/view-check-135 \

@@ -21,10 +21,14 @@ if {[info exists ::env(CLOCK_CAPTURE_MOST)] && $::env(CLOCK_CAPTURE_MOST) ne ""}
     set capture_most $::env(CLOCK_CAPTURE_MOST)
 }
 
-# lclk leads fclk at every corner, within the match limit, and by about
-# 0.1 ns at typ, taken as 0.05 to 0.15 ns; a lead built from cells scales
+# lclk leads fclk at every corner, within the match limit. A level that
+# states its lead at typ sets CLOCK_LEAD_TYP to the range judged there (the
+# grade: 0.05 to 0.15 ns for "about 0.1 ns"); a lead built from cells scales
 # with the corner, so the aim is stated at typ.
-set lclk_lead_typ {0.05 0.15}
+set lclk_lead_typ {}
+if {[info exists ::env(CLOCK_LEAD_TYP)] && $::env(CLOCK_LEAD_TYP) ne ""} {
+    set lclk_lead_typ $::env(CLOCK_LEAD_TYP)
+}
 
 # At the tree (CLOCK_STAGE = tree), before routing adds about 0.035 ns to
 # the lead at every corner, the lead is listed but not judged against its
@@ -328,7 +332,10 @@ foreach corner $corners {
     } else {
         judge [expr {$difference < 0}] "lclk early $corner" [format "lclk mean %.3f ns before fclk mean" [expr {-$difference}]]
     }
-    if {$corner eq "typ" && $lead_judged} {
+    if {$corner eq "typ" && $lead_judged && ![llength $lclk_lead_typ]} {
+        lappend results [format "NOTE lclk lead typ: %.3f ns, no aim at typ set for this level" [expr {-$difference}]]
+    }
+    if {$corner eq "typ" && $lead_judged && [llength $lclk_lead_typ]} {
         lassign $lclk_lead_typ least most
         judge [expr {-$difference >= $least && -$difference <= $most}] "lclk lead typ" \
             [format "%.3f ns, aim about %.1f (%.2f to %.2f)" [expr {-$difference}] $lclk_lead_aim $least $most]
