@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 # The grade's layout against a bound on the credited capture lag that it
-# exceeds, as the layout of run 013 exceeded 0.12 ns: the clock report must
+# exceeds, as the layout of run 013 exceeded 0.12 ns, set over the grade's
+# own bound given on the command line: the clock report must
 # fail on each capture group and name it.
-CLOCK_CAPTURE_MOST = -0.2
+override CLOCK_CAPTURE_MOST = -0.2
