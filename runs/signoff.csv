@@ -28,16 +28,16 @@ bitplane_formatter-eco,synth_cells,25032
 bitplane_formatter-eco,timed_endpoints,29049
 bitplane_formatter-eco,wire_length_um,2.51888e+06
 bitplane_formatter_135,bench_plane_lclk_cycles,6144
-bitplane_formatter_135,cell_area_um2,691773
+bitplane_formatter_135,cell_area_um2,692649
 bitplane_formatter_135,core_area_um2,2.76386e+06
 bitplane_formatter_135,die_area_um2,2.91865e+06
 bitplane_formatter_135,excepted_endpoints,14474
 bitplane_formatter_135,exceptions,19
-bitplane_formatter_135,hold_slack_ns,0.078145
+bitplane_formatter_135,hold_slack_ns,0.015997
 bitplane_formatter_135,max_delays_ns,11.4
 bitplane_formatter_135,period_ns,7.407
-bitplane_formatter_135,power_mw,45.1118
-bitplane_formatter_135,setup_slack_ns,0.256308
+bitplane_formatter_135,power_mw,44.9349
+bitplane_formatter_135,setup_slack_ns,0.027179
 bitplane_formatter_135,synth_cells,25004
 bitplane_formatter_135,timed_endpoints,29049
-bitplane_formatter_135,wire_length_um,2.49832e+06
+bitplane_formatter_135,wire_length_um,2.51986e+06
