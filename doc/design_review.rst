@@ -211,8 +211,9 @@ so.
        the 0.15 ns lead bound.
      - serious
      - Each bank's capture group is delayed behind its clock gate until it
-       is at least 0.10 ns after its bank at slow (specification, section
-       15.4).
+       is at least 0.10 ns after its bank at slow (run 012); since run 014
+       each group is aimed at the read slack kept instead (G7,
+       specification, sections 15.3 and 15.4).
      - run 012 (first placed timing, clock steps), clock report: lags 0.127
        to 0.144 ns at slow, sign-off slack of run 013. The clock report's
        0.6 ns skew limit fails at slow (fclk 0.669, tclk 0.759 ns).
@@ -247,10 +248,80 @@ so.
        keeps 1.8 to 2.2 ns at 7.407 ns.
      - minor
      - The figure is corrected in the plan.
-     - run 012 (0.98 ns at placement), worst paths of run 013
+     - run 012 (0.98 ns at placement), worst paths of run 013 (+0.688 ns)
+       and run 014 (+0.681 ns, 26 stages). The compare keeps 0.68 ns
+       routed, not the 1.8 to 2.2 ns of the plan, since its comparators
+       read timers spread across the sequencer.
    * - G6
      - Setup uncertainties of 0.222 and 0.444 ns lie 0.2 ps under 3% of the
        grade's periods.
      - minor
      - 0.223 and 0.445 ns in the limits and in constraints/periods.tcl.
      - sign-off sdc and clocks checks of run 013
+   * - G7
+     - The grade's skew at slow was 0.669 ns (fclk) and 0.759 ns (tclk),
+       earliest early to latest late, against 0.6 ns. The capture groups
+       were aimed by a lag that does not credit the shared clock path
+       (0.188 to 0.193 ns as sign-off times the read), the ECO could only
+       add delay, in steps of about 0.09 ns, and in shift mode the lclk,
+       pclk and rclk sinks arrived 0.12 to 0.19 ns before fclk's.
+     - serious
+     - Each group is aimed at the read slack that the specification keeps
+       (0.07 ns, section 15.3) as sign-off times the read, trimmed at the
+       ECO stage either way over every assignment of sizes to its delay
+       cells and subtree head; the tclk legs into the lclk, pclk and rclk
+       muxes are delayed to fclk's mean in shift mode (section 15.4).
+     - clock report at every corner in both modes, at the tree on
+       placement parasitics and on the routed layout (run 014: 0.442 and
+       0.445 ns at slow, credited lags -0.030 to 0.025 ns), sign-off slack,
+       worst paths from the capture groups (run 014)
+   * - G8
+     - The core-reset run waited after video stopped for a write held by the
+       memory during a read burst; at 7.407 ns the block had written every
+       beat before the hold began, and the run ended at the watchdog.
+     - serious
+     - test_core_reset holds the writes while video still runs, stops video
+       once a write waits, and ends each wait with its own error after
+       40,000 fclk cycles; every check of the run is kept.
+     - ``bench test=core_reset`` at 8.51 ns (trigger at memory cycle
+       64,890) and 7.407 ns (71,752); bench, coverage and mutants of
+       releases 1.0 and 1.1, and the grade's bench, gate-level runs,
+       coverage and mutants (run 014)
+   * - G9
+     - "lclk about 0.1 ns early" cannot hold at every corner, since a lead
+       built from cells scales with the corner.
+     - minor
+     - The aim is stated per corner (specification, sections 6 and 15.4):
+       early at every corner, within 0.3 ns, about 0.1 ns at typ; the
+       hand-off hold is paid from its own 1% allotment.
+     - clock report (0.163, 0.080, 0.033 ns early; typ judged 0.05 to
+       0.15 ns), hold report by cause (hand-off 0.166% of its 1.0%), run 014
+   * - G10
+     - The repaired testbench changes a locked file, so the lock check fails
+       at every level until the lock carries it, and a run with the release
+       bars would fail on it.
+     - minor
+     - The lock rows stand in signoff/pending as comments, because signoff
+       refuses a pending row on the lock; the README says so, and no run
+       with the release bars is made until the lock is renewed.
+     - ``signoff run --only lock`` at each level (fails on
+       tb/bitplane_formatter_tb.sv), run 014
+   * - G11
+     - The release 1.1 patch was applied with the default fuzz and its
+       messages hidden, and two of its hunks sit in the core_reset task and
+       the memory model's hold_writes header.
+     - minor
+     - The repair stays inside the body of test_core_reset, and the patch
+       rule applies with --fuzz=0 and prints patch's messages.
+     - patch log of ``make eco-source`` (offsets of 18 lines in hunks 20 to
+       25, no fuzz), byte-for-byte rebuild of release 1.1 in the clean run
+       of run 014
+   * - G12
+     - The plan called the reset scheduler the grade's second-worst fclk
+       path, but the records listed only the worst path of each interface.
+     - minor
+     - The worst-path report lists the worst setup and hold path launched
+       from the bank capture registers and from entry_word, and captured by
+       the reset scheduler.
+     - worst-path report of the grade at slow (run 014: +2.866, +3.622 and
+       +0.681 ns)

@@ -682,9 +682,13 @@ Target                                      Value
 Insertion delay of fclk, lclk, pclk, rclk   2.7 ns at most
 Insertion delay of tclk                     3.5 ns at most
 Skew within a domain                        0.6 ns at most
-fclk to lclk insertion                      within 0.3 ns, lclk about 0.1 ns early
+fclk to lclk insertion                      within 0.3 ns, lclk early at every corner
 SRAM clock pins                             at most 0.15 ns before the register mean
 ==========================================  ==============================================
+
+lclk is aimed about 0.1 ns early. A lead built from cells scales with the
+corner, so that aim holds at one corner only; the 135 MHz grade states it at
+typ (section 15.4).
 
 The insertion limits let the chip balance the block against the memory
 controller and the array interface. lclk is built slightly early because the
@@ -1294,8 +1298,7 @@ The bank read of section 9.1 sets the grade. Release 1.0 measured 6.80 ns from
 A_CLK to A_DOUT of a 512x64 bank at slow with the late derate, and the
 sequence table's read into entry_word is only 0.04 ns shorter. The budget
 below shows that the read passes with equal clock arrival by a few
-picoseconds only, so each capture group is clocked at least 0.10 ns after its
-SRAM, early and late derates counted.
+picoseconds only, so each capture group is clocked after its SRAM.
 
 ====================================================  ==========
 Item                                                  ns
@@ -1305,7 +1308,6 @@ setup uncertainty                                     -0.223
 512x64 clock to A_DOUT, slow, late derate             -6.800
 capture setup, wire and unshared derate               -0.325
 slack with equal arrival after derates                +0.059
-capture registers 0.10 ns after their bank            +0.159
 ====================================================  ==========
 
 The banks cannot be clocked earlier, because the tree builder already puts
@@ -1316,21 +1318,74 @@ leaves of entry_word, which has no gate of its own. The paths that start at
 the delayed registers (plane select, beat assembly and the sequencer's entry
 decode) are timed and repaired with the delay in.
 
+The relation between a capture group and its SRAM is its credited lag: the
+early clock arrival at the capture register of the worst read, less the late
+arrival at the SRAM clock pin, plus the credit for the clock path that both
+share, as sign-off times the read. The lag without that credit (the earliest
+early arrival at the group less the late SRAM arrival) reads 0.06 to
+0.08 ns less at slow for the banks and 0.13 to 0.15 ns less for the sequence
+table, whose registers branch off near the root. The read's setup slack is
+about 0.065 ns plus the credited lag, so each 0.01 ns of lag buys 0.01 ns of
+slack and costs fclk's and tclk's skew about as much, since the capture
+registers are the latest fclk sinks.
+
+Each group is therefore aimed at a slack that the bank and sequence-table
+reads keep, not at a lag. The kept slack covers the two things that stand
+between the flow's aim and sign-off's figure:
+
+==================================================================  ==========
+Part of the kept read slack                                         ns
+==================================================================  ==========
+one trim step: the largest gap between successive delay             0.020
+assignments near the aim (run 014)
+the flow's estimate above sign-off's on the same read: 0.033 ns     0.045
+in run 013, up to 0.043 ns in run 014, rounded up
+kept read slack on the flow's extracted parasitics                  0.065,
+                                                                    set to 0.07
+==================================================================  ==========
+
+With 0.07 ns kept, the credited lag comes out near zero (about 0.01 ns for
+the banks) and sign-off keeps at least 0.07 - 0.045 = 0.025 ns on every read.
+The clock report holds the credited lag to 0.12 ns at most and the read's
+slack to zero or more at slow, and gives the lag both ways at every corner.
+
 15.4 Clock Steps
 ----------------
 
-The post-CTS hook of the grade adds delay buffers to each capture group
-until its lag at slow, estimated on placement parasitics, reaches -0.06 ns,
-with at least one buffer. Routing added 0 to 0.11 ns to that estimate, and a
-buffer adds about 0.09 ns, so the tree step stops short of the aim. The ECO
-stage then measures each group on extracted parasitics and gives its delay
-buffers slower sizes, or a further buffer, until its lag reaches 0.065 ns
-by the stage's own estimate, which reads about 0.05 ns below the views'
-extraction. The sizes buf_2, buf_8, buf_1, buf_4 and buf_16 differ by about
-0.01 ns. The grade's lclk lead uses one buffer ahead of the fclk clock mux
-rather than behind it, so that shift mode does not carry it, and the hook
-adds it while lclk leads by less than 0.10 ns at the tree. Run 012 gives the
-attempts behind these choices.
+The post-CTS hook of the grade adds delay buffers of about 0.06 to 0.09 ns
+to each capture group until its read keeps 0.02 ns on placement parasitics
+(BITPLANE_CTS_READ_SLACK), with no buffer where it keeps that already. The
+aim lies below the kept slack, because routing moved each read by -0.04 to
++0.16 ns against that estimate. The ECO stage then times each read on
+extracted parasitics and brings its group to the least delay whose read
+keeps 0.07 ns (BITPLANE_READ_SLACK), either way: every assignment of the
+sizes buf_1 to buf_16 to the group's delay cells and to the head of its own
+subtree is timed, a stage is added when none reaches the kept slack, and one
+is taken out when even the fastest exceeds it. Neighbouring assignments
+differ by 0.003 to 0.02 ns. The sequence table has no subtree of its own, so
+only its delay cells vary.
+
+In shift mode tclk passes the four clock muxes, and the lclk, pclk and rclk
+trees, shallower than fclk's, brought their sinks about 0.12 to 0.19 ns
+before the fclk sinks at slow. The hook therefore delays the tclk leg into
+each of those muxes (BITPLANE_TCLK_LEGS) by buffers of about 0.09 ns, until
+the mean arrival at its registers under tclk is within half a buffer of
+fclk's. The functional inputs of the muxes keep their paths, so the
+fclk-lclk relation of the functional mode does not move; tclk's insertion
+stays under its 3.5 ns limit.
+
+The grade's lclk lead uses one buffer ahead of the fclk clock mux rather
+than behind it, so that shift mode does not carry it, and the hook adds it
+while lclk leads by less than 0.10 ns at the tree. A lead built from cells
+scales with the corner: routed, it is about twice as large at slow as at
+typ, and half as large at fast. A lead of about 0.1 ns at fast would be
+about 0.45 ns at slow, past the 0.3 ns match of section 6. The grade's aim
+is therefore stated per corner: lclk early at every corner, within 0.3 ns of
+fclk, and about 0.1 ns early at typ, judged as 0.05 to 0.15 ns. The
+hand-off's hold at fast is paid by the hold cells of its own 1% allotment
+of section 11. At the tree, routing has still to add about 0.035 ns to the
+lead at every corner, so there the lead is listed and not judged against
+its aim. Runs 012 and 014 give the attempts behind these choices.
 
 15.5 Drop-in
 ------------
