@@ -626,9 +626,9 @@ register port   rclk   40.000       14.0                 24.8
 The memory controller's latency rule of section 5 is counted in fclk
 cycles. At this grade every beat of an accepted read request must come back
 within 256 cycles, 1.90 us, and the chip must confirm this for its
-controller. The workload of the testbench draws 45.1 mW at the typical
+controller. The workload of the testbench draws 44.9 mW at the typical
 corner at the grade's clocks, against 40.3 mW for release 1.1, and the
-static IR drop of the worst rail is 0.112% of the supply (run 012).
+static IR drop of the worst rail is 0.057% of the supply (run 014).
 
 13.2 Clock Insertion and Port Registers
 ---------------------------------------
@@ -637,45 +637,51 @@ The chip balances its trees against the block's mean insertion and the
 clock arrival at its port registers. The table gives the mean late arrival
 at the registers of each domain, and the spread of the late arrivals at the
 registers of each interface's data ports, for release 1.1 and the grade,
-from the clock reports of both layouts (``make eco-checks`` and the grade's
-``make clock-report``).
+from the clock reports of both layouts (``make eco-checks`` and
+``make grade-checks``, run 014).
 
 =====================  ======  ===================  ===================
 Figure                 Corner  Release 1.1 (ns)     135 MHz grade (ns)
 =====================  ======  ===================  ===================
-fclk mean              slow    1.715                1.890
-fclk mean              typ     1.091                1.187
-fclk mean              fast    0.731                0.789
-lclk mean              slow    1.634                1.714
-lclk mean              typ     1.046                1.098
-lclk mean              fast    0.712                0.750
-pclk mean              slow    1.017                1.042
-rclk mean              slow    0.720                0.760
-tclk mean (shift)      slow    1.722                1.887
-memory port registers  slow    1.654 to 1.777       1.780 to 1.911
-memory port registers  typ     1.036 to 1.125       1.123 to 1.193
-memory port registers  fast    0.684 to 0.750       0.749 to 0.788
-load bus registers     slow    1.614 to 1.656       1.673 to 1.745
-load bus registers     typ     1.029 to 1.063       1.068 to 1.117
-load bus registers     fast    0.685 to 0.726       0.722 to 0.761
-pixel input registers  slow    1.017 to 1.021       1.037 to 1.041
-register port          slow    0.717 to 0.723       0.756 to 0.764
+fclk mean              slow    1.715                1.883
+fclk mean              typ     1.091                1.182
+fclk mean              fast    0.731                0.784
+lclk mean              slow    1.634                1.719
+lclk mean              typ     1.046                1.101
+lclk mean              fast    0.712                0.752
+pclk mean              slow    1.017                1.035
+rclk mean              slow    0.720                0.763
+tclk mean (shift)      slow    1.722                1.912
+memory port registers  slow    1.654 to 1.777       1.789 to 1.905
+memory port registers  typ     1.036 to 1.125       1.126 to 1.191
+memory port registers  fast    0.684 to 0.750       0.752 to 0.793
+load bus registers     slow    1.614 to 1.656       1.695 to 1.747
+load bus registers     typ     1.029 to 1.063       1.083 to 1.118
+load bus registers     fast    0.685 to 0.726       0.733 to 0.762
+pixel input registers  slow    1.017 to 1.021       1.030 to 1.034
+register port          slow    0.717 to 0.723       0.759 to 0.767
 =====================  ======  ===================  ===================
 
-The chip must absorb two differences. The fclk registers, the memory port
-among them, arrive 0.13 to 0.18 ns later at slow (0.04 to 0.06 ns at fast),
-because the grade delays fclk by one buffer ahead of its clock mux to give
-lclk its lead, and the load bus registers arrive 0.04 to 0.09 ns later. The
-memory controller and the array interface must be balanced to the grade's
-figures, not release 1.1's. The other domains move by 0.04 ns or less.
+The chip must absorb three differences. The fclk registers, the memory
+port among them, arrive 0.13 to 0.17 ns later at slow (0.04 to 0.07 ns at
+fast), because the grade delays fclk by one buffer ahead of its clock mux to
+give lclk its lead, and the load bus registers arrive 0.08 to 0.09 ns later
+at slow. In shift mode tclk's mean arrival is 0.19 ns later at slow, since
+the grade delays tclk's legs into the lclk, pclk and rclk trees to fclk's
+(specification, section 15.4); the scan ports are referred to that mean.
+The memory controller, the array interface and the scan clock must be
+balanced to the grade's figures, not release 1.1's. The other domains move
+by 0.05 ns or less.
 
 13.3 What Differs Inside
 ------------------------
 
-The grade is a new synthesis, placement, tree and routing. Its capture
-registers of the four banks and the sequence table are clocked 0.13 to
-0.14 ns after their SRAM at slow by delay buffers behind their clock gates
-(specification, section 15.4). The scan chains are stitched anew: each of
+The grade is a new synthesis, placement, tree and routing. The capture
+registers of the four banks and the sequence table are clocked so that each
+read keeps about 0.07 ns of setup slack: -0.030 to +0.025 ns after their
+SRAM at slow with the shared clock path credited, by delay buffers behind
+their clock gates or at their leaves, sized at the ECO stage
+(specification, sections 15.3 and 15.4). The scan chains are stitched anew: each of
 the six chains holds 1,161 flops but chain 4, which holds 1,160, so test
 patterns of release 1.1 must be regenerated. The chain listing stands
 beside the grade's final database (scan_chains.txt).
