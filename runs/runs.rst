@@ -31,6 +31,7 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 011    ea99fa6     ECO, release   +1.034     0        +0.049     0         0         690,943      SIGNOFF PASS, release 1.1
 012    d99eca8     135 MHz grade  +0.256     0        +0.078     0         0         691,773      capture clock steps, skew open
 013    3d8b4cb     release, 135   +0.256     0        +0.078     0         0         691,773      grade not signed off
+014    d0adaf3     135 MHz grade  +0.027     0        +0.016     0         0         692,649      read-slack aim, skew closed
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
