@@ -649,18 +649,24 @@ early-signoff: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(EARLY_OUT)
 
 # The layout half of CI, in order; it can run beside the function sign-off.
+# A failed sign-off run does not keep the later checks from running; the
+# recipe fails at its end.
 ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence-placed
-	$(MAKE) early-signoff
-	$(MAKE) floorplan-check
+	status=0; \
+	    $(MAKE) early-signoff || status=1; \
+	    $(MAKE) floorplan-check || status=1; \
+	    exit $$status
 
 # The function half of CI, in order; the bench adds the scheduler order check
 # and the run from a random start, which sign-off's bench leaves out.
 ci-function:
 	$(MAKE) tile-width-check
-	$(MAKE) function-signoff
-	$(MAKE) bench
+	status=0; \
+	    $(MAKE) function-signoff || status=1; \
+	    $(MAKE) bench || status=1; \
+	    exit $$status
 
 # Release 1.1: the patch must apply to a copy. Its bench added eight minutes
 # to CI (1,609 s in all), so it runs in make signoff only.
@@ -819,9 +825,11 @@ ci-grade:
 	$(MAKE) grade-place
 	$(GRADE_MAKE) floorplan-check
 	$(GRADE_MAKE) equivalence-placed
-	$(MAKE) grade-early-signoff
-	$(MAKE) grade-lef-pins
-	$(MAKE) grade-lef-pins-case
+	status=0; \
+	    $(MAKE) grade-early-signoff || status=1; \
+	    $(MAKE) grade-lef-pins || status=1; \
+	    $(MAKE) grade-lef-pins-case || status=1; \
+	    exit $$status
 
 grade-views: grade-layout
 	$(GRADE_MAKE) views
