@@ -83,10 +83,12 @@ Try    Change                                   Result and cause
        and added stages only                    -0.63 ns), and groups above the aim could not
                                                 come down: reads kept 0.121 to 0.244 ns.
 2      scan_mode held at 0 while aiming; a      Credited lags now sane (0.007 to 0.188 ns at the
-       stage may be taken out                   ECO); remove_buffers left the named delay cell
-                                                in place, and the stage stopped.
-3      delay cell taken out by odb, loads       ODB-0370: the next cell of the chain is
-       moved to its input net                   dont_touch.
+       stage may be taken out                   ECO); removing the named delay cell by the
+                                                router's buffer removal left it in place, and
+                                                the stage stopped.
+3      delay cell taken out by odb, loads       The layout tool refused to move a pin of the
+       moved to its input net                   next cell of the chain, which is dont_touch
+                                                (message in tools/README.rst).
 4      dont_touch cleared around the move;      Skew at slow 0.445 ns (fclk) and 0.447 ns
        no forced first stage at the tree;       (tclk). Bank 3 kept 0.060 ns by the flow's
        the head of each group's own subtree     estimate and 0.018 ns at sign-off's parasitics:
