@@ -106,7 +106,9 @@ equivalence-synth: $(SYNTH_NETLIST)
 
 # The netlist of the first global placement, with the scan chains stitched.
 # scan_out is taken off both designs, since the RTL ties it low.
-EQCHECK_PLACED_DIR      := build/eq-placed
+# The Makefile names the folder EQUIVALENCE_PLACED_DIR.
+EQUIVALENCE_PLACED_DIR  ?= build/eq-placed
+EQCHECK_PLACED_DIR      := $(EQUIVALENCE_PLACED_DIR)
 EQCHECK_PLACED_DATABASE := $(RESULTS)/3_3_place_gp.odb
 
 equivalence-placed:
