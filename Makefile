@@ -763,7 +763,7 @@ GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS))
                   BITPLANE_LCLK_LEAD=0.10 BITPLANE_FCLK_TRIM=port CLOCK_CAPTURE_MOST=0.12 \
                   CLOCK_LEAD_TYP="0.05 0.15" \
                   FLOW_NAME=$(GRADE_NAME) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
-                  EQCHECK_PLACED_DIR=$(GRADE_DIR)/eq-placed EARLY_OUT=build/signoff-early-135 \
+                  EQUIVALENCE_PLACED_DIR=$(GRADE_DIR)/eq-placed EARLY_OUT=build/signoff-early-135 \
                   VIEW_DIR=build/views-135 CHECK_DIR=build/checks-135 VIEW_CHECK_DIR=build/view-check-135 \
                   EXCEPTION_DIR=build/exceptions-135 HANDOFF_DIR=build/handoff-135 \
                   SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=build/signoff/$(GRADE_NAME)/report.json \
