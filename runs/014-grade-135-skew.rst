@@ -45,7 +45,15 @@ Period     Write held after hold began      Trigger             After video stop
 7.407 ns   972 fclk cycles                  memory cycle 71,752  4 cycles
 =========  ===============================  ==================  ================================
 
-The figures are the bench logs of the signoff runs named below. The patch
+The figures are the bench logs of the signoff runs named below. The
+bounded waits were seen to fail on a bad stimulus, in a scratch copy whose
+test stopped video and let 20,000 fclk cycles pass before holding the
+writes, as the old order did at 7.407 ns: the run ended ``BENCH FAIL 2
+errors`` at 8.51 and at 7.407 ns, with "no write held by the memory in
+40000 fclk cycles with video running" and "no read burst at its fourth beat
+with a write held in 40000 fclk cycles", and not at the watchdog. The
+test's printed line "write held ... after the hold began" then gives the
+bound, since it is printed after the error. The patch
 rule now applies eco/load_late.patch with ``--fuzz=0`` and prints patch's
 messages (commit ffa3277): the patch applies with offsets of 18 lines in
 hunks 20 to 25 of the testbench, and no fuzz.
@@ -168,7 +176,10 @@ bank 3            -0.092      -0.030           0.061         +0.027
 sequence table    -0.153      -0.017           0.136         +0.088
 ================  ==========  ===============  ============  =============
 
-The clock report gives the same table at typ and fast. Its new judgement
+The clock report's per-corner lead judgement was seen to fail on the
+tree database before the note for that stage existed ("lclk lead typ:
+0.045 ns", "lclk early fast: lclk mean -0.002 ns before fclk mean"). The
+clock report gives the same table at typ and fast. Its new judgement
 (credited lag at most 0.12 ns, read slack zero or more) fails on the layout
 of run 013 at every group (0.188 to 0.281 ns), and the case
 clock_report_capture_lag holds a bound that this layout exceeds.
