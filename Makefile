@@ -689,14 +689,17 @@ drc-extra: finish
 
 # Every level from a clean checkout to GDS, the project's own checks, the
 # whole sign-off, and then the hand-off set, whose view check and manifest
-# read the sign-off report. Release 1.1 follows on the same build.
+# read the sign-off report and name its verdict. Release 1.1 and the grade
+# follow on the same build. A level whose sign-off fails still writes its
+# hand-off set and lets the next level run; the target fails at its end.
 signoff: views checks check-cases bench-case floorplan-check floorplan-check-case
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
 	    | tee $(SIGNOFF_LOG)
-	exit $$(cat $(SIGNOFF_LOG).status)
-	$(MAKE) --no-print-directory view-check-case handoff
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory grade-signoff
+	status=$$(cat $(SIGNOFF_LOG).status); \
+	    $(MAKE) --no-print-directory view-check-case handoff || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
+	    $(MAKE) --no-print-directory grade-signoff || status=1; \
+	    exit $$status
 
 # ----------------------------------------------------------------------
 # Release 1.1 checks, sign-off and hand-off
@@ -734,8 +737,9 @@ eco-signoff: eco-synth eco-difference eco-difference-case
 	$(MAKE) --no-print-directory eco-bench
 	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-eco-run.log.status; } 2>&1 \
 	    | tee build/signoff-eco-run.log
-	exit $$(cat build/signoff-eco-run.log.status)
-	$(ECO_MAKE) handoff
+	status=$$(cat build/signoff-eco-run.log.status); \
+	    $(ECO_MAKE) handoff || status=1; \
+	    exit $$status
 
 eco-drc-extra: eco-layout
 	mkdir -p $(DRC_EXTRA_DIR)-eco
