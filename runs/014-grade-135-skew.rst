@@ -244,8 +244,9 @@ Hold cells by cause (hold report): SRAM input pins 1.457%, fclk-to-lclk
 hand-off 0.166% of its 1.0%, scan shift 0.100%, other 0.122%; 1.844% as
 built, against 8%.
 
-The deck's extra DRC rules (``make grade-drc-extra``, about two hours) were
-not run on this layout; see the README for whether a later run covers it.
+The deck's extra DRC rules ran apart on the same layout (``make
+grade-drc-extra`` in the development build, four cores): 862 rules, no
+marker, 0 shapes missing from the GDS, in 4,541 s.
 
 7 Before and After
 ==================
