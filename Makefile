@@ -771,7 +771,7 @@ GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS))
                   VIEW_DIR=build/views-135 CHECK_DIR=build/checks-135 VIEW_CHECK_DIR=build/view-check-135 \
                   EXCEPTION_DIR=build/exceptions-135 HANDOFF_DIR=build/handoff-135 \
                   SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=build/signoff/$(GRADE_NAME)/report.json \
-                  SIGNOFF_LOG=build/signoff-135-run.log SIGNOFF_RUN=runs/013-grade-135-release.rst
+                  SIGNOFF_LOG=build/signoff-135-run.log SIGNOFF_RUN=runs/014-grade-135-skew.rst
 GRADE_MAKE      = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 .PHONY: grade-synth grade-place grade-layout grade-pins grade-lef-pins grade-lef-pins-case grade-placed-lef \
