@@ -281,5 +281,36 @@ sign-off                           FAIL: bench,         FAIL: lock
 8 Clean Run
 ===========
 
-See the README for the verdicts of ``make signoff`` (without the release
-bars) in a clean checkout with an empty build folder.
+``make signoff`` without the release bars ran in a clean checkout of
+commit ea56fde with an empty build folder, beside CI for part of the time
+(6,618 s, exit status 2 from the lock). A first start at commit 495df21
+stopped after release 1.0's sign-off, because the target ended at the first
+failed sign-off; commit ea56fde lets each level write its hand-off set and
+the next level run. The verdicts:
+
+::
+
+    SIGNOFF FAIL bitplane_formatter (not signed off): 29 passed; failed: lock;
+        not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL bitplane_formatter-eco (not signed off): 30 passed; failed: lock;
+        not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL bitplane_formatter_135 (not signed off): 30 passed; failed: lock;
+        not applicable: rebuilt, levels, faults
+
+=======================  ==================================================================
+Level                    Judged DEF (SHA-256), delivered DEF and GDS
+=======================  ==================================================================
+release 1.0              67696a4b450b93f21fe8151524062f70e8d8033fa630e0b3638c10214974597d, same
+release 1.1              7901609d1d5145b6fbc763075d73d293d8bf21d156c59809ebf6db39374f1fe2, same
+grade                    0b21e031f74e4463fd6b24a48851dd2c79978ba5301809d7bdfd9772f942879d, same
+=======================  ==================================================================
+
+The DEFs of releases 1.0 and 1.1 equal those of their release manifests,
+and the grade's equals the development build's layout of this run, so its
+record item passed against the rows of commit 5ce3aff. Each manifest names
+commit ea56fde, a clean work tree and its verdict; the grade's names run
+013 as its record, since the Makefile named run 014 only from a later
+commit. The own checks of every level passed in the same run, the grade's
+clock report at the tree and routed, its capture-lag case, hold report,
+worst paths, scan shift of six chains, reset check, floorplan check and
+view check among them. No run with the release bars was made.
