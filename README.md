@@ -316,7 +316,7 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make -k -j 3 ci` | the test command (about 21 minutes; 1,276 s in a clean clone with an empty HOME at commit ea56fde, beside a sign-off run; it **fails on the lock alone** until the lock carries the repaired testbench, in its three sign-off runs, with every other check passing): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check of release 1.0 and of the grade, with the grade's LEF pins compared with release 1.1's; and the release 1.1 patch applied to a copy. The patched bench (eight minutes more) and the grade's bench run in `make signoff` only |
+| `make -k -j 3 ci` | the test command (about 21 minutes; 1,277 s in a clean clone with an empty HOME at commit 9ef7d9e, 1,276 s at ea56fde beside a sign-off run; it **fails on the lock alone** until the lock carries the repaired testbench, in its three sign-off runs, with every other check passing): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check of release 1.0 and of the grade, with the grade's LEF pins compared with release 1.1's; and the release 1.1 patch applied to a copy. The patched bench (eight minutes more) and the grade's bench run in `make signoff` only |
 | `make bench` | the twelve runs of sign-off's bench list, one from a random start, and the scheduler order check, in Verilator |
 | `make synth`, `make place`, `make finish` | synthesis, placement, the routed database and GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlist and both SDCs in `build/views/` |
