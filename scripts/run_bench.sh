@@ -7,7 +7,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# BENCH_DIR moves the build, BENCH_CASE adds a file of a bad input
+# BENCH_DIR moves the build, BENCH_CASE adds a bad input, BENCH_PERIOD_NS sets fclk
 root=${BENCH_DIR:-build}
 build=$root/tb/verilator
 
@@ -72,7 +72,7 @@ for run in "$@"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     log="$build/$name.log"
     start=$(date +%s%N)
-    "$build/obj/bench" "+test=${words[0]}" "${words[@]:1}" +period_ns=8.51 > "$log" 2>&1 || true
+    "$build/obj/bench" "+test=${words[0]}" "${words[@]:1}" +period_ns="${BENCH_PERIOD_NS:-8.51}" > "$log" 2>&1 || true
     milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
     printf '%-24s %-20s %5d.%01d s\n' "$run" "${verdict:-no verdict}" $((milliseconds / 1000)) $((milliseconds % 1000 / 100))
