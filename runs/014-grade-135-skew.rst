@@ -76,6 +76,10 @@ in that partial run, because the development build held no synthesized
 netlist of release 1.1 (``files.synth: there is no file``); the clean run
 of section 8 runs it. The grade's figures are those of its --record run.
 
+Run 015 puts the testbench back as locked and keeps the repair as
+tb/core_reset.patch, because the lock check cannot be left open and CI
+failed on it.
+
 3 Attempts
 ==========
 
