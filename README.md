@@ -17,52 +17,60 @@ sequence table are placed as a hub in the upper half of the die.
 |---|---|---|---|---|
 | 1.0 | 117.5 MHz | ccfdfb1 | runs/010-release.rst | `SIGNOFF PASS bitplane_formatter` with the release bars (record 010) |
 | 1.1, STATUS.LOAD_LATE by ECO | 117.5 MHz | ea99fa6 | runs/011-eco-load-late.rst | `SIGNOFF PASS bitplane_formatter-eco` with the release bars (record 011) |
-| 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | runs/014-grade-135-skew.rst | not signed off: fails on the lock alone, see below |
+| 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | runs/014-grade-135-skew.rst, runs/015-core-reset-patch.rst | not signed off: open on the locked testbench's core-reset run, see below |
 
 Nothing depends on a tag. `make signoff` in a clean checkout rebuilds and
 judges release 1.0, release 1.1 and the grade, in that order, each followed
 by its hand-off set (`SIGNOFF_FLAGS=--release` adds the release bars).
 
 `make signoff` without the release bars ran once in a clean checkout of
-commit ea56fde with an empty build folder (6,618 s, record 014, section 8).
-It rebuilt the DEFs of releases 1.0 and 1.1 byte for byte (SHA-256
-67696a4b...4597d and 7901609d...1fe2), built the grade to the DEF of run 014
-(0b21e031...2879d, equal to the development build's), wrote all three
-hand-off sets with clean manifests that name their verdicts, and ended:
+commit dde6746 with an empty build folder (8,123 s, beside CI for its first
+23 minutes, record 015). It rebuilt the DEFs of releases 1.0 and 1.1 byte
+for byte (SHA-256 67696a4b...4597d and 7901609d...1fe2), built the grade to
+the DEF of run 014 (0b21e031...2879d), ran the repaired core-reset test on
+copies at both periods, wrote all three hand-off sets with manifests that
+name their verdicts, and ended:
 
-    SIGNOFF FAIL bitplane_formatter (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL bitplane_formatter-eco (not signed off): 30 passed; failed: lock; not applicable: rebuilt, levels, faults
-    SIGNOFF FAIL bitplane_formatter_135 (not signed off): 30 passed; failed: lock; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN bitplane_formatter_135 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
 
-Every check of every level passes except the lock, which fails on the
-repaired testbench alone (next section). The project's own checks of all
-three levels passed in the same run. Releases 1.0 and 1.1 stay signed off
-by their release runs (records 010 and 011); the grade is not signed off
-until the lock is renewed and a run with the release bars passes.
+The grade is open only on the locked testbench's core-reset run at
+7.407 ns (next section). The project's own checks of all three levels
+passed in the same run. Releases 1.0 and 1.1 stay signed off by their
+release runs (records 010 and 011). The grade is not signed off until the
+lock carries the repair and a run with the release bars passes.
 
-## The lock and the repaired testbench
+## The core-reset test and the lock
 
-The testbench's core-reset run waited, after video stopped, for a write
-held by the memory during a read burst. Whether a write was still pending
-then depended on the ratio of fclk to pclk, and at the grade's 7.407 ns the
-run ended at the watchdog. `test_core_reset` now holds the writes while
-video still runs, stops video once a write waits, and ends each wait with
-its own error after 40,000 fclk cycles (commit acaf4d6, inside the body of
-that test only; every check kept). It triggers at memory cycle 64,890 at
-8.51 ns and at 71,752 at 7.407 ns (run 014). With it, releases 1.0 and 1.1
-pass their bench, coverage, gate simulation and mutants (28 of 30, the same
-survivors as before), and so does the grade at 7.407 ns. The release 1.1
-patch now applies with `--fuzz=0` and shows its messages (offsets of 18
-lines, no fuzz).
+The locked testbench's core-reset run waits, after video stops, for a
+write held by the memory during a read burst. Whether a write is still
+pending then depends on the ratio of fclk to pclk, and at the grade's
+7.407 ns the run ends at the watchdog (it passes at 8.51 ns). The repair,
+`tb/core_reset.patch`, changes only the body of `test_core_reset`: the
+memory holds the writes while video still runs, video stops once a write
+waits, and each wait ends with its own error after 40,000 fclk cycles.
+Every check of the run is kept.
 
-The testbench is locked, so until the lock carries the repaired
-`tb/bitplane_formatter_tb.sv` **the lock check fails at every level**,
-releases 1.0 and 1.1 included. signoff refuses a pending row on the lock
-("the lock can't be left open", with or without a `tool:` reason), so the
-three lock rows stand in `signoff/pending` as comments, with the file and
-the reason, and each level's verdict reads `SIGNOFF FAIL ... failed: lock`
-rather than OPEN. No run with the release bars is made until the lock is
-renewed; the release bars would fail on it.
+The testbench is locked, and signoff refuses a pending row on the lock
+("the lock can't be left open", with or without a `tool:` reason). With
+the repair in `tb/bitplane_formatter_tb.sv` the lock check failed at every
+level and so did CI, so the file stays as locked and the repair stands as
+a patch for the lock to take (`patch -p1 < tb/core_reset.patch`).
+`make repair-bench`, part of CI and of `make signoff`, applies it without
+fuzz to copies of the sources of releases 1.0 and 1.1 and runs it: the
+trigger comes at memory cycle 64,890 at 8.51 ns for both releases and at
+71,752 at 7.407 ns (run 015). With the repair in place, releases 1.0 and
+1.1 passed their bench, coverage, gate simulation and mutants (28 of 30,
+the same survivors as before), and the grade its bench, gate simulation,
+coverage and mutants at 7.407 ns (run 014).
+
+Until the lock carries the repair, the grade's sign-off runs the locked
+test, and its core-reset items (bench, gate simulation, coverage and
+mutants) stand in `signoff/pending`, so the grade is open on them alone.
+No run with the release bars is made on the grade before then. The release
+1.1 patch applies to the locked testbench with `--fuzz=0`, every hunk at
+its line.
 
 ## The 135 MHz grade
 
@@ -86,14 +94,15 @@ Closed on the layout of run 014 (flow of commit d0adaf3, figures from its
   -0.030 to +0.025 ns at slow (bound 0.12 ns). In shift mode the tclk legs
   into the lclk, pclk and rclk trees are delayed to fclk's. At the tree,
   on placement parasitics, the skews were 0.420 and 0.463 ns.
-* The core-reset run passes at 7.407 ns in the bench, gate simulation,
-  coverage and mutants (above).
+* The core-reset run passes at 7.407 ns with the repair offered for the
+  lock, in the bench, gate simulation, coverage and mutants (above).
 * lclk leads fclk at every corner, 0.163, 0.080 and 0.033 ns at slow, typ
   and fast: the specification now states the aim per corner (about
   0.1 ns at typ, judged 0.05 to 0.15 ns), and the hand-off's hold cells
   take 0.166% of their 1% allotment.
 
-Its sign-off passes every check but the lock: setup +0.027 ns (bank 3
+Its sign-off passes every check but the four core-reset items of the
+locked testbench: setup +0.027 ns (bank 3
 read, func slow), hold +0.016 ns (reg_addr[8] in shift at fast), hold
 cells 1.844% of the cell area, power 44.9 mW, IR drop 0.057%, DRC, LVS,
 and the frozen check of ports, pins, pin order and outline against
@@ -103,7 +112,8 @@ check, floorplan check and view check.
 
 Open or weak on the grade:
 
-* The lock (above).
+* The locked testbench's core-reset run at 7.407 ns, in four pending
+  rows (above).
 * The reset scheduler's compare keeps +0.68 ns at slow, not the 1.8 to
   2.2 ns of the plan: its comparators read timers spread across the
   sequencer (26 stages).
@@ -254,8 +264,8 @@ fast corner (673 in func, 179 in shift).
 
 ## Open items and weak points
 
-`signoff/pending` holds only the lock rows, as comments (above). The
-points below are open or weak in releases 1.0 and 1.1, each with its
+`signoff/pending` holds only the grade's four core-reset rows (above).
+The points below are open or weak in releases 1.0 and 1.1, each with its
 record:
 
 * The whole sign-off runs leave out the deck's extra DRC rules, as a
@@ -316,8 +326,9 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make -k -j 3 ci` | the test command (about 21 minutes; 1,277 s in a clean clone with an empty HOME at commit 9ef7d9e, 1,276 s at ea56fde beside a sign-off run; it **fails on the lock alone** until the lock carries the repaired testbench, in its three sign-off runs, with every other check passing): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check of release 1.0 and of the grade, with the grade's LEF pins compared with release 1.1's; and the release 1.1 patch applied to a copy. The patched bench (eight minutes more) and the grade's bench run in `make signoff` only |
+| `make -k -j 3 ci` | the test command (about 23 minutes; 1,365 s in a clean clone with an empty HOME at commit dde6746, beside a clean `make signoff`): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check of release 1.0 and of the grade, with the grade's LEF pins compared with release 1.1's; then the release 1.1 patch applied to a copy and the repaired core-reset run (`make repair-bench`). The patched bench (eight minutes more) and the grade's bench run in `make signoff` only |
 | `make bench` | the twelve runs of sign-off's bench list, one from a random start, and the scheduler order check, in Verilator |
+| `make repair-bench` | the core-reset run with `tb/core_reset.patch`, on copies of releases 1.0 and 1.1 at 8.51 ns and at 7.407 ns |
 | `make synth`, `make place`, `make finish` | synthesis, placement, the routed database and GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlist and both SDCs in `build/views/` |
 | `make checks` | clock, hold, worst-path and exception reports, scan shift and reset checks of the final layout |
