@@ -326,7 +326,7 @@ SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make -k -j 3 ci` | the test command (about 23 minutes; 1,365 s in a clean clone with an empty HOME at commit dde6746, beside a clean `make signoff`): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check of release 1.0 and of the grade, with the grade's LEF pins compared with release 1.1's; then the release 1.1 patch applied to a copy and the repaired core-reset run (`make repair-bench`). The patched bench (eight minutes more) and the grade's bench run in `make signoff` only |
+| `make -k -j 3 ci` | the test command (about 25 minutes, above its aim of 20; 1,469 s in a clean clone with an empty HOME at commit feee193, and 1,365 s at dde6746 beside a clean `make signoff`; the repaired core-reset run's two bench builds come after the layout halves and lengthen it): function sign-off with coverage and mutants and the thirteen bench runs of release 1.0; beside it the flow through global placement, equivalence of its netlist, early sign-off and the floorplan check of release 1.0 and of the grade, with the grade's LEF pins compared with release 1.1's; then the release 1.1 patch applied to a copy and the repaired core-reset run (`make repair-bench`). The patched bench (eight minutes more) and the grade's bench run in `make signoff` only |
 | `make bench` | the twelve runs of sign-off's bench list, one from a random start, and the scheduler order check, in Verilator |
 | `make repair-bench` | the core-reset run with `tb/core_reset.patch`, on copies of releases 1.0 and 1.1 at 8.51 ns and at 7.407 ns |
 | `make synth`, `make place`, `make finish` | synthesis, placement, the routed database and GDS |
