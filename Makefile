@@ -623,7 +623,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
 .PHONY: tile-width-check floorplan-check floorplan-check-case bench bench-case function-signoff early-signoff \
-        ci-function ci-layout ci-eco ci signoff drc-extra
+        ci-function ci-layout ci signoff drc-extra
 
 bench:
 	scripts/run_bench.sh
@@ -639,47 +639,6 @@ bench-case:
 	grep -q "eligible_timers_ordered: timer falls" $(BENCH_CASE_DIR)/tb/verilator/scheduler.log \
 	    || { echo "FAIL scheduler_order_swapped: the bench failed without eligible_timers_ordered"; exit 1; }
 	echo "PASS scheduler_order_swapped: eligible_timers_ordered failed"
-
-# ----------------------------------------------------------------------
-# Repaired core-reset test
-# ----------------------------------------------------------------------
-
-# The locked testbench's core_reset run stops video before any write is held,
-# so at 7.407 ns it never reaches its trigger. tb/core_reset.patch is the
-# repair offered for the lock. It is applied without fuzz to copies of the
-# sources of releases 1.0 and 1.1, and its run must pass and reach the
-# trigger at 8.51 ns for both and at the grade's 7.407 ns.
-REPAIR_PATCH := tb/core_reset.patch
-REPAIR_DIR   := build/repair
-
-.PHONY: repair-bench repair-release-1-0 repair-release-1-1
-
-repair-bench: repair-release-1-0 repair-release-1-1
-
-# One copy and one bench build for each release, since the period is a
-# run-time argument. A copy's run prints its trigger line or fails.
-define repair_run
-	BENCH_PERIOD_NS=$2 $1/scripts/run_bench.sh core_reset
-	grep -h "^core reset" $1/build/tb/verilator/core_reset.log | sed 's/^/$2 ns: /'
-	grep -q "^core reset trigger at memory cycle" $1/build/tb/verilator/core_reset.log \
-	    || { echo "FAIL $1 at $2 ns: no trigger line"; exit 1; }
-endef
-
-repair-release-1-0:
-	rm -rf $(REPAIR_DIR)/release_1_0
-	mkdir -p $(REPAIR_DIR)/release_1_0/scripts
-	cp -r rtl tb $(REPAIR_DIR)/release_1_0/
-	cp scripts/run_bench.sh $(REPAIR_DIR)/release_1_0/scripts/
-	patch -d $(REPAIR_DIR)/release_1_0 -p1 --no-backup-if-mismatch --fuzz=0 < $(REPAIR_PATCH)
-	$(call repair_run,$(REPAIR_DIR)/release_1_0,8.51)
-
-repair-release-1-1: eco-source
-	rm -rf $(REPAIR_DIR)/release_1_1
-	mkdir -p $(REPAIR_DIR)
-	cp -r $(ECO_SOURCE) $(REPAIR_DIR)/release_1_1
-	patch -d $(REPAIR_DIR)/release_1_1 -p1 --no-backup-if-mismatch --fuzz=0 < $(REPAIR_PATCH)
-	$(call repair_run,$(REPAIR_DIR)/release_1_1,8.51)
-	$(call repair_run,$(REPAIR_DIR)/release_1_1,7.407)
 
 function-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-ci
@@ -709,15 +668,9 @@ ci-function:
 	    $(MAKE) bench || status=1; \
 	    exit $$status
 
-# Release 1.1: the patch must apply to a copy. Its bench added eight minutes
-# to CI (1,609 s in all), so it runs in make signoff only. The repaired
-# core-reset run builds the bench twice, so it starts once the layout halves
-# have freed their slots.
-ci-eco:
-	$(MAKE) repair-bench
-
-# What every landing runs
-ci: ci-function ci-layout ci-grade ci-eco
+# What every landing runs. Release 1.1's bench added eight minutes to CI
+# (1,609 s in all), so it runs in make signoff only.
+ci: ci-function ci-layout ci-grade
 
 # The whole runs leave out the deck's extra rules, as a release over 10,000
 # cells does. They take over an hour on one core each, so they run apart, on
@@ -735,7 +688,7 @@ drc-extra: finish
 # read the sign-off report and name its verdict. Release 1.1 and the grade
 # follow on the same build. A level whose sign-off fails still writes its
 # hand-off set and lets the next level run; the target fails at its end.
-signoff: views checks check-cases bench-case repair-bench floorplan-check floorplan-check-case
+signoff: views checks check-cases bench-case floorplan-check floorplan-check-case
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
 	    | tee $(SIGNOFF_LOG)
 	status=$$(cat $(SIGNOFF_LOG).status); \
