@@ -518,6 +518,15 @@ clock-report-capture-case:
 worst-paths-case:
 	$(call report_case,worst-paths,worst_paths_stale_spef,drivers lack parasitics)
 
+# A named set of registers that no hold path reaches, and a placement
+# estimate without its capacitance unit
+.PHONY: worst-paths-named-case placed-spef-case
+worst-paths-named-case:
+	$(call report_case,worst-paths,worst_paths_untimed_set,FAIL no hold path of func at fast for the synchronizer first stages)
+
+placed-spef-case:
+	$(call report_case,cts-clock-report,placed_spef_no_capacitance_unit,FAIL placed_spef: no capacitance unit of 1 PF in the estimate)
+
 scan-shift:
 	tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
 	$(call simulate_netlist,scan_shift_tb,$(CHECK_DIR)/scan_shift/files.f) > $(CHECK_DIR)/scan_shift.log 2>&1; \
@@ -843,7 +852,7 @@ grade-cts-clock:
 
 .PHONY: grade-check-cases
 grade-check-cases: grade-layout
-	$(GRADE_MAKE) clock-report-capture-case
+	$(GRADE_MAKE) -k clock-report-capture-case worst-paths-named-case placed-spef-case
 
 grade-handoff: grade-layout
 	$(GRADE_MAKE) handoff
@@ -864,7 +873,8 @@ grade-signoff: eco-layout grade-pins grade-layout
 	    | tee build/signoff-135-run.log
 	$(GRADE_MAKE) handoff
 	status=$$(cat build/signoff-135-run.log.status); \
-	    $(GRADE_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case || status=1; \
+	    $(GRADE_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case \
+	        worst-paths-named-case placed-spef-case || status=1; \
 	    exit $$status
 
 # The grade's picture in doc/, drawn from its final DEF

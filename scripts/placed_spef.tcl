@@ -33,6 +33,12 @@ read_sdc constraints/bitplane_formatter_flow.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(SPEF_FILE).unscaled
 
+# SPEF_ESTIMATE_EDIT, a sed expression, edits the estimate first, for the
+# kept bad input of tests/cases.
+if {[info exists ::env(SPEF_ESTIMATE_EDIT)]} {
+  exec sed -i -e $::env(SPEF_ESTIMATE_EDIT) $::env(SPEF_FILE).unscaled
+}
+
 # The capacitance unit carries the corner's scale.
 set channel [open $::env(SPEF_FILE).unscaled]
 set text [read $channel]

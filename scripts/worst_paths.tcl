@@ -23,6 +23,12 @@ set named_sets {
     "reset scheduler"            -to   u_reset_scheduler.*
 }
 
+# PATHS_NAMED_EXTRA adds sets, as a Tcl list of name, direction and
+# pattern, for the kept bad input of tests/cases.
+if {[info exists ::env(PATHS_NAMED_EXTRA)]} {
+    lappend named_sets {*}$::env(PATHS_NAMED_EXTRA)
+}
+
 # fclk 10% faster, lclk with it
 set faster_period 7.740
 set uncertainty_share 0.03
