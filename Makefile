@@ -632,7 +632,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
 .PHONY: tile-width-check floorplan-check floorplan-check-case bench bench-case function-signoff early-signoff \
-        ci-function ci-layout ci signoff drc-extra
+        ci-function ci-bench ci-layout ci signoff drc-extra
 
 bench:
 	scripts/run_bench.sh
@@ -668,18 +668,20 @@ ci-layout:
 	    $(MAKE) floorplan-check || status=1; \
 	    exit $$status
 
-# The function half of CI, in order; the bench adds the scheduler order check
-# and the run from a random start, which sign-off's bench leaves out.
+# The function half of CI, in order.
 ci-function:
 	$(MAKE) tile-width-check
-	status=0; \
-	    $(MAKE) function-signoff || status=1; \
-	    $(MAKE) bench || status=1; \
-	    exit $$status
+	$(MAKE) function-signoff
+
+# The bench adds the scheduler order check and the run from a random start,
+# which sign-off's bench leaves out. It runs beside the function sign-off,
+# whose mutants take about 18 minutes, instead of after it (8 minutes more).
+ci-bench:
+	$(MAKE) bench
 
 # What every landing runs. Release 1.1's bench added eight minutes to CI
 # (1,609 s in all), so it runs in make signoff only.
-ci: ci-function ci-layout ci-grade
+ci: ci-function ci-bench ci-layout ci-grade
 
 # The whole runs leave out the deck's extra rules, as a release over 10,000
 # cells does. They take over an hour on one core each, so they run apart, on
