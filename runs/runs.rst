@@ -33,6 +33,7 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 013    3d8b4cb     release, 135   +0.256     0        +0.078     0         0         691,773      grade not signed off
 014    d0adaf3     135 MHz grade  +0.027     0        +0.016     0         0         692,649      read-slack aim, skew closed
 015    dde6746     clean run      +0.027     0        +0.016     0         0         692,649      repair as patch, lock passes
+016    f70fda9     release, 135   +0.027     0        +0.016     0         0         692,649      SIGNOFF PASS, release 1.2
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
