@@ -280,16 +280,14 @@ so.
        memory during a read burst; at 7.407 ns the block had written every
        beat before the hold began, and the run ended at the watchdog.
      - serious
-     - The repair, tb/core_reset.patch, makes test_core_reset hold the
-       writes while video still runs, stop video once a write waits, and end
-       each wait with its own error after 40,000 fclk cycles; every check of
-       the run is kept. It is applied to copies until the lock carries it
-       (G10).
-     - ``make repair-bench``: the repaired run at 8.51 ns on releases 1.0
-       and 1.1 (trigger at memory cycle 64,890) and at 7.407 ns (71,752),
-       run 015; bench, coverage and mutants of releases 1.0 and 1.1, and
-       the grade's bench, gate-level runs, coverage and mutants with the
-       repaired test (run 014)
+     - test_core_reset holds the writes while video still runs, stops video
+       once a write waits, and ends each wait with its own error after
+       40,000 fclk cycles; every check of the run is kept. The lock carries
+       the repair since commit b3db9ea (G10).
+     - sign-off bench, gate-level runs, coverage and mutants at all three
+       levels (trigger at memory cycle 64,890 at 8.51 ns and 71,752 at
+       7.407 ns; ``--only`` runs before the release, and the release run,
+       run 016)
    * - G9
      - "lclk about 0.1 ns early" cannot hold at every corner, since a lead
        built from cells scales with the corner.
@@ -298,19 +296,20 @@ so.
        early at every corner, within 0.3 ns, about 0.1 ns at typ; the
        hand-off hold is paid from its own 1% allotment.
      - clock report (0.163, 0.080, 0.033 ns early; typ judged 0.05 to
-       0.15 ns), hold report by cause (hand-off 0.166% of its 1.0%), run 014
+       0.15 ns), hold report by cause (hand-off 0.166% of its 1.0%), runs
+       014 and 016
    * - G10
      - The repair changes a locked file. signoff refuses a pending row on the
        lock, so the lock check would fail at every level, and CI with it,
        until the lock carries the repair.
      - minor
-     - The testbench stays as locked, and the repair stands as a patch for
-       the lock to take, which make applies to copies. The locked run's
-       misses at 7.407 ns stay in signoff/pending for the grade's bench,
-       gate-level runs, coverage and mutants. No run with the release bars
-       is made on the grade until the lock carries the repair.
-     - ``signoff run --only lock`` at each level, ``make repair-bench`` in
-       CI, the grade's sign-off (OPEN on the four core_reset rows), run 015
+     - Until the lock carried the repair it stood as a patch applied to
+       copies (run 015). Since the lock carries it, the testbench equals
+       the locked file, the patch and the grade's four pending rows are
+       removed, and the record was renewed for the checks that the test
+       moves before the release commit.
+     - ``signoff lock`` (0 of 30 locked files changed), lock and record
+       checks of the release run at every level, run 016
    * - G11
      - The release 1.1 patch was applied with the default fuzz and its
        messages hidden, and two of its hunks sit in the core_reset task and
@@ -318,9 +317,8 @@ so.
      - minor
      - The repair stays inside the body of test_core_reset, and the patch
        rule applies with --fuzz=0 and prints patch's messages.
-     - patch log of ``make eco-source`` (every hunk at its line, no fuzz),
-       and of ``make repair-bench`` (the repair applies over release 1.1's
-       copy at an offset of 198 lines, no fuzz), run 015
+     - patch log of ``make eco-source`` in the release run (no fuzz; the
+       six hunks after test_core_reset land 18 lines later), run 016
    * - G12
      - The plan called the reset scheduler the grade's second-worst fclk
        path, but the records listed only the worst path of each interface.

@@ -599,20 +599,21 @@ build/handoff-eco/, with the files of section 2 and a manifest naming the
 sign-off run of the ECO. ``make handoff`` still writes the set of release
 1.0.
 
-13 The 135 MHz Grade
-====================
+13 Release 1.2: The 135 MHz Grade
+=================================
 
 13.1 What the Chip Sees
 -----------------------
 
-The 135 MHz grade is the function of release 1.1, laid out again for fclk at
-7.407 ns and lclk at 14.814 ns. It replaces release 1.1 in the chip without a
-change to the chip's floorplan or routing. Its outline, ports, pin shapes,
-pin order, supply pins and keep-outs are those of release 1.1, and the
-SRAMs stand in the same places. Sign-off holds ports, pins, pin order and
-outline frozen against the release 1.1 DEF, and CI compares the grade's LEF
-pins with release 1.1's. The delays outside the block stay in ns, and the
-block's budgets become those below.
+Release 1.2 is the 135 MHz grade: the function of release 1.1, laid out
+again for fclk at 7.407 ns and lclk at 14.814 ns. It replaces release 1.1
+in the chip without a change to the chip's floorplan or routing. Its
+outline, ports, pin shapes, pin order, supply pins and keep-outs are those
+of release 1.1, and the SRAMs stand in the same places. Sign-off holds
+ports, pins, pin order and outline frozen against the release 1.1 DEF, and
+CI compares the grade's LEF pins with release 1.1's. pclk, rclk and tclk
+keep their periods (15.384, 40 and 50 ns). The delays outside the block
+stay in ns, and the block's budgets become those below.
 
 ==============  =====  ===========  ===================  =====================
 Interface       Clock  Period (ns)  External delay (ns)  Left inside (ns)
@@ -626,9 +627,19 @@ register port   rclk   40.000       14.0                 24.8
 The memory controller's latency rule of section 5 is counted in fclk
 cycles. At this grade every beat of an accepted read request must come back
 within 256 cycles, 1.90 us, and the chip must confirm this for its
-controller. The workload of the testbench draws 44.9 mW at the typical
-corner at the grade's clocks, against 40.3 mW for release 1.1, and the
-static IR drop of the worst rail is 0.057% of the supply (run 014).
+controller.
+
+Power and drop, from the sign-off of each release on the testbench's
+workload at the typical corner:
+
+==================================  ===========  =============
+Figure                              Release 1.1  Release 1.2
+==================================  ===========  =============
+Power (mW)                          40.3         44.9
+Clock power (mW)                    6.8          8.3
+Static IR drop, VDD (% of supply)   0.062        0.057
+Static IR drop, VSS (% of supply)   0.043        0.044
+==================================  ===========  =============
 
 13.2 Clock Insertion and Port Registers
 ---------------------------------------
@@ -636,12 +647,13 @@ static IR drop of the worst rail is 0.057% of the supply (run 014).
 The chip balances its trees against the block's mean insertion and the
 clock arrival at its port registers. The table gives the mean late arrival
 at the registers of each domain, and the spread of the late arrivals at the
-registers of each interface's data ports, for release 1.1 and the grade,
-from the clock reports of both layouts (``make eco-checks`` and
-``make grade-checks``, run 014).
+registers of each interface's data ports, for release 1.1 and release 1.2,
+from the clock reports of both layouts (``make eco-checks``, run 011, and
+``make grade-signoff``, run 016). tclk is the shift mode's; the rest are
+the functional mode's.
 
 =====================  ======  ===================  ===================
-Figure                 Corner  Release 1.1 (ns)     135 MHz grade (ns)
+Figure                 Corner  Release 1.1 (ns)     Release 1.2 (ns)
 =====================  ======  ===================  ===================
 fclk mean              slow    1.715                1.883
 fclk mean              typ     1.091                1.182
@@ -650,8 +662,16 @@ lclk mean              slow    1.634                1.719
 lclk mean              typ     1.046                1.101
 lclk mean              fast    0.712                0.752
 pclk mean              slow    1.017                1.035
+pclk mean              typ     0.650                0.661
+pclk mean              fast    0.446                0.450
 rclk mean              slow    0.720                0.763
+rclk mean              typ     0.457                0.480
+rclk mean              fast    0.311                0.325
 tclk mean (shift)      slow    1.722                1.912
+tclk mean (shift)      typ     1.093                1.200
+tclk mean (shift)      fast    0.736                0.802
+fclk insertion (max)   slow    1.796                2.042
+tclk insertion (max)   slow    1.824                2.067
 memory port registers  slow    1.654 to 1.777       1.789 to 1.905
 memory port registers  typ     1.036 to 1.125       1.126 to 1.191
 memory port registers  fast    0.684 to 0.750       0.752 to 0.793
@@ -659,8 +679,22 @@ load bus registers     slow    1.614 to 1.656       1.695 to 1.747
 load bus registers     typ     1.029 to 1.063       1.083 to 1.118
 load bus registers     fast    0.685 to 0.726       0.733 to 0.762
 pixel input registers  slow    1.017 to 1.021       1.030 to 1.034
+pixel input registers  typ     0.652 to 0.656       0.657 to 0.662
+pixel input registers  fast    0.449 to 0.452       0.447 to 0.452
 register port          slow    0.717 to 0.723       0.759 to 0.767
+register port          typ     0.455 to 0.459       0.478 to 0.483
+register port          fast    0.309 to 0.314       0.322 to 0.328
 =====================  ======  ===================  ===================
+
+lclk leads fclk, as the mean of lclk's registers less that of fclk's:
+
+======  ================  ================
+Corner  Release 1.1 (ns)  Release 1.2 (ns)
+======  ================  ================
+slow    0.081             0.163
+typ     0.045             0.080
+fast    0.019             0.033
+======  ================  ================
 
 The chip must absorb three differences. The fclk registers, the memory
 port among them, arrive 0.13 to 0.17 ns later at slow (0.04 to 0.07 ns at
@@ -670,8 +704,8 @@ at slow. In shift mode tclk's mean arrival is 0.19 ns later at slow, since
 the grade delays tclk's legs into the lclk, pclk and rclk trees to fclk's
 (specification, section 15.4); the scan ports are referred to that mean.
 The memory controller, the array interface and the scan clock must be
-balanced to the grade's figures, not release 1.1's. The other domains move
-by 0.05 ns or less.
+balanced to release 1.2's figures, not release 1.1's. The other domains
+move by 0.05 ns or less.
 
 13.3 What Differs Inside
 ------------------------
@@ -686,21 +720,24 @@ the six chains holds 1,161 flops but chain 4, which holds 1,160, so test
 patterns of release 1.1 must be regenerated. The chain listing stands
 beside the grade's final database (scan_chains.txt).
 
-``make grade-signoff`` writes the grade's hand-off set into
-build/handoff-135/, with the files of section 2 and a manifest that names the
-grade's sign-off run and verdict. The sets of release 1.0 and 1.1 are still
+``make grade-signoff`` writes the hand-off set of release 1.2 into
+build/handoff-135/, with the files of section 2 and a manifest that names
+the sign-off run, its verdict and the commit it was built from. The sets of release 1.0 and 1.1 are still
 written by ``make handoff`` and ``make eco-handoff``.
 
 14 Sources
 ==========
 
-The figures in these notes were taken from the following results of the
-release layout (Run 010).
+Sections 1 to 11 give the figures of release 1.0's layout (Run 010),
+section 12 those of release 1.1 (Run 011) and section 13 those of release
+1.2 beside release 1.1's (Run 016 and Run 011).
 
 ==================================  =====================================================
 Figures                             Source
 ==================================  =====================================================
-Insertion, IR drop                  sign-off report of Run 010
+Insertion, IR drop, power           sign-off report of the release's run
+Clock means, port registers, lead   clock report (scripts/clock_report.tcl) of the
+                                    release's layout and parasitics
 Hand-off slack (section 3.3)        worst paths between fclk and lclk, on the database,
                                     parasitics and constraints of Run 010
 Pins, supply straps, SRAMs          final DEF, through scripts/pin_table.tcl
@@ -709,5 +746,5 @@ scan_out in func                    routed netlist and flow/scan_stitch.tcl
 ==================================  =====================================================
 
 The block's other results (cell count, area, timing in both modes at every
-corner, hold cells by cause) are in the run record and in the README's table
-of targets.
+corner, hold cells by cause) are in the run records and in the README's
+table of targets.
