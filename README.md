@@ -55,8 +55,9 @@ hold cells by cause in record 016.
 | 1.1, STATUS.LOAD_LATE by ECO | 117.5 MHz | ea99fa6 | runs/011-eco-load-late.rst | `SIGNOFF PASS bitplane_formatter-eco`, release bars |
 | 1.2, the 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | runs/016-release-1-2.rst | `SIGNOFF PASS bitplane_formatter_135`, release bars |
 
-Each release is tagged on the last commit of its records (`v1.0`, `v1.1`,
-`v1.2`). `make signoff` in a clean checkout rebuilds and judges all three,
+Release 1.2 carries the tag `v1.2` on the last commit of its records.
+Nothing depends on a tag: each release is named by its layout commit and
+record. `make signoff` in a clean checkout rebuilds and judges all three,
 each followed by its hand-off set in `build/handoff/`, `build/handoff-eco/`
 and `build/handoff-135/`. How each came about, and the core-reset test that
 the lock took for release 1.2, are in [doc/releases.rst](doc/releases.rst).
