@@ -16,8 +16,8 @@ chip.
 1 Release 1.0
 =============
 
-Release 1.0 is the layout of commit ccfdfb1, tagged ``v1.0`` on the last
-commit of its records, and ``make`` still rebuilds it byte for byte. Its
+Release 1.0 is the layout of commit ccfdfb1, and ``make`` still rebuilds
+it byte for byte. Its
 release run (record 010) ended in ``SIGNOFF PASS bitplane_formatter: 30
 passed; not applicable: frozen, rebuilt, levels, faults``. The RTL and the
 outline have been frozen since commit 7885b29. The one RTL change since
@@ -42,8 +42,7 @@ sites, moves and removes none, and reroutes 123 nets (specification,
 section 14, record 011). Nothing changes at the pins. Scan chain 4 grows by
 one flop.
 
-Release 1.1 is the layout of commit ea99fa6, tagged ``v1.1`` on the last
-commit of its records. ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+Release 1.1 is the layout of commit ea99fa6. ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 checkout of ea99fa6 (6,012 s, record 011) rebuilt release 1.0 and judged
 it, then applied the patch, synthesized it, ran the ECO and judged that,
 both with the release bars:
