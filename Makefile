@@ -72,10 +72,12 @@ BITPLANE_LCLK_LEAD    ?=
 BITPLANE_FCLK_TRIM    ?=
 BITPLANE_READ_SLACK   ?=
 BITPLANE_TCLK_LEGS    ?=
+BITPLANE_SPARES       ?=
 FLOW_NAME             ?= $(DESIGN)
+FLOW_VARIANT          ?= base
 
 export BITPLANE_GRADE BITPLANE_PIN_TABLE BITPLANE_CHANNEL_ROWS BITPLANE_CTS_READ_SLACK BITPLANE_LCLK_LEAD \
-       BITPLANE_FCLK_TRIM BITPLANE_READ_SLACK BITPLANE_TCLK_LEGS
+       BITPLANE_FCLK_TRIM BITPLANE_READ_SLACK BITPLANE_TCLK_LEGS BITPLANE_SPARES
 
 include tools/tools.mk
 
@@ -142,13 +144,17 @@ $(SCHEDULER_DIR)/inputs.sha: FORCE
 # Layout
 # ----------------------------------------------------------------------
 
-FLOW_DIR := $(abspath build/flow-$(FLOW_NAME))
-RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/base
-REPORTS  := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
+# A flow variant other than base keeps its results and stamps beside the
+# base layout of the same flow folder, which it leaves untouched.
+FLOW_DIR  := $(abspath build/flow-$(FLOW_NAME))
+RESULTS   := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS   := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+STAMP_DIR := $(FLOW_DIR)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
 
 FLOORPLAN_INPUTS := flow/config.mk flow/post_floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl \
                     flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/pins.tcl flow/pins_fixed.tcl $(BITPLANE_PIN_TABLE) flow/scan_stitch.tcl
+PLACE_INPUTS     := flow/pins.tcl flow/pins_fixed.tcl $(BITPLANE_PIN_TABLE) flow/scan_stitch.tcl \
+                    $(if $(BITPLANE_SPARES),flow/place_spares.tcl flow/spares.tcl)
 CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/capture.tcl
 ROUTE_INPUTS     := flow/global_route.tcl flow/detail_route.tcl
 ECO_INPUTS       := flow/eco.tcl flow/capture.tcl
@@ -161,65 +167,84 @@ export BITPLANE_NETLIST := $(abspath $(SYNTH_NETLIST))
 
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+       $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT)) \
        $(addprefix -o ,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
            $(abspath $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
                $(ROUTE_INPUTS) $(ECO_INPUTS)))
 
-$(FLOW_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+# A variant given FLOORPLAN_FROM takes the netlist and floorplan of that
+# results folder as they stand, with their dates, and starts at placement.
+FLOORPLAN_FROM ?=
+
+ifeq ($(FLOORPLAN_FROM),)
+$(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(NUM_CORES) \
 	    $(BITPLANE_GRADE) $(BITPLANE_CHANNEL_ROWS))
+else
+$(STAMP_DIR)/floorplan.sha: FORCE
+	$(call content_stamp,$@,$(addprefix $(FLOORPLAN_FROM)/,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc) \
+	    $(FLOW_SDC) $(CONSTRAINTS) $(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(NUM_CORES) $(BITPLANE_GRADE))
+endif
 
-$(FLOW_DIR)/place.sha: $(FLOW_DIR)/floorplan.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE))
+$(STAMP_DIR)/place.sha: $(STAMP_DIR)/floorplan.sha FORCE
+	$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE))
 
-$(FLOW_DIR)/cts.sha: $(FLOW_DIR)/place.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CTS_READ_SLACK) $(BITPLANE_LCLK_LEAD) \
+$(STAMP_DIR)/cts.sha: $(STAMP_DIR)/place.sha FORCE
+	$(call content_stamp,$@,$(STAMP_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CTS_READ_SLACK) $(BITPLANE_LCLK_LEAD) \
 	    $(BITPLANE_FCLK_TRIM) $(BITPLANE_TCLK_LEGS))
 
-$(FLOW_DIR)/route.sha: $(FLOW_DIR)/cts.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/cts.sha $(ROUTE_INPUTS),)
+$(STAMP_DIR)/route.sha: $(STAMP_DIR)/cts.sha FORCE
+	$(call content_stamp,$@,$(STAMP_DIR)/cts.sha $(ROUTE_INPUTS),)
 
-$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/route.sha FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/route.sha $(ECO_INPUTS),$(BITPLANE_READ_SLACK))
+$(STAMP_DIR)/eco.sha: $(STAMP_DIR)/route.sha FORCE
+	$(call content_stamp,$@,$(STAMP_DIR)/route.sha $(ECO_INPUTS),$(BITPLANE_READ_SLACK))
 
 # A changed stamp removes the results of its stage and of all later ones.
-$(RESULTS)/1_2_yosys.v: $(FLOW_DIR)/floorplan.sha
+ifeq ($(FLOORPLAN_FROM),)
+$(RESULTS)/1_2_yosys.v: $(STAMP_DIR)/floorplan.sha
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/[1-6]_*
 	cp $(SYNTH_NETLIST) $@
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+else
+$(RESULTS)/1_2_yosys.v: $(STAMP_DIR)/floorplan.sha
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[1-6]_*
+	cp -p $(FLOORPLAN_FROM)/[12]_* $(RESULTS)/
+	touch $@
+endif
 
-$(FLOW_DIR)/place.clean: $(FLOW_DIR)/place.sha
+$(STAMP_DIR)/place.clean: $(STAMP_DIR)/place.sha
 	rm -f $(RESULTS)/[3-6]_*
 	touch $@
 
-$(FLOW_DIR)/cts.clean: $(FLOW_DIR)/cts.sha
+$(STAMP_DIR)/cts.clean: $(STAMP_DIR)/cts.sha
 	rm -f $(RESULTS)/[4-6]_*
 	touch $@
 
-$(FLOW_DIR)/route.clean: $(FLOW_DIR)/route.sha
+$(STAMP_DIR)/route.clean: $(STAMP_DIR)/route.sha
 	rm -f $(RESULTS)/[5-6]_*
 	touch $@
 
-$(FLOW_DIR)/eco.clean: $(FLOW_DIR)/eco.sha
+$(STAMP_DIR)/eco.clean: $(STAMP_DIR)/eco.sha
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	touch $@
 
 floorplan: $(RESULTS)/1_2_yosys.v
 	$(ORFS) floorplan
 
-place: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/place.clean
+place: $(RESULTS)/1_2_yosys.v $(STAMP_DIR)/place.clean
 	$(ORFS) place
 
-cts: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/place.clean $(FLOW_DIR)/cts.clean
+cts: $(RESULTS)/1_2_yosys.v $(STAMP_DIR)/place.clean $(STAMP_DIR)/cts.clean
 	$(ORFS) cts
 
-route: cts $(FLOW_DIR)/route.clean
+route: cts $(STAMP_DIR)/route.clean
 	$(ORFS) 5_2_route
 
 # The ECO runs on the routed database as the first step of the fill stage,
 # before any filler takes the free sites.
-eco: route $(FLOW_DIR)/eco.clean
+eco: route $(STAMP_DIR)/eco.clean
 	$(ORFS) 5_3_fillcell
 
 finish: eco
@@ -228,12 +253,12 @@ finish: eco
 
 # The flow merges the GDS again at every call, with the date in its records,
 # so the merge runs only when the content of the final DEF has changed.
-$(FLOW_DIR)/gds.sha: FORCE
+$(STAMP_DIR)/gds.sha: FORCE
 	$(call content_stamp,$@,$(RESULTS)/6_final.def,)
 
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(FLOW_DIR)/gds.sha
+$(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(ORFS) gds
 
 clean-flow:
@@ -286,7 +311,7 @@ VIEW_THREADS := 4
 # The views, checks and hand-off set are written from the layout of release
 # 1.0 unless VIEW_RESULTS and VIEW_LAYOUT name the ECO's.
 VIEW_RESULTS ?= $(RESULTS)
-VIEW_LAYOUT  ?= finish
+VIEW_LAYOUT  ?= $(if $(LAYOUTS_BUILT),,finish)
 
 VIEW_SETTINGS = VIEW_DIR=$(VIEW_DIR) VIEW_DATABASE=$(VIEW_RESULTS)/6_final.odb VIEW_DEF=$(VIEW_RESULTS)/6_final.def
 VIEW_RUN      = $(VIEW_SETTINGS) $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl
@@ -355,7 +380,7 @@ view-check-case: views
 HANDOFF_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
                  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
                  $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
-                 $(DESIGN)_hold.rpt $(DESIGN)_hold_cells.txt
+                 $(DESIGN)_hold.rpt $(DESIGN)_hold_cells.txt $(if $(BITPLANE_SPARES),$(DESIGN)_spares.txt)
 
 # The DEF goes with the database because OpenROAD cannot read the router's
 # .odb. The manifest compares the delivered DEF and GDS with the files that
@@ -371,6 +396,7 @@ handoff: views view-check hold-report
 	cp $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc) $(HANDOFF_DIR)/
 	cp $(CHECK_DIR)/hold_report.txt $(HANDOFF_DIR)/$(DESIGN)_hold.rpt
 	cp $(CHECK_DIR)/hold_cells.txt $(HANDOFF_DIR)/$(DESIGN)_hold_cells.txt
+	$(if $(BITPLANE_SPARES),cp $(CHECK_DIR)/spare_list.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt)
 	verdict=$$(grep -m1 -o "^SIGNOFF [A-Z]* $(DESIGN).*" $(SIGNOFF_LOG)) \
 	    || { echo "FAIL handoff: $(SIGNOFF_LOG) holds no verdict line"; exit 1; }; \
 	judged_def=$$(grep -o '"[^"]*/$(notdir $(VIEW_RESULTS))/6_final.def": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
@@ -417,7 +443,7 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 
 # Flow through global placement, then each mode's constraints and the layout
 # are checked. The DEF written there is the input of the early sign-off run.
-ci-flow: $(RESULTS)/1_2_yosys.v $(FLOW_DIR)/place.clean
+ci-flow: $(RESULTS)/1_2_yosys.v $(STAMP_DIR)/place.clean
 	$(ORFS) 3_3_place_gp
 	status=0; for mode in $(CHECK_MODES); do \
 	    CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
@@ -444,7 +470,8 @@ CHECK_CORNERS := slow typ fast
 CHECK_SPEF    ?= $(foreach corner,$(CHECK_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 
 .PHONY: clock-report-case hold-report-case worst-paths worst-paths-case
-.PHONY: checks clock-report hold-report scan-shift reset-xcheck check-cases exception-report exception-report-case
+.PHONY: checks clock-report hold-report scan-shift reset-xcheck check-cases exception-report exception-report-case \
+        chain-check-case
 
 checks: clock-report hold-report worst-paths exception-report scan-shift reset-xcheck
 
@@ -540,8 +567,20 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.f
 	$(call simulate_netlist,reset_xcheck_tb,$<) > $(CHECK_DIR)/reset_xcheck.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)|FAIL reset_xcheck|unknown at" $(CHECK_DIR)/reset_xcheck.log; exit $$status
 
+# A flop taken out of the chain order must fail the chain check of the
+# scan shift set-up.
+chain-check-case:
+	mkdir -p $(CHECK_DIR)
+	tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/chain_check_unchained_flop \
+	    tests/cases/chain_check_unchained_flop.txt > $(CHECK_DIR)/chain_check_unchained_flop.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL chain_check_unchained_flop: the chain check passed"; exit 1; fi
+	grep -q "^FAIL scan_shift: 1 flops are in no chain" $(CHECK_DIR)/chain_check_unchained_flop.log \
+	    || { echo "FAIL chain_check_unchained_flop: the chain check failed without its message"; exit 1; }
+	echo "PASS chain_check_unchained_flop: the chain check failed"
+
 # Every bad input must make its check fail with its own message.
-check-cases: $(CHECK_DIR)/reset_xcheck.f exception-report-case clock-report-case hold-report-case worst-paths-case
+check-cases: $(CHECK_DIR)/reset_xcheck.f exception-report-case clock-report-case hold-report-case worst-paths-case \
+             chain-check-case
 	for case in tests/cases/scan_shift_*.txt; do \
 	    name=$$(basename $$case .txt); \
 	    tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/$$name $$case || exit 1; \
@@ -696,16 +735,36 @@ drc-extra: finish
 
 # Every level from a clean checkout to GDS, the project's own checks, the
 # whole sign-off, and then the hand-off set, whose view check and manifest
-# read the sign-off report and name its verdict. Release 1.1 and the grade
-# follow on the same build. A level whose sign-off fails still writes its
-# hand-off set and lets the next level run; the target fails at its end.
-signoff: views checks check-cases bench-case floorplan-check floorplan-check-case
+# read the sign-off report and name its verdict. The layouts are built
+# first, one after another and each at the thread count of its release
+# (NUM_CORES), so that every layout repeats exactly. Release 1.0 and its
+# ECO, release 1.1, form a chain, the grade starts from synthesis, and
+# release 1.3 from the grade's floorplan. Then the four levels' checks and
+# sign-off runs go side by side, each run on SIGNOFF_CORES threads, with
+# LAYOUTS_BUILT set so that no level goes back to a layout or a stamp that
+# another level reads. A level whose sign-off fails still writes its
+# hand-off set and lets the others run, and the target fails at its end.
+SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff spare-signoff
+
+.PHONY: signoff-layouts base-signoff
+
+signoff-layouts:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-synth eco-layout
+	$(MAKE) --no-print-directory eco-views
+	mkdir -p $(GRADE_DIR)
+	cp build/views-eco/$(DESIGN).lef $(RELEASE_1_1_LEF)
+	$(MAKE) --no-print-directory grade-pins grade-layout
+	$(MAKE) --no-print-directory spare-layout
+
+signoff: signoff-layouts
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse LAYOUTS_BUILT=1 SIGNOFF_CORES=4 $(SIGNOFF_LEVELS)
+
+base-signoff: views checks check-cases bench-case floorplan-check floorplan-check-case
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
 	    | tee $(SIGNOFF_LOG)
 	status=$$(cat $(SIGNOFF_LOG).status); \
 	    $(MAKE) --no-print-directory view-check-case handoff || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; \
-	    $(MAKE) --no-print-directory grade-signoff || status=1; \
 	    exit $$status
 
 # ----------------------------------------------------------------------
@@ -713,7 +772,7 @@ signoff: views checks check-cases bench-case floorplan-check floorplan-check-cas
 # ----------------------------------------------------------------------
 
 ECO_CONFIG   := signoff/$(DESIGN)_eco.toml
-ECO_SETTINGS := VIEW_RESULTS=$(ECO_RESULTS) VIEW_LAYOUT=eco-layout VIEW_DIR=build/views-eco \
+ECO_SETTINGS := VIEW_RESULTS=$(ECO_RESULTS) VIEW_LAYOUT=$(if $(LAYOUTS_BUILT),,eco-layout) VIEW_DIR=build/views-eco \
                 CHECK_DIR=build/checks-eco VIEW_CHECK_DIR=build/view-check-eco EXCEPTION_DIR=build/exceptions-eco \
                 HANDOFF_DIR=build/handoff-eco SIGNOFF_REPORT=build/signoff/$(DESIGN)-eco/report.json \
                 SIGNOFF_LOG=build/signoff-eco-run.log SIGNOFF_RUN=runs/016-release-1-2.rst
@@ -739,7 +798,7 @@ eco-function-signoff: eco-source
 
 # The patched synthesis, the ECO on the release 1.0 layout, its checks and
 # bench, its own sign-off, and its hand-off set
-eco-signoff: eco-synth eco-difference eco-difference-case
+eco-signoff: $(if $(LAYOUTS_BUILT),,eco-synth) eco-difference eco-difference-case
 	$(ECO_MAKE) views checks
 	$(MAKE) --no-print-directory eco-bench
 	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-eco-run.log.status; } 2>&1 \
@@ -763,7 +822,7 @@ GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
 GRADE_PINS      := flow/pins_release_1_1.txt
 GRADE_DIR       := build/grade
 RELEASE_1_1_DEF := $(ECO_RESULTS)/6_final.def
-RELEASE_1_1_LEF := build/views-eco/$(DESIGN).lef
+RELEASE_1_1_LEF := $(GRADE_DIR)/release_1_1.lef
 
 # Release 1.1's RTL from its patched copy, with the grade's clocks, the
 # pins of release 1.1, the macro channel of release 1.0 and the grade's
@@ -840,6 +899,7 @@ ci-grade:
 	    $(MAKE) grade-early-signoff || status=1; \
 	    $(MAKE) grade-lef-pins || status=1; \
 	    $(MAKE) grade-lef-pins-case || status=1; \
+	    $(MAKE) ci-spare || status=1; \
 	    exit $$status
 
 grade-views: grade-layout
@@ -865,9 +925,10 @@ grade-handoff: grade-layout
 # verdict, which its manifest records, and the target fails at the end if
 # sign-off or a check failed. Release 1.1 is built first, since the frozen
 # check reads its DEF.
-grade-signoff: eco-layout grade-pins grade-layout
+grade-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins grade-layout)
 	$(GRADE_MAKE) views
-	test -f $(RELEASE_1_1_LEF) || $(MAKE) --no-print-directory eco-views
+	test -f $(RELEASE_1_1_LEF) || { $(MAKE) --no-print-directory eco-views && mkdir -p $(GRADE_DIR) \
+	    && cp build/views-eco/$(DESIGN).lef $(RELEASE_1_1_LEF); }
 	tclsh scripts/lef_pins.tcl build/views-135/$(DESIGN).lef $(GRADE_PINS)
 	tclsh scripts/pin_placement.tcl $(RELEASE_1_1_DEF) $(GRADE_DIR)/release_1_1_pins.txt
 	tclsh scripts/lef_pins.tcl $(RELEASE_1_1_LEF) $(GRADE_DIR)/release_1_1_pins.txt
@@ -890,3 +951,113 @@ grade-drc-extra: grade-layout
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(GRADE_CONFIG) > $(DRC_EXTRA_DIR)-135/$(GRADE_NAME).toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-135/$(GRADE_NAME).toml
 	signoff run $(DRC_EXTRA_DIR)-135/$(GRADE_NAME).toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-135/out
+
+# ----------------------------------------------------------------------
+# Release 1.3: the 135 MHz grade with spare cells
+# ----------------------------------------------------------------------
+
+# A flow variant of the grade's layout: the grade's netlist, floorplan,
+# macro places and power grid as its floorplan stage left them, its pin
+# table and clock steps, with spare-cell clusters added after the first
+# global placement. The grade's own variant, release 1.2, is not touched.
+SPARE_NAME     := $(DESIGN)_135-spare
+SPARE_CONFIG   := signoff/$(DESIGN)_135_spare.toml
+SPARE_DIR      := build/spare
+GRADE_RESULTS  := $(abspath build/flow-$(GRADE_NAME))/results/ihp-sg13g2/$(DESIGN)/base
+SPARE_RESULTS  := $(abspath build/flow-$(GRADE_NAME))/results/ihp-sg13g2/$(DESIGN)/spare
+SPARE_SETTINGS := $(GRADE_SETTINGS) FLOW_VARIANT=spare BITPLANE_SPARES=1 FLOORPLAN_FROM=$(GRADE_RESULTS) \
+                  EQUIVALENCE_PLACED_DIR=$(SPARE_DIR)/eq-placed EARLY_OUT=build/signoff-early-spare \
+                  VIEW_DIR=build/views-spare CHECK_DIR=build/checks-spare VIEW_CHECK_DIR=build/view-check-spare \
+                  EXCEPTION_DIR=build/exceptions-spare HANDOFF_DIR=build/handoff-spare \
+                  SIGNOFF_CONFIG=$(SPARE_CONFIG) SIGNOFF_REPORT=build/signoff/$(SPARE_NAME)/report.json \
+                  SIGNOFF_LOG=build/signoff-spare-run.log
+SPARE_MAKE      = $(MAKE) --no-print-directory $(SPARE_SETTINGS)
+
+.PHONY: spare-floorplan spare-place spare-layout spare-views spare-checks spare-check spare-check-case \
+        spare-handoff spare-signoff spare-picture spare-drc-extra chain-check-case ci-spare spare-early-signoff
+
+# The grade's floorplan stage alone, which the variant copies
+spare-floorplan: grade-synth
+	$(GRADE_MAKE) floorplan
+
+spare-place: spare-floorplan
+	$(SPARE_MAKE) ci-flow
+
+spare-layout: spare-floorplan
+	$(SPARE_MAKE) finish
+
+spare-views: spare-layout
+	$(SPARE_MAKE) views
+
+spare-checks: spare-layout
+	$(SPARE_MAKE) checks spare-check
+
+# The spares on the routed layout: the reach of every register, the spare
+# area, the count by type against the list written at insertion, the loads
+# of each tie, and no spare in a halo or channel mouth. It also writes the
+# spare list of the hand-off set.
+SPARE_CHECKED ?= 6_final.odb
+SPARE_CHECK    = SPARE_DATABASE=$(SPARE_RESULTS)/$(SPARE_CHECKED) SPARE_INSERTED=$(SPARE_RESULTS)/spares.txt \
+                 $(LAYOUT_RUN) scripts/spare_check.tcl
+
+spare-check:
+	mkdir -p $(CHECK_DIR)
+	SPARE_REPORT=$(CHECK_DIR)/spare_check.txt SPARE_LIST=$(CHECK_DIR)/spare_list.txt $(SPARE_CHECK) \
+	    > $(CHECK_DIR)/spare_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/spare_check.log; exit $$status
+
+# The kept bad input takes one cluster out of the north band, and the check
+# must fail on the reach.
+spare-check-case:
+	mkdir -p $(CHECK_DIR)/spare_check_north_band
+	SPARE_REPORT=$(CHECK_DIR)/spare_check_north_band/spare_check.txt \
+	    SPARE_LIST=$(CHECK_DIR)/spare_check_north_band/spare_list.txt \
+	    SPARE_CASE=tests/cases/spare_check_north_band.txt $(SPARE_CHECK) > $(CHECK_DIR)/spare_check_north_band.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL spare_check_north_band: the check passed"; exit 1; fi
+	grep -q "^FAIL reach" $(CHECK_DIR)/spare_check_north_band.log \
+	    || { echo "FAIL spare_check_north_band: the check failed without its reach message"; exit 1; }
+	echo "PASS spare_check_north_band: the check failed"
+
+# CI inserts the spares on the grade's placed design and runs the spare
+# check and its case after detailed placement.
+ci-spare: spare-floorplan
+	$(SPARE_MAKE) place
+	$(SPARE_MAKE) SPARE_CHECKED=3_place.odb CHECK_DIR=$(SPARE_DIR)/placed-check spare-check spare-check-case
+
+spare-handoff: spare-layout
+	$(SPARE_MAKE) spare-check handoff
+
+spare-early-signoff: spare-place
+	$(SPARE_MAKE) early-signoff
+
+# Release 1.3's layout, its pins against release 1.1, its own sign-off and
+# hand-off set with the spare list, and then the project's checks on its
+# layout, every one run even where another fails. As for the grade, the
+# hand-off set is written whatever the verdict, and the target fails at the
+# end if sign-off or a check failed.
+spare-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins spare-layout)
+	$(SPARE_MAKE) views
+	test -f $(RELEASE_1_1_LEF) || { $(MAKE) --no-print-directory eco-views && mkdir -p $(GRADE_DIR) \
+	    && cp build/views-eco/$(DESIGN).lef $(RELEASE_1_1_LEF); }
+	mkdir -p $(SPARE_DIR)
+	tclsh scripts/lef_pins.tcl build/views-spare/$(DESIGN).lef $(GRADE_PINS)
+	tclsh scripts/pin_placement.tcl $(RELEASE_1_1_DEF) $(SPARE_DIR)/release_1_1_pins.txt
+	tclsh scripts/lef_pins.tcl $(RELEASE_1_1_LEF) $(SPARE_DIR)/release_1_1_pins.txt
+	{ signoff run $(SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-spare-run.log.status; } 2>&1 \
+	    | tee build/signoff-spare-run.log
+	status=$$(cat build/signoff-spare-run.log.status); \
+	    $(SPARE_MAKE) spare-check handoff || status=1; \
+	    $(SPARE_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case \
+	        worst-paths-named-case placed-spef-case spare-check-case chain-check-case || status=1; \
+	    exit $$status
+
+# Release 1.3's picture in doc/, with the spare clusters marked
+spare-picture: spare-layout
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARE_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout_135_spare.png) \
+	    LAYOUT_WIDTH=760 LAYOUT_MARK=spare_ openroad -no_init -threads 4 -exit scripts/layout_picture.tcl \
+	    > build/picture-spare.log 2>&1
+
+spare-drc-extra: spare-layout
+	mkdir -p $(DRC_EXTRA_DIR)-spare
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SPARE_CONFIG) > $(DRC_EXTRA_DIR)-spare/$(DESIGN)_135_spare.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-spare/$(DESIGN)_135_spare.toml
+	signoff run $(DRC_EXTRA_DIR)-spare/$(DESIGN)_135_spare.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-spare/out

@@ -85,6 +85,11 @@ endif
 # Chains are stitched by location once the global placement is known.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 
+# The spare variant then adds its spare-cell clusters, before the tree.
+ifneq ($(BITPLANE_SPARES),)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place_spares.tcl
+endif
+
 # At the platform's 0.65 the comparators of the reset scheduler packed to
 # 77% and left four gcell edges over capacity in global routing.
 export PLACE_DENSITY = 0.60

@@ -294,11 +294,13 @@ repair_timing_helper -hold
 # ----------------------------------------------------------------------
 
 # Setup repair can leave a rebuffered inverter whose output drives nothing.
-# Such cells are removed, and so are the drivers they leave unloaded.
+# Such cells are removed, and so are the drivers they leave unloaded. The
+# spare cells (spare_*) of a spare variant drive nothing by design, and
+# stay.
 proc unloaded_cells {block} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
     set outputs 0

@@ -77,18 +77,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     give_up "the parasitic annotation of $spef could not be read"
 }
-# A placement estimate (CHECK_ESTIMATED = 1) leaves out the constant nets
-# of the tie cells, which carry no timing; those alone are let pass.
-if {$unannotated && [info exists ::env(CHECK_ESTIMATED)] && $::env(CHECK_ESTIMATED) eq "1"} {
+# A driver pin on no net, such as an open output of a spare cell, has
+# nothing to annotate and is let pass. A placement estimate
+# (CHECK_ESTIMATED = 1) also leaves out the constant nets of the tie cells,
+# which carry no timing.
+if {$unannotated} {
+    set estimated [expr {[info exists ::env(CHECK_ESTIMATED)] && $::env(CHECK_ESTIMATED) eq "1"}]
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set listing [sta::redirect_string_end]
     set others 0
     foreach line [lrange [split [string trim $listing] \n] 1 end] {
         set driver [string trim $line]
-        if {$driver ne "" && ![string match "Found *" $driver] && ![string match */L_HI $driver] && ![string match */L_LO $driver]} {
-            incr others
+        if {$driver eq "" || [string match "Found *" $driver]} {
+            continue
         }
+        if {$estimated && ([string match */L_HI $driver] || [string match */L_LO $driver])} {
+            continue
+        }
+        set pin [get_pins -quiet $driver]
+        if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+            continue
+        }
+        incr others
     }
     set unannotated $others
 }

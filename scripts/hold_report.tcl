@@ -82,7 +82,8 @@ if {[info exists ::env(HOLD_SESSION)]} {
 
     # Standard-cell area and hold cells. Hold repair names its buffers
     # holdN and the SRAM input chains are sram_holdN, and a delay cell
-    # serves hold wherever it stands.
+    # serves hold wherever it stands, unless it is a spare (spare_*), whose
+    # output is open.
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set cell_area  0.0
@@ -94,7 +95,8 @@ if {[info exists ::env(HOLD_SESSION)]} {
         }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         set cell_area [expr {$cell_area + $area}]
-        if {[regexp {^(sram_)?hold[0-9]+$} [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+        if {([regexp {^(sram_)?hold[0-9]+$} [$inst getName]] || [string match sg13g2_dlygate* [$master getName]])
+            && ![string match spare_* [$inst getName]]} {
             lappend hold_cells [list [$inst getName] [$master getName] $area]
         }
     }

@@ -86,7 +86,7 @@ if {$case_file ne ""} {
         lassign $line action chain first second
         set members [dict get $chains $chain]
         set first_flop  [lindex $members [expr {$first - 1}]]
-        set second_flop [lindex $members [expr {$second - 1}]]
+        set second_flop [expr {$second eq "" ? "" : [lindex $members [expr {$second - 1}]]}]
         switch -- $action {
             swap_scan_inputs {
                 # The later span is replaced first, so the earlier one keeps its place.
@@ -106,6 +106,10 @@ if {$case_file ne ""} {
                 dict set chains $chain $members
                 puts "case: flops $first and $second of chain $chain exchanged in the order"
             }
+            drop_flop {
+                dict set chains $chain [lreplace $members [expr {$first - 1}] [expr {$first - 1}]]
+                puts "case: flop $first of chain $chain taken out of the order"
+            }
             default {
                 error "scan_shift.tcl: unknown case action $action"
             }
@@ -117,6 +121,46 @@ if {$netlist_changed} {
     set netlist_file [file normalize $folder/netlist.v]
     write_file $netlist_file $netlist
 }
+
+# ----------------------------------------------------------------------
+# Chain check
+# ----------------------------------------------------------------------
+
+# Every flop of the netlist is in a chain, except the spare flops
+# (spare_NNN_flop), which stay out of the chains until a metal-only change
+# puts one into use. A flop in no chain would never be scanned.
+set chained [dict create]
+dict for {chain members} $chains {
+    foreach instance $members {
+        dict set chained $instance $chain
+    }
+}
+set spares {}
+set unchained {}
+set flop_count 0
+foreach {match instance} [regexp -all -inline {\msg13g2_sdfrbpq_[0-9]+\s+\\?(\S+)\s*\(} $netlist] {
+    incr flop_count
+    if {[regexp {^spare_[0-9]+_flop$} $instance]} {
+        if {[dict exists $chained $instance]} {
+            puts "FAIL scan_shift: spare flop $instance is in chain [dict get $chained $instance]"
+            exit 1
+        }
+        lappend spares $instance
+    } elseif {![dict exists $chained $instance]} {
+        lappend unchained $instance
+    }
+}
+if {!$flop_count} {
+    puts "FAIL scan_shift: no flop found in $netlist_file"
+    exit 1
+}
+if {[llength $unchained]} {
+    puts "FAIL scan_shift: [llength $unchained] flops are in no chain and are not spares: [join $unchained { }]"
+    exit 1
+}
+set spare_names [expr {[llength $spares] ? ": [join $spares { }]" : ""}]
+puts "scan_shift.tcl: [expr {$flop_count - [llength $spares]}] flops in the chains,\
+      [llength $spares] spare flops outside them$spare_names"
 
 # ----------------------------------------------------------------------
 # Chain map

@@ -1,0 +1,374 @@
+# ======================================================================
+# spares.tcl
+# Spare-cell clusters for metal-only changes
+# ======================================================================
+
+# Runs after the first global placement, once the chains are stitched, and
+# before the clock tree, in the spare variant of the 135 MHz grade only.
+# Clusters stand on a staggered grid over every standard-cell region: the
+# north band, the spines, the channel between the bank rows and the logic
+# south of them. A grid point whose cluster would touch a macro halo, a
+# channel mouth or a cut row moves to the nearest legal place within half
+# a pitch, or is dropped. Clusters are then added where a register still
+# lies beyond the reach from every cluster. Detailed placement legalizes
+# the clusters with the rest of the cells.
+#
+# Every input is tied, every output is left open. No tie cell drives more
+# than 8 inputs, the fanout limit of the kit's Liberty. All spares but the
+# flop are dont_touch, so repair, hold fixing and the ECO stage leave them
+# alone; a dont_touch flop would stop the tree builder. The spare flop's
+# clock pin joins the ungated fclk tree as an ordinary sink, behind the
+# fclk clock mux, so tclk drives it in shift mode as it drives every flop;
+# its reset is tied inactive and its data, scan data and scan enable low.
+# It is left out of the six chains.
+
+set pitch      [expr {[info exists ::env(BITPLANE_SPARE_PITCH)] ? $::env(BITPLANE_SPARE_PITCH) : 95.0}]
+set reach      [expr {[info exists ::env(BITPLANE_SPARE_REACH)] ? $::env(BITPLANE_SPARE_REACH) : 95.0}]
+set halo       30.0
+set bank_name  RM_IHPSG13_1P_512x64_c2_bm_bist
+set fclk_mux   u_clock_mux_fclk.mux
+set prefix     spare_
+
+if {[info exists ::env(SPARE_LIST)]} {
+  set list_file $::env(SPARE_LIST)
+} else {
+  set list_file $::env(RESULTS_DIR)/spares.txt
+}
+
+# Cells of one cluster in three rows, each entry {role master}. The roles
+# name the instances, spare_NNN_ROLE.
+set cluster_rows {
+  {{flop sg13g2_sdfrbpq_1} {tielo0 sg13g2_tielo} {tiehi sg13g2_tiehi}}
+  {{mux2 sg13g2_mux2_1} {xor2 sg13g2_xor2_1} {dlygate sg13g2_dlygate4sd3_1} {buf2 sg13g2_buf_2}
+   {a21oi sg13g2_a21oi_1} {o21ai sg13g2_o21ai_1}}
+  {{nand2_0 sg13g2_nand2_1} {nand2_1 sg13g2_nand2_1} {nor2_0 sg13g2_nor2_1} {nor2_1 sg13g2_nor2_1}
+   {inv_0 sg13g2_inv_1} {inv_1 sg13g2_inv_1} {tielo1 sg13g2_tielo} {tielo2 sg13g2_tielo}
+   {diode_0 sg13g2_antennanp} {diode_1 sg13g2_antennanp}}
+}
+
+# Tie nets of a cluster and the inputs that each drives: eight at most.
+set tie_loads {
+  tielo0 {flop/D flop/SCD flop/SCE mux2/A0 mux2/A1 mux2/S xor2/A xor2/B}
+  tielo1 {a21oi/A1 a21oi/A2 a21oi/B1 o21ai/A1 o21ai/A2 o21ai/B1 buf2/A dlygate/A}
+  tielo2 {nand2_0/B nand2_1/B nor2_0/A nor2_0/B nor2_1/A nor2_1/B inv_0/A inv_1/A}
+  tiehi  {flop/RESET_B nand2_0/A nand2_1/A}
+}
+set tie_pin {tielo0 L_LO tielo1 L_LO tielo2 L_LO tiehi L_HI}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# ----------------------------------------------------------------------
+# Regions, by query
+# ----------------------------------------------------------------------
+
+# Rows: the standard-cell region, already cut under every macro and halo
+# Rows: the standard-cell region, already cut under every macro and halo.
+# Their spans are kept by row line, counted from the core's lower edge.
+set core_lly   [um [[$block getCoreArea] yMin]]
+set row_height 0
+foreach row [$block getRows] {
+  set row_height [um [[$row getBBox] dy]]
+  break
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_line [expr {round(([um [$box yMin]] - $core_lly) / $row_height)}]
+  dict lappend row_spans $row_line [list [um [$box xMin]] [um [$box xMax]]]
+}
+
+# Keep-outs: every hard blockage (the macro halos) and every macro, each
+# widened by a margin, since detailed placement still moves the cells of a
+# cluster. The soft blockages that the macro placer leaves over the north
+# band keep global placement out, but rows and registers lie under them,
+# so clusters may stand there.
+set margin 8.0
+proc widened {box margin} {
+  list [expr {[um [$box xMin]] - $margin}] [expr {[um [$box yMin]] - $margin}] \
+       [expr {[um [$box xMax]] + $margin}] [expr {[um [$box yMax]] + $margin}]
+}
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keepouts [widened [$blockage getBBox] $margin]
+  }
+}
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [widened $box $margin]
+    if {[[$inst getMaster] getName] eq $bank_name} {
+      lappend banks [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+}
+if {[llength $banks] != 4} {
+  error "spares.tcl: [llength $banks] banks of $bank_name found, 4 expected"
+}
+
+# Channel mouths: where each spine opens into the channel, between the
+# halo corners of its two banks and one halo deep on either side of the
+# opening.
+set by_y [lsort -real -index 1 $banks]
+set lower [lsort -real -index 0 [lrange $by_y 0 1]]
+set upper [lsort -real -index 0 [lrange $by_y 2 3]]
+set mouths {}
+foreach {pair opening} [list $upper [expr {[lindex $upper 0 1] - $halo}] \
+                             $lower [expr {[lindex $lower 0 3] + $halo}]] {
+  set west [expr {[lindex $pair 0 2] + $halo}]
+  set east [expr {[lindex $pair 1 0] - $halo}]
+  lappend mouths [list [expr {$west - $margin}] [expr {$opening - $halo - $margin}] \
+                       [expr {$east + $margin}] [expr {$opening + $halo + $margin}]]
+}
+lappend keepouts {*}$mouths
+
+# ----------------------------------------------------------------------
+# Cluster footprint and legality
+# ----------------------------------------------------------------------
+
+set widths [dict create]
+set row_widths {}
+foreach row_cells $cluster_rows {
+  set width 0.0
+  foreach entry $row_cells {
+    lassign $entry role master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spares.tcl: no master $master_name"
+    }
+    dict set widths $role [um [$master getWidth]]
+    set width [expr {$width + [um [$master getWidth]]}]
+  }
+  lappend row_widths $width
+}
+set cluster_width  [tcl::mathfunc::max {*}$row_widths]
+set cluster_height [expr {[llength $cluster_rows] * $row_height}]
+
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+        [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+# A cluster at x, y (lower left, on the row grid) is legal when each of
+# its rows lies inside one row of the core and it touches no keep-out.
+proc legal {x y} {
+  set box [list $x $y [expr {$x + $::cluster_width}] [expr {$y + $::cluster_height}]]
+  foreach keepout $::keepouts {
+    if {[overlaps $box $keepout]} {
+      return 0
+    }
+  }
+  set first_line [expr {round(($y - $::core_lly) / $::row_height)}]
+  for {set line 0} {$line < [llength $::cluster_rows]} {incr line} {
+    set inside 0
+    if {[dict exists $::row_spans [expr {$first_line + $line}]]} {
+      foreach span [dict get $::row_spans [expr {$first_line + $line}]] {
+        if {[lindex $span 0] <= $x && $x + $::cluster_width <= [lindex $span 1]} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set core_llx [um [$core xMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+
+# The legal cluster place nearest to a centre, searched outwards in steps
+# of about 2 um up to a distance; empty if none.
+proc nearest_legal {cx cy most} {
+  set step 1.92
+  for {set ring 0} {$ring * $step <= $most} {incr ring} {
+    set best ""
+    set best_distance 1e9
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      foreach j [list [expr {-($ring - abs($i))}] [expr {$ring - abs($i)}]] {
+        set x [expr {$cx - $::cluster_width / 2 + $i * $step}]
+        set y [expr {$cy - $::cluster_height / 2 + $j * $step}]
+        set x [expr {$::core_llx + round(($x - $::core_llx) / 0.48) * 0.48}]
+        set y [expr {$::core_lly + round(($y - $::core_lly) / $::row_height) * $::row_height}]
+        if {[legal $x $y]} {
+          set distance [expr {abs($x + $::cluster_width / 2 - $cx) + abs($y + $::cluster_height / 2 - $cy)}]
+          if {$distance < $best_distance} {
+            set best [list $x $y]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------
+# Grid and reach
+# ----------------------------------------------------------------------
+
+# The grid is staggered: rows of clusters a pitch apart, clusters two
+# pitches apart along a row, and every other row shifted by one pitch. That
+# is a square grid turned by 45 degrees, whose farthest point lies one
+# pitch (Manhattan) from a cluster, with half the clusters of a square grid
+# of the same reach.
+set places {}
+set spacing [expr {2.0 * $pitch}]
+set lines   [expr {int(floor(($core_ury - $core_lly) / $pitch)) + 1}]
+set columns [expr {int(floor(($core_urx - $core_llx) / $spacing)) + 2}]
+set y_start [expr {$core_lly + (($core_ury - $core_lly) - ($lines - 1) * $pitch) / 2}]
+set x_start [expr {$core_llx + (($core_urx - $core_llx) - ($columns - 1) * $spacing + $pitch) / 2}]
+set dropped 0
+for {set line 0} {$line < $lines} {incr line} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set cx [expr {$x_start + $column * $spacing - ($line % 2) * $pitch}]
+    set cy [expr {$y_start + $line * $pitch}]
+    if {$cx < $core_llx || $cx > $core_urx} {
+      continue
+    }
+    set place [nearest_legal $cx $cy [expr {$pitch / 2}]]
+    if {$place eq ""} {
+      incr dropped
+    } else {
+      lappend places $place
+    }
+  }
+}
+set grid_count [llength $places]
+
+# Registers: every flop and latch, by their clock pin
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ([$master findMTerm CLK] eq "NULL" && [$master findMTerm GATE_N] eq "NULL")} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend registers [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance_to {place rx ry} {
+  lassign $place x y
+  expr {abs($x + $::cluster_width / 2 - $rx) + abs($y + $::cluster_height / 2 - $ry)}
+}
+
+# Reach of each register to its nearest cluster so far
+set reaches {}
+foreach register $registers {
+  set best 1e9
+  foreach place $places {
+    set best [expr {min($best, [distance_to $place {*}$register])}]
+  }
+  lappend reaches $best
+}
+
+# Clusters are added at the farthest register until every register lies
+# within the reach, a margin below the check's, since detailed placement
+# still moves cells. A register that global placement left where no
+# cluster can stand, in a halo say, is passed over: legalization moves it.
+set added 0
+set passed 0
+for {set round 0} {$round < 200} {incr round} {
+  set farthest_reach [tcl::mathfunc::max {*}$reaches]
+  if {$farthest_reach <= $reach} {
+    break
+  }
+  set index [lsearch -exact -real $reaches $farthest_reach]
+  set farthest [lindex $registers $index]
+  set place [nearest_legal {*}$farthest $reach]
+  if {$place eq ""} {
+    lset reaches $index 0.0
+    incr passed
+    continue
+  }
+  lappend places $place
+  incr added
+  set updated {}
+  foreach register $registers best $reaches {
+    lappend updated [expr {min($best, [distance_to $place {*}$register])}]
+  }
+  set reaches $updated
+}
+set farthest_reach [tcl::mathfunc::max {*}$reaches]
+puts [format "spares: %d grid clusters at a pitch of %.0f um (%d grid points dropped), %d added for the reach, %d registers passed over, farthest other register %.1f um" \
+        $grid_count $pitch $dropped $added $passed $farthest_reach]
+
+# ----------------------------------------------------------------------
+# Cells and ties
+# ----------------------------------------------------------------------
+
+set fclk_root [[$block findInst $fclk_mux] findITerm X]
+if {$fclk_root eq "NULL" || [$fclk_root getNet] eq "NULL"} {
+  error "spares.tcl: no net on $fclk_mux/X"
+}
+set fclk_net [$fclk_root getNet]
+
+set listing [open $list_file w]
+puts $listing "# Spare cells, written by flow/spares.tcl after global placement"
+puts $listing "# cluster x_um y_um instance master"
+
+set number 0
+set count_by_type [dict create]
+set spare_area 0.0
+foreach place $places {
+  lassign $place x0 y0
+  set name [format "%s%03d" $prefix $number]
+  set insts [dict create]
+  set line 0
+  foreach row_cells $cluster_rows {
+    set x $x0
+    set y [expr {$y0 + $line * $row_height}]
+    foreach entry $row_cells {
+      lassign $entry role master_name
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$role]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      dict set insts $role $inst
+      set x [expr {$x + [dict get $widths $role]}]
+      dict incr count_by_type $master_name
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      puts $listing [format "%s %.2f %.2f %s %s" $name [expr {$x0 + $cluster_width / 2}] \
+                       [expr {$y0 + $cluster_height / 2}] [$inst getName] $master_name]
+    }
+    incr line
+  }
+  foreach {tie loads} $tie_loads {
+    set net [odb::dbNet_create $block ${name}_$tie]
+    [[dict get $insts $tie] findITerm [dict get $tie_pin $tie]] connect $net
+    foreach load $loads {
+      lassign [split $load /] role pin
+      [[dict get $insts $role] findITerm $pin] connect $net
+    }
+    $net setDoNotTouch 1
+  }
+  [[dict get $insts flop] findITerm CLK] connect $fclk_net
+  dict for {role inst} $insts {
+    if {$role ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  incr number
+}
+close $listing
+
+set summary {}
+dict for {master count} $count_by_type {
+  lappend summary "$count $master"
+}
+puts [format "spares: %d clusters, %.0f um2, in %s" $number $spare_area $list_file]
+puts "spares: [join $summary {, }]"

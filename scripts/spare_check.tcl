@@ -1,0 +1,465 @@
+# ======================================================================
+# spare_check.tcl
+# Spare cells of the routed layout
+# ======================================================================
+
+# Reads the routed database and the list that the spare script wrote at
+# insertion, and judges the spares as the specification's section on spare
+# cells asks:
+#   count    every inserted spare is still there with its master, and no
+#            other spare_* cell stands in the layout;
+#   ties     every input of every spare is driven by a tie cell of its own
+#            cluster, no tie drives more than 8 inputs, and no spare
+#            output drives anything;
+#   touch    every spare but the flop is dont_touch;
+#   clock    each spare flop hangs on the fclk tree, behind the fclk clock
+#            mux and no clock gate;
+#   reach    every standard-cell register lies within the reach
+#            (Manhattan, centre to cluster centre) of a cluster;
+#   area     the spare area is a share of the standard-cell area within the
+#            specification's range;
+#   keep-out no spare overlaps a macro, a macro halo or a channel mouth.
+# A kept bad input (SPARE_CASE) takes clusters out of the layout and of the
+# inserted list before the checks run. Each failed item prints a FAIL line,
+# and the script exits 1 if any did.
+
+foreach name {SPARE_DATABASE SPARE_INSERTED SPARE_REPORT SPARE_LIST} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL spare_check: $name is not set"
+    exit 1
+  }
+}
+foreach name {SPARE_DATABASE SPARE_INSERTED} {
+  if {![file exists $::env($name)]} {
+    puts "FAIL spare_check: $::env($name) does not exist"
+    exit 1
+  }
+}
+
+set reach_most [expr {[info exists ::env(SPARE_REACH_MOST)] ? $::env(SPARE_REACH_MOST) : 100.0}]
+set area_least 3.5
+set area_most  6.0
+set tie_most   8
+set halo       30.0
+set bank_name  RM_IHPSG13_1P_512x64_c2_bm_bist
+set fclk_mux   u_clock_mux_fclk.mux
+set gate_name  sg13g2_slgcp_1
+
+read_db $::env(SPARE_DATABASE)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+set failures 0
+proc fail {item message} {
+  puts "FAIL $item: $message"
+  incr ::failures
+}
+
+# ----------------------------------------------------------------------
+# Inserted list and the layout's spares
+# ----------------------------------------------------------------------
+
+set inserted [dict create]
+set channel [open $::env(SPARE_INSERTED)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[llength $line] != 5} {
+    puts "FAIL spare_check: unparsed line in $::env(SPARE_INSERTED): $line"
+    exit 1
+  }
+  lassign $line cluster x y instance master
+  dict set inserted $instance [list $cluster $master]
+}
+close $channel
+if {![dict size $inserted]} {
+  puts "FAIL spare_check: $::env(SPARE_INSERTED) lists no spare"
+  exit 1
+}
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_(.*)$} [$inst getName] -> cluster role]} {
+    dict set spares [$inst getName] [list $cluster $role $inst]
+  }
+}
+
+# Clusters by the centre of their cells' bounding box
+proc cluster_centres {spares} {
+  set boxes [dict create]
+  dict for {name entry} $spares {
+    lassign $entry cluster role inst
+    set box [$inst getBBox]
+    set now [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $boxes $cluster]} {
+      lassign [dict get $boxes $cluster] x0 y0 x1 y1
+      set now [list [expr {min($x0, [lindex $now 0])}] [expr {min($y0, [lindex $now 1])}] \
+                    [expr {max($x1, [lindex $now 2])}] [expr {max($y1, [lindex $now 3])}]]
+    }
+    dict set boxes $cluster $now
+  }
+  set centres [dict create]
+  dict for {cluster box} $boxes {
+    lassign $box x0 y0 x1 y1
+    dict set centres $cluster [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
+  }
+  return $centres
+}
+
+# ----------------------------------------------------------------------
+# Kept bad input
+# ----------------------------------------------------------------------
+
+# drop_nearest FX FY: the cluster nearest the point at fractions FX, FY of
+# the core leaves both the layout's spares and the inserted list.
+if {[info exists ::env(SPARE_CASE)]} {
+  set channel [open $::env(SPARE_CASE)]
+  set case_lines [split [read $channel] \n]
+  close $channel
+  foreach line $case_lines {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line action fx fy
+    if {$action ne "drop_nearest"} {
+      puts "FAIL spare_check: unknown case action $action"
+      exit 1
+    }
+    set px [expr {[um [$core xMin]] + $fx * [um [$core dx]]}]
+    set py [expr {[um [$core yMin]] + $fy * [um [$core dy]]}]
+    set nearest ""
+    set nearest_distance 1e9
+    dict for {cluster centre} [cluster_centres $spares] {
+      set distance [expr {abs([lindex $centre 0] - $px) + abs([lindex $centre 1] - $py)}]
+      if {$distance < $nearest_distance} {
+        set nearest $cluster
+        set nearest_distance $distance
+      }
+    }
+    foreach name [dict keys $spares] {
+      if {[lindex [dict get $spares $name] 0] eq $nearest} {
+        dict unset spares $name
+      }
+    }
+    foreach name [dict keys $inserted] {
+      if {[lindex [dict get $inserted $name] 0] eq $nearest} {
+        dict unset inserted $name
+      }
+    }
+    puts [format "case: cluster %s at %.1f um from %.1f %.1f taken out" $nearest $nearest_distance $px $py]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Count by type
+# ----------------------------------------------------------------------
+
+set inserted_by_type [dict create]
+dict for {name entry} $inserted {
+  dict incr inserted_by_type [lindex $entry 1]
+}
+set found_by_type [dict create]
+dict for {name entry} $spares {
+  dict incr found_by_type [[[lindex $entry 2] getMaster] getName]
+}
+dict for {name entry} $inserted {
+  if {![dict exists $spares $name]} {
+    fail count "$name ([lindex $entry 1]) was inserted and is gone"
+  } elseif {[[[lindex [dict get $spares $name] 2] getMaster] getName] ne [lindex $entry 1]} {
+    fail count "$name is [[[lindex [dict get $spares $name] 2] getMaster] getName], inserted as [lindex $entry 1]"
+  }
+}
+dict for {name entry} $spares {
+  if {![dict exists $inserted $name]} {
+    fail count "$name stands in the layout but was not inserted"
+  }
+}
+set type_lines {}
+foreach master [lsort [dict keys $inserted_by_type]] {
+  set found [expr {[dict exists $found_by_type $master] ? [dict get $found_by_type $master] : 0}]
+  lappend type_lines [format "  %-24s %5d inserted %5d routed" $master [dict get $inserted_by_type $master] $found]
+  if {$found != [dict get $inserted_by_type $master]} {
+    fail count "$found $master routed, [dict get $inserted_by_type $master] inserted"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Ties, open outputs and dont_touch
+# ----------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set tie_loads {}
+set spare_flops 0
+dict for {name entry} $spares {
+  lassign $entry cluster role inst
+  set master_name [[$inst getMaster] getName]
+  if {$role eq "flop"} {
+    incr spare_flops
+    if {[$inst isDoNotTouch]} {
+      fail touch "$name, the spare flop, is dont_touch"
+    }
+  } elseif {![$inst isDoNotTouch]} {
+    fail touch "$name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[string match sg13g2_tie* $master_name]} {
+        if {$net eq "NULL"} {
+          fail ties "$name drives no net"
+          continue
+        }
+        set loads 0
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+        lappend tie_loads $loads
+        if {$loads > $tie_most} {
+          fail ties "$name drives $loads inputs, more than $tie_most"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        fail ties "$name/$pin drives [$net getName]"
+      }
+      continue
+    }
+    if {$role eq "flop" && $pin eq "CLK"} {
+      continue
+    }
+    if {$net eq "NULL"} {
+      if {![string match sg13g2_antenna* $master_name]} {
+        fail ties "$name/$pin is open"
+      }
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+        || ![string match "${cluster}_*" [[$driver getInst] getName]]} {
+      fail ties "$name/$pin is not driven by a tie cell of $cluster"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Spare flop clocks
+# ----------------------------------------------------------------------
+
+# Back from the clock pin through buffers and inverters to the clock mux;
+# a clock gate on the way fails.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return undriven
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::gate_name} {
+      return "gate [$inst getName]"
+    }
+    if {[$inst getName] eq $::fclk_mux} {
+      return mux
+    }
+    set next [$inst findITerm A]
+    if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+      return "cell [$inst getName]"
+    }
+    set net [$next getNet]
+  }
+  return unknown
+}
+
+dict for {name entry} $spares {
+  lassign $entry cluster role inst
+  if {$role ne "flop"} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    fail clock "$name has no clock"
+    continue
+  }
+  set root [clock_root $net]
+  if {$root ne "mux"} {
+    fail clock "$name is clocked from $root, not from $fclk_mux without a gate"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Reach
+# ----------------------------------------------------------------------
+
+set centres [cluster_centres $spares]
+set registers 0
+set farthest 0.0
+set farthest_name ""
+set beyond 0
+set reach_sum 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]
+      || ([$master findMTerm CLK] eq "NULL" && [$master findMTerm GATE_N] eq "NULL")} {
+    continue
+  }
+  set box [$inst getBBox]
+  set rx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set ry [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best 1e9
+  dict for {cluster centre} $centres {
+    set best [expr {min($best, abs([lindex $centre 0] - $rx) + abs([lindex $centre 1] - $ry))}]
+  }
+  incr registers
+  set reach_sum [expr {$reach_sum + $best}]
+  if {$best > $reach_most} {
+    incr beyond
+  }
+  if {$best > $farthest} {
+    set farthest $best
+    set farthest_name [format "%s at %.1f %.1f" [$inst getName] $rx $ry]
+  }
+}
+if {!$registers} {
+  fail reach "no register found"
+} elseif {$beyond} {
+  fail reach [format "%d of %d registers lie beyond %.0f um of a cluster, the farthest %.1f um (%s)" \
+                $beyond $registers $reach_most $farthest $farthest_name]
+}
+
+# ----------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------
+
+set cell_area  0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+}
+dict for {name entry} $spares {
+  set master [[lindex $entry 2] getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set area_pct [expr {100.0 * $spare_area / $cell_area}]
+if {$area_pct < $area_least || $area_pct > $area_most} {
+  fail area [format "spares take %.2f%% of the standard-cell area, outside %.1f to %.1f%%" $area_pct $area_least $area_most]
+}
+
+# ----------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------
+
+# Macros, halos (the hard blockages) and the channel mouths, which lie where
+# each spine opens into the channel: between the halo corners of its two
+# banks, one halo deep on either side of the opening.
+set keepouts {}
+set banks {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  lappend keepouts [list halo [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    lappend keepouts [list macro {*}$corners]
+    if {[[$inst getMaster] getName] eq $bank_name} {
+      lappend banks $corners
+    }
+  }
+}
+if {[llength $banks] != 4} {
+  fail keep-out "[llength $banks] banks found, 4 expected"
+} else {
+  set by_y  [lsort -real -index 1 $banks]
+  set lower [lsort -real -index 0 [lrange $by_y 0 1]]
+  set upper [lsort -real -index 0 [lrange $by_y 2 3]]
+  foreach {pair opening} [list $upper [expr {[lindex $upper 0 1] - $halo}] \
+                               $lower [expr {[lindex $lower 0 3] + $halo}]] {
+    lappend keepouts [list mouth [expr {[lindex $pair 0 2] + $halo}] [expr {$opening - $halo}] \
+                                 [expr {[lindex $pair 1 0] - $halo}] [expr {$opening + $halo}]]
+  }
+}
+dict for {name entry} $spares {
+  set box [[lindex $entry 2] getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  foreach keepout $keepouts {
+    lassign $keepout kind kx0 ky0 kx1 ky1
+    if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+      fail keep-out [format "%s overlaps a %s at %.1f %.1f %.1f %.1f" $name $kind $kx0 $ky0 $kx1 $ky1]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Report and list
+# ----------------------------------------------------------------------
+
+set clusters [dict size $centres]
+set report [open $::env(SPARE_REPORT) w]
+puts $report "Spare cells of $::env(SPARE_DATABASE)"
+puts $report ""
+puts $report [format "clusters                 %d" $clusters]
+puts $report [format "spare cells              %d, %d of them flops outside the scan chains" [dict size $spares] $spare_flops]
+puts $report [format "spare area               %.0f um2 of %.0f um2 standard-cell area, %.2f%% (%.1f to %.1f%% allowed)" \
+                $spare_area $cell_area $area_pct $area_least $area_most]
+puts $report [format "registers                %d" $registers]
+puts $report [format "reach, farthest          %.1f um (%s), at most %.0f um" $farthest $farthest_name $reach_most]
+puts $report [format "reach, mean              %.1f um" [expr {$registers ? $reach_sum / $registers : 0}]]
+puts $report [format "tie loads                at most %d of %d allowed" \
+                [expr {[llength $tie_loads] ? [tcl::mathfunc::max {*}$tie_loads] : 0}] $tie_most]
+puts $report ""
+puts $report "count by type"
+puts $report [join $type_lines \n]
+close $report
+
+set listing [open $::env(SPARE_LIST) w]
+puts $listing "# Spare cells of the routed layout, written by scripts/spare_check.tcl"
+puts $listing "# instance master x_um y_um orientation cluster"
+foreach name [lsort [dict keys $spares]] {
+  lassign [dict get $spares $name] cluster role inst
+  lassign [$inst getLocation] x y
+  puts $listing [format "%s %s %.2f %.2f %s %s" $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $cluster]
+}
+close $listing
+
+puts "FIGURE spare_clusters $clusters"
+puts "FIGURE spare_cells [dict size $spares]"
+puts [format "FIGURE spare_area_pct %.2f" $area_pct]
+puts [format "FIGURE spare_reach_max_um %.1f" $farthest]
+if {$failures} {
+  puts "FAIL spare_check: $failures items failed"
+  exit 1
+}
+puts [format "PASS spare_check: %d clusters, %.2f%% of the cell area, every register within %.1f um" \
+        $clusters $area_pct $farthest]
