@@ -760,11 +760,14 @@ signoff-layouts:
 signoff: signoff-layouts
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse LAYOUTS_BUILT=1 SIGNOFF_CORES=4 $(SIGNOFF_LEVELS)
 
-base-signoff: views checks check-cases bench-case floorplan-check floorplan-check-case
+# The steps of one level run one after another (-j 1), since the views
+# are written again before the checks and the hand-off set read them.
+base-signoff:
+	$(MAKE) --no-print-directory -j 1 views checks check-cases bench-case floorplan-check floorplan-check-case
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
 	    | tee $(SIGNOFF_LOG)
 	status=$$(cat $(SIGNOFF_LOG).status); \
-	    $(MAKE) --no-print-directory view-check-case handoff || status=1; \
+	    $(MAKE) --no-print-directory -j 1 view-check-case handoff || status=1; \
 	    exit $$status
 
 # ----------------------------------------------------------------------
@@ -776,7 +779,7 @@ ECO_SETTINGS := VIEW_RESULTS=$(ECO_RESULTS) VIEW_LAYOUT=$(if $(LAYOUTS_BUILT),,e
                 CHECK_DIR=build/checks-eco VIEW_CHECK_DIR=build/view-check-eco EXCEPTION_DIR=build/exceptions-eco \
                 HANDOFF_DIR=build/handoff-eco SIGNOFF_REPORT=build/signoff/$(DESIGN)-eco/report.json \
                 SIGNOFF_LOG=build/signoff-eco-run.log SIGNOFF_RUN=runs/016-release-1-2.rst
-ECO_MAKE      = $(MAKE) --no-print-directory $(ECO_SETTINGS)
+ECO_MAKE      = $(MAKE) --no-print-directory -j 1 $(ECO_SETTINGS)
 
 .PHONY: eco-bench eco-views eco-checks eco-handoff eco-signoff eco-function-signoff eco-drc-extra
 
@@ -800,7 +803,7 @@ eco-function-signoff: eco-source
 # bench, its own sign-off, and its hand-off set
 eco-signoff: $(if $(LAYOUTS_BUILT),,eco-synth) eco-difference eco-difference-case
 	$(ECO_MAKE) views checks
-	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory -j 1 eco-bench
 	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-eco-run.log.status; } 2>&1 \
 	    | tee build/signoff-eco-run.log
 	status=$$(cat build/signoff-eco-run.log.status); \
@@ -838,7 +841,7 @@ GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS))
                   EXCEPTION_DIR=build/exceptions-135 HANDOFF_DIR=build/handoff-135 \
                   SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=build/signoff/$(GRADE_NAME)/report.json \
                   SIGNOFF_LOG=build/signoff-135-run.log SIGNOFF_RUN=runs/016-release-1-2.rst
-GRADE_MAKE      = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
+GRADE_MAKE      = $(MAKE) --no-print-directory -j 1 $(GRADE_SETTINGS)
 
 .PHONY: grade-synth grade-place grade-layout grade-pins grade-lef-pins grade-lef-pins-case grade-placed-lef \
         grade-views grade-checks grade-handoff grade-signoff grade-early-signoff grade-function-signoff \
@@ -971,7 +974,7 @@ SPARE_SETTINGS := $(GRADE_SETTINGS) FLOW_VARIANT=spare BITPLANE_SPARES=1 FLOORPL
                   EXCEPTION_DIR=build/exceptions-spare HANDOFF_DIR=build/handoff-spare \
                   SIGNOFF_CONFIG=$(SPARE_CONFIG) SIGNOFF_REPORT=build/signoff/$(SPARE_NAME)/report.json \
                   SIGNOFF_LOG=build/signoff-spare-run.log
-SPARE_MAKE      = $(MAKE) --no-print-directory $(SPARE_SETTINGS)
+SPARE_MAKE      = $(MAKE) --no-print-directory -j 1 $(SPARE_SETTINGS)
 
 .PHONY: spare-floorplan spare-place spare-layout spare-views spare-checks spare-check spare-check-case \
         spare-handoff spare-signoff spare-picture spare-drc-extra chain-check-case ci-spare spare-early-signoff

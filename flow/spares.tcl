@@ -55,6 +55,10 @@ set tie_loads {
 }
 set tie_pin {tielo0 L_LO tielo1 L_LO tielo2 L_LO tiehi L_HI}
 
+# Tie nets take names of their own, since a netlist cannot give a net the
+# name of an instance.
+set tie_net {tielo0 low0 tielo1 low1 tielo2 low2 tiehi high}
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [[$db getTech] getDbUnitsPerMicron]
@@ -348,7 +352,7 @@ foreach place $places {
     incr line
   }
   foreach {tie loads} $tie_loads {
-    set net [odb::dbNet_create $block ${name}_$tie]
+    set net [odb::dbNet_create $block ${name}_[dict get $tie_net $tie]]
     [[dict get $insts $tie] findITerm [dict get $tie_pin $tie]] connect $net
     foreach load $loads {
       lassign [split $load /] role pin
