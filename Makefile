@@ -937,8 +937,8 @@ grade-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins grade-layout)
 	tclsh scripts/lef_pins.tcl $(RELEASE_1_1_LEF) $(GRADE_DIR)/release_1_1_pins.txt
 	{ signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-135-run.log.status; } 2>&1 \
 	    | tee build/signoff-135-run.log
-	$(GRADE_MAKE) handoff
 	status=$$(cat build/signoff-135-run.log.status); \
+	    $(GRADE_MAKE) handoff || status=1; \
 	    $(GRADE_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case \
 	        worst-paths-named-case placed-spef-case || status=1; \
 	    exit $$status

@@ -102,8 +102,11 @@ report [expr {abs($ratio - $target_ratio) <= $ratio_margin && $die_width > $die_
   [format "die %.2f x %.2f um, width over height %.4f (target %.2f, long side north)" \
      $die_width $die_height $ratio $target_ratio]
 
+# The target counts the synthesized, scan-inserted cells and the macros.
+# Spare cells (spare_NNN_*) are added on top of it, and are given apart.
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"
@@ -113,15 +116,22 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set spare_note  ""
+if {$spare_area > 0} {
+  set spare_note [format ", %.2f%% with %.0f um2 of spare cells" \
+                    [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}] $spare_area]
+}
 report [expr {abs($utilization - $target_utilization) <= $utilization_margin}] utilization \
-  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% +-%.0f)" \
-     $utilization $cell_area $macro_area $core_area $target_utilization $utilization_margin]
+  [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% +-%.0f)%s" \
+     $utilization $cell_area $macro_area $core_area $target_utilization $utilization_margin $spare_note]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -382,11 +392,18 @@ proc clock_tree {net} {
   return unknown
 }
 
+# Spare flops (spare_NNN_flop) stay out of the chains, with their scan
+# enable tied low, and are named apart.
 set flops {}
 set plain {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+    if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+      lappend spare_flops [$inst getName]
+      continue
+    }
     lappend flops $inst
     if {[$master findMTerm SCD] eq "NULL"} {
       lappend plain [$inst getName]
@@ -495,9 +512,21 @@ foreach inst $flops {
     incr repeated
   }
 }
+set chained_spares 0
+foreach name $spare_flops {
+  if {[dict exists $in_chain $name]} {
+    incr chained_spares
+  }
+}
+set spare_names ""
+if {[llength $spare_flops]} {
+  set spare_names ", [llength $spare_flops] spare flops outside them ([join [lsort $spare_flops] { }])"
+}
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
-report [expr {$missing == 0 && $repeated == 0 && [llength $lengths] == $chain_count && $spread <= 1}] \
-  "chain balance" "lengths [join $lengths {, }], $missing flops in no chain, $repeated in several"
+report [expr {$missing == 0 && $repeated == 0 && $chained_spares == 0 && [llength $lengths] == $chain_count
+              && $spread <= 1}] \
+  "chain balance" "lengths [join $lengths {, }], $missing flops in no chain, $repeated in several,\
+                   $chained_spares spare flops in a chain$spare_names"
 
 set enable_port [$block findBTerm scan_en]
 set off_enable 0
@@ -521,8 +550,20 @@ foreach inst $flops {
     incr off_enable
   }
 }
-report [expr {$off_enable == 0 && [llength $flops] > 0}] "scan enable" \
-  "[expr {[llength $flops] - $off_enable}] of [llength $flops] flops take SCE from scan_en"
+set spare_low 0
+foreach name $spare_flops {
+  set net [[[$block findInst $name] findITerm SCE] getNet]
+  if {$net ne "NULL" && [set driver [net_driver $net]] ne ""
+      && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+    incr spare_low
+  }
+}
+set spare_enable ""
+if {[llength $spare_flops]} {
+  set spare_enable ", $spare_low of [llength $spare_flops] spare flops have it tied low"
+}
+report [expr {$off_enable == 0 && [llength $flops] > 0 && $spare_low == [llength $spare_flops]}] "scan enable" \
+  "[expr {[llength $flops] - $off_enable}] of [llength $flops] flops take SCE from scan_en$spare_enable"
 
 # ----------------------------------------------------------------------
 # Layers
