@@ -41,3 +41,17 @@ bitplane_formatter_135,setup_slack_ns,0.027179
 bitplane_formatter_135,synth_cells,25004
 bitplane_formatter_135,timed_endpoints,29049
 bitplane_formatter_135,wire_length_um,2.51986e+06
+bitplane_formatter_135-spare,bench_plane_lclk_cycles,6144
+bitplane_formatter_135-spare,cell_area_um2,730514
+bitplane_formatter_135-spare,core_area_um2,2.76386e+06
+bitplane_formatter_135-spare,die_area_um2,2.91865e+06
+bitplane_formatter_135-spare,excepted_endpoints,14474
+bitplane_formatter_135-spare,exceptions,19
+bitplane_formatter_135-spare,hold_slack_ns,0.050844
+bitplane_formatter_135-spare,max_delays_ns,11.4
+bitplane_formatter_135-spare,period_ns,7.407
+bitplane_formatter_135-spare,power_mw,47.438
+bitplane_formatter_135-spare,setup_slack_ns,0.071657
+bitplane_formatter_135-spare,synth_cells,25004
+bitplane_formatter_135-spare,timed_endpoints,29049
+bitplane_formatter_135-spare,wire_length_um,2.54242e+06
