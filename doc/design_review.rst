@@ -328,3 +328,89 @@ so.
        the reset scheduler.
      - worst-path report of the grade at slow (run 014: +2.866, +3.622 and
        +0.681 ns)
+
+3 Release 1.3: Spare Cells
+==========================
+
+The findings below were worked on the plan of release 1.3, the 135 MHz grade
+laid out again with spare cells (specification, section 16). S1 to S4 are
+faults. S5 is a caution that was not shown as a fault, and it is kept with
+its covering check. The metal-only change that will use the spares belongs
+to a later release, and the checks of that change run with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 80 clusters over the channel and the area south of the banks
+       (1.29 mm2) gave a pitch of 127 um, so a register in the middle of a
+       grid square lay 127 um from every cluster. The north band and the
+       spines had no cluster, which left the memory port's roughly 620 flops
+       251 to 351 um from a spare. A fix there would add two wires of 43 to
+       61 fF, 0.5 to 0.7 ns of the port's 2.884 ns. The cluster table also
+       held 15 cells (194 um2), not about 12.
+     - serious
+     - Clusters stand in every standard-cell region, north band and spines
+       included, on a staggered grid of 95 um pitch, and more are added
+       until every register lies within 95 um. The check allows 100 um. 168
+       clusters of 19 cells take 36,883 um2, 5.05% of the cell area
+       (specification, sections 16.2, 16.3 and 16.8).
+     - ``make spare-check`` (reach, area, count by type), which fails on
+       tests/cases/spare_check_north_band.txt (``make spare-check-case``);
+       run 018 (farthest register 98.6 um)
+   * - S2
+     - Each cluster's 27 tied inputs (the flop's D, scan data and scan
+       enable low and its reset high, and 23 gate inputs) sat on two tie
+       cells, so one tie drove at least 14 inputs against the Liberty
+       fanout limit of 8. The spares are dont_touch and repair leaves them
+       alone, so about 80 nets would have failed sign-off's fanout check.
+     - serious
+     - Four tie cells per cluster, three sg13g2_tielo with 8 loads each and
+       one sg13g2_tiehi with 3, counted in the spare area (specification,
+       section 16.5).
+     - sign-off's electrical check of release 1.3, tie loads in
+       ``make spare-check``, run 018
+   * - S3
+     - The kit's antenna rules allow 2.2 to 4.8 um2 of metal on one layer
+       ahead of a spare's input gate (0.109 to 0.242 um2 of gate), which is
+       11 to 24 um of minimum-width wire, so a reconnect to a spare 100 um
+       away can break them. Antenna repair adds diode cells, which a
+       base-layer check rejects, and the metal-only steps had no antenna
+       step.
+     - serious
+     - Two sg13g2_antennanp per cluster with their pins open. A metal-only
+       change fixes an antenna by a layer change near the gate or with
+       these diodes, and checks antennas before the new GDS (specification,
+       sections 16.5 and 16.9).
+     - sign-off's antenna check of release 1.3, run 018. The metal-only
+       change is a later release, and its antenna check and frozen
+       base-layer check run with that change.
+   * - S4
+     - The rule that the six chains run through every flop fails on the
+       unchained spare flops, and a spare flop used for a new status bit
+       would not be scanned (release 1.1 put LOAD_LATE into chain 4).
+     - minor
+     - The spare flops are the stated exception (specification, sections 10
+       and 16.6), named by the chain check. A spare flop put into use is
+       stitched by metal into its neighbours' chain between two fclk flops.
+     - chain check in the set-up of ``make scan-shift`` (spare flops named
+       outside the chains), which fails on
+       tests/cases/chain_check_unchained_flop.txt
+       (``make chain-check-case``); scan shift simulation through six chains,
+       run 018
+   * - S5
+     - Not shown as a fault. Global placement can differ with the thread
+       count, so layouts built side by side at another count than their
+       release's would break the byte-for-byte rebuild of releases 1.0 to
+       1.2.
+     - caution
+     - ``make signoff`` builds the layouts one after another, each at the
+       thread count of its release, and only the checks and sign-off runs
+       go side by side.
+     - DEF hashes of releases 1.0 to 1.2 in the release run, run 018

@@ -725,12 +725,128 @@ build/handoff-135/, with the files of section 2 and a manifest that names
 the sign-off run, its verdict and the commit it was built from. The sets of release 1.0 and 1.1 are still
 written by ``make handoff`` and ``make eco-handoff``.
 
-14 Sources
+14 Release 1.3: Spare Cells
+===========================
+
+14.1 What the Chip Sees
+-----------------------
+
+Release 1.3 is release 1.2 laid out again with 168 clusters of spare cells,
+so that a later fix can be made in metal alone (specification, section 16).
+Its function, RTL, constraints and clocks are those of release 1.2, and it
+replaces release 1.1 or 1.2 in the chip without a change to the chip's
+floorplan or routing. Nothing changes at the pins: the outline, ports, pin
+shapes, pin order, supply pins, keep-outs and macro places are those of
+release 1.1, sign-off holds ports, pins, pin order and outline frozen
+against the release 1.1 DEF, and the LEF pins of release 1.3 are compared
+with release 1.1's. The budgets of section 13.1 and the memory
+controller's rule of 256 fclk cycles (1.90 us) are unchanged.
+
+Power and drop, from the sign-off of each release on the testbench's
+workload at the typical corner:
+
+==================================  =============  =============
+Figure                              Release 1.2    Release 1.3
+==================================  =============  =============
+Power (mW)                          44.9           47.4
+Clock power (mW)                    8.3            9.8
+Static IR drop, VDD (% of supply)   0.057          0.122
+Static IR drop, VSS (% of supply)   0.044          0.073
+==================================  =============  =============
+
+14.2 Clock Insertion and Port Registers
+---------------------------------------
+
+The table gives the same figures as section 13.2 for release 1.2 and
+release 1.3, from the clock reports of both layouts (run 016 and run 018).
+tclk is the shift mode's, the rest are the functional mode's. The 168
+spare flops are ordinary sinks of the fclk tree, so fclk has 5,953 sinks
+and tclk 7,144.
+
+=====================  ======  ===================  ===================
+Figure                 Corner  Release 1.2 (ns)     Release 1.3 (ns)
+=====================  ======  ===================  ===================
+fclk mean              slow    1.883                1.839
+fclk mean              typ     1.182                1.171
+fclk mean              fast    0.784                0.793
+lclk mean              slow    1.719                1.625
+lclk mean              typ     1.101                1.051
+lclk mean              fast    0.752                0.728
+pclk mean              slow    1.035                1.036
+pclk mean              typ     0.661                0.662
+pclk mean              fast    0.450                0.451
+rclk mean              slow    0.763                0.854
+rclk mean              typ     0.480                0.538
+rclk mean              fast    0.325                0.360
+tclk mean (shift)      slow    1.912                1.820
+tclk mean (shift)      typ     1.200                1.157
+tclk mean (shift)      fast    0.802                0.786
+fclk insertion (max)   slow    2.042                1.951
+tclk insertion (max)   slow    2.067                1.932
+memory port registers  slow    1.789 to 1.905       1.763 to 1.870
+memory port registers  typ     1.126 to 1.191       1.122 to 1.194
+memory port registers  fast    0.752 to 0.793       0.764 to 0.815
+load bus registers     slow    1.695 to 1.747       1.579 to 1.664
+load bus registers     typ     1.083 to 1.118       1.023 to 1.074
+load bus registers     fast    0.733 to 0.762       0.708 to 0.741
+pixel input registers  slow    1.030 to 1.034       1.033 to 1.043
+pixel input registers  typ     0.657 to 0.662       0.658 to 0.667
+pixel input registers  fast    0.447 to 0.452       0.446 to 0.455
+register port          slow    0.759 to 0.767       0.829 to 0.864
+register port          typ     0.478 to 0.483       0.523 to 0.544
+register port          fast    0.322 to 0.328       0.351 to 0.364
+=====================  ======  ===================  ===================
+
+lclk leads fclk, as the mean of lclk's registers less that of fclk's:
+
+======  ================  ================
+Corner  Release 1.2 (ns)  Release 1.3 (ns)
+======  ================  ================
+slow    0.163             0.214
+typ     0.080             0.120
+fast    0.033             0.066
+======  ================  ================
+
+The chip must absorb three differences against release 1.2. The load bus
+registers arrive 0.08 to 0.12 ns earlier at slow (0.02 to 0.03 ns at
+fast), the register port's registers 0.07 to 0.10 ns later at slow (0.03
+to 0.04 ns at fast), and in shift mode tclk's mean arrival is 0.09 ns
+earlier at slow. These follow from the trees as built again: the tree
+builder made lclk 0.09 ns shorter and rclk 0.09 ns longer at slow, the
+lead step then put one delay buffer ahead of the fclk clock mux, which
+release 1.2 did not need, and the shift-leg step needed two delay buffers
+instead of five. The memory port registers move by 0.04 ns or less, and
+pclk by less than 0.01 ns. The array interface, the register host and the
+scan clock must be balanced to release 1.3's figures, not release 1.2's.
+
+14.3 What Differs Inside
+------------------------
+
+The spares sit on no timed path and drive nothing until a metal-only change
+connects them. Each cluster holds 19 cells (a scan flop, ten gates, a
+delay cell, four tie cells and two antenna diodes), 219.5 um2, and the 168
+clusters take 36,883 um2, 5.05% of the standard-cell area. Every register
+lies within 98.6 um of a cluster. The spare list of the hand-off set gives
+each spare's instance, cell, place, orientation and cluster.
+
+The spare flops stay out of the scan chains. The six chains are those of
+release 1.2, flop for flop and in the same order, since both layouts
+stitch them on the same global placement, so test patterns of release 1.2
+stand. tclk clocks the spare flops in shift mode, with their scan enable
+tied low.
+
+``make spare-signoff`` writes the hand-off set of release 1.3 into
+build/handoff-spare/, with the files of section 2, the spare list
+(bitplane_formatter_spares.txt) and a manifest that names the sign-off
+run, its verdict and the commit it was built from.
+
+15 Sources
 ==========
 
 Sections 1 to 11 give the figures of release 1.0's layout (Run 010),
-section 12 those of release 1.1 (Run 011) and section 13 those of release
-1.2 beside release 1.1's (Run 016 and Run 011).
+section 12 those of release 1.1 (Run 011), section 13 those of release
+1.2 beside release 1.1's (Run 016 and Run 011) and section 14 those of
+release 1.3 beside release 1.2's (Run 018 and Run 016).
 
 ==================================  =====================================================
 Figures                             Source

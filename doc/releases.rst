@@ -52,7 +52,7 @@ both with the release bars:
     SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Since the testbench took the core-reset repair (section 4), the patch
+Since the testbench took the core-reset repair (section 5), the patch
 applies with ``--fuzz=0`` as before, but its six hunks after
 test_core_reset land 18 lines later (patch log of ``make eco-source``).
 
@@ -132,7 +132,31 @@ Release 1.2 is the grade's layout of run 014 (flow of commit d0adaf3),
 judged with the release bars by run 016. Its figures stand in the README's
 table and in record 016.
 
-4 The Core-Reset Test and the Lock
+4 Release 1.3: Spare Cells
+==========================
+
+Release 1.3 is release 1.2 laid out again with spare cells, so that a fix
+after tape-out can be made in metal alone. The function, RTL, testbench,
+constraints, limits and pins are release 1.2's, and the layout is a flow
+variant of the grade's from its floorplan on (specification, section 16;
+integration notes, section 14). 168 clusters of 19 cells stand on a
+staggered grid of 95 um pitch, and every register lies within 98.6 um of
+one.
+
+==========  =========================================================================
+Run         What it decided
+==========  =========================================================================
+017         the staggered grid, hard blockages and channel mouths as keep-outs with
+            an 8 um margin, the spare tie nets named apart from their tie cells;
+            the spare check and the chain check with their bad inputs
+018         release run of release 1.3, with releases 1.0 to 1.2 beside it
+==========  =========================================================================
+
+Release 1.3 is the spare variant's layout of commit bef7827, judged with
+the release bars by run 018. Its figures stand in the README's table and in
+record 018.
+
+5 The Core-Reset Test and the Lock
 ==================================
 
 The core-reset run of the testbench as first locked waited, after video
@@ -160,7 +184,7 @@ line "write held N fclk cycles after the hold began" prints the bound of
 40,000 after the error instead of a held write. This is a weakness of the
 locked test's message and is listed, not changed.
 
-5 Weak Points of Releases 1.0 and 1.1
+6 Weak Points of Releases 1.0 and 1.1
 =====================================
 
 * The whole sign-off runs leave out the deck's extra DRC rules, as a

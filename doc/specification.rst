@@ -931,11 +931,13 @@ it.
 
 Six chains run from scan_in[i] to scan_out[i] through every flop, capture
 registers and synchroniser flops included, with lengths within one flop of
-each other (about 950 flops each, estimate). Flops are swapped to
-sg13g2_sdfrbpq_1 after the floorplan and stitched by location after the first
-global placement, so a chain stays in one region and changes clock tree as
-seldom as possible. An sg13g2_dllrq_1 lockup latch stands at every change of
-clock tree in a chain, and no chain ends on the first stage of a synchroniser.
+each other (about 950 flops each, estimate). The spare flops of release 1.3
+are the one exception and stay outside the chains (section 16.6). Flops are
+swapped to sg13g2_sdfrbpq_1 after the floorplan and stitched by location
+after the first global placement, so a chain stays in one region and changes
+clock tree as seldom as possible. An sg13g2_dllrq_1 lockup latch stands at
+every change of clock tree in a chain, and no chain ends on the first stage of
+a synchroniser.
 
 Clock gates are clock_gate wrappers around sg13g2_slgcp_1 (instance ``gate``)
 with the test enable on scan_en, so every gated register shifts. The SRAMs are
@@ -1406,3 +1408,302 @@ fclk cycles, which is 2.18 us at 117.5 MHz and 1.90 us at 135 MHz. A
 controller whose read latency is bounded in time must return every beat
 within 1.90 us at this grade (interface specification, section 5.4).
 Lengthening the drain would change the RTL and is outside the grade.
+
+16 Release 1.3: Spare Cells
+===========================
+
+16.1 Level and Drop-in
+----------------------
+
+Release 1.3 is the 135 MHz grade laid out again with clusters of spare cells.
+Releases 1.0 to 1.2 carry none, so a fix to them after tape-out would need new
+base layers. With the spares, a later release can change the function or
+repair timing in metal alone (section 16.9). The function, RTL, testbench,
+constraints and pins are those of release 1.2.
+
+The level is bitplane_formatter_135-spare, configured in
+signoff/bitplane_formatter_135_spare.toml, which includes the grade's locked
+limits file signoff/bitplane_formatter_135.limits.toml unchanged. The layout
+is the flow variant spare in the grade's flow folder
+(build/flow-bitplane_formatter_135, FLOW_VARIANT=spare). It copies the grade's
+synthesized netlist and the results of the grade's floorplan stage (macro
+places, power grid, cut rows and halos) as that stage left them, and starts
+at placement with the grade's pin table (flow/pins_release_1_1.txt) and clock
+steps (section 15.4). Release 1.2's variant (base) is not touched and still
+rebuilds byte for byte.
+
+As for the grade, sign-off's frozen check holds ports, pins, pin order and
+outline against the release 1.1 DEF, so release 1.3 replaces release 1.1 or
+1.2 in the chip without a change there. The release is built and checked by
+the targets below.
+
+==========================  =======================================================
+Target                      Action
+==========================  =======================================================
+``make spare-layout``       the spare variant from placement to GDS
+``make spare-check``        the spare check of section 16.8 on the routed database
+``make spare-check-case``   the spare check on its kept bad input, which must fail
+``make spare-signoff``      sign-off of the level, then the spare check, the
+                            hand-off set and the project's checks on the layout
+``make spare-picture``      the layout picture with the clusters marked
+==========================  =======================================================
+
+16.2 Cluster
+------------
+
+The mix of a cluster covers the fixes that this block is likeliest to need. A
+new status or control bit takes the flop and a few gates. A changed term in a
+decision of the sequencer, the bank arbiter or a FIFO takes the and-or cells
+or the multiplexer, and a changed polarity takes an inverter. Hold and slew
+fixes take the delay cell and the buffer. Every cell has a drive strength of 1
+or 2, and the flop is the design's own scan flop. The contents of one cluster
+and the fixes that each cell serves are listed below.
+
+=====================  =====  ================  ==============================================
+Cell                   Count  Cell width (um)   Serves
+=====================  =====  ================  ==============================================
+sg13g2_sdfrbpq_1       1      16.80             a new status or control bit
+sg13g2_nand2_1         2      1.92              the logic of a new bit, a changed term
+sg13g2_nor2_1          2      1.92              the logic of a new bit, a changed term
+sg13g2_inv_1           2      1.44              a changed polarity
+sg13g2_mux2_1          1      4.80              a changed choice in a decision
+sg13g2_xor2_1          1      3.84              an equality or toggle term
+sg13g2_a21oi_1         1      2.40              a changed and-or term
+sg13g2_o21ai_1         1      2.40              a changed or-and term
+sg13g2_buf_2           1      2.40              a slew fix or a split load
+sg13g2_dlygate4sd3_1   1      4.32              a hold fix
+sg13g2_tielo           3      1.92              ties of the spare inputs (section 16.5)
+sg13g2_tiehi           1      1.92              ties of the spare inputs (section 16.5)
+sg13g2_antennanp       2      1.44              antenna fixes of a reconnect (section 16.5)
+=====================  =====  ================  ==============================================
+
+A cluster holds 19 cells and 58.08 um of cell width, which at the row height
+of 3.78 um is 219.5 um2. The cells stand in three rows of 20.64, 20.16 and
+17.28 um, so a cluster takes 20.64 x 11.34 um. The flop, a tie low and the
+tie high form the first row, the multiplexer, xor, delay cell, buffer and
+and-or cells the second, and the nands, nors, inverters, the other two ties
+and the diodes the third.
+
+16.3 Grid and Reach
+-------------------
+
+Every standard-cell register must lie within 100 um (Manhattan, from its
+centre to the centre of the cluster) of a cluster. A change at the memory
+port, whose registers have 2.884 ns from their pins (section 15.2), then adds
+two wires of at most about 100 um each. A spare on the far side of the upper
+bank row would lie 250 to 350 um away, and its two wires would cost 0.5 to
+0.7 ns of the 2.884 ns. The insertion aims at a reach of 95 um and keeps 5 um
+for legalization. Both the insertion and the spare check count every cell
+with a clock pin as a register, which takes in the flops, the lockup latches
+and the clock gates.
+
+The clusters stand on a staggered grid. Its rows are 95 um apart (the pitch),
+clusters are 190 um apart along a row, and every other row is shifted by
+95 um. This is a square grid turned by 45 degrees, whose farthest point lies
+95 um (Manhattan) from a cluster, and it needs half the clusters of a square
+grid of the same reach. A square grid of 100 um pitch gave 200 clusters and
+43,900 um2 (6.3% of the cell area) in a first insertion.
+
+Over the core of 1,976.16 x 1,398.60 um (section 7.1), centred, the grid has
+15 rows of 10 points, 150 in all. The standard-cell region is what the cut
+rows leave, namely the north band 100 um high (section 7.3), the two spines
+with about 300 um of cells each, the channel with about 160 um of rows
+between the bank halos (section 7.2) and the logic in the 620 um below the
+lower bank row and its halo (section 7.4). Each grid point's cluster moves to
+the nearest legal place within half a pitch, or is dropped where there is
+none, which happens inside the macros and their halos. A place is legal when each of the
+cluster's three rows lies within one cut row of the core and the cluster
+touches no keep-out (section 16.4).
+
+Clusters are then added at the register farthest from every cluster, until
+every register lies within 95 um. The registers are taken at their
+global-placement positions. A register that global placement left where no
+cluster can stand, inside a halo, is passed over, because legalization moves
+it out.
+
+The clusters are inserted by flow/spares.tcl, which flow/place_spares.tcl
+sources in the spare variant's hook after the first global placement
+(POST_GLOBAL_PLACE_TCL). The hook stitches the chains first
+(flow/scan_stitch.tcl), so the spare flops stay out of them, and the clusters
+go in before the clock tree. Detailed placement then legalizes the clusters
+with the other cells. Instances are named spare_NNN_ROLE, where NNN is the
+cluster number, and the insertion writes the list of inserted spares
+(spares.txt in the variant's results folder).
+
+16.4 Keep-outs
+--------------
+
+No cluster stands on a macro, a macro halo or a channel mouth. The halos are
+the hard placement blockages of 30 um that flow/macros.tcl puts around every
+macro. A channel mouth is where a spine opens into the channel between the
+bank rows, and the signals of the spine (section 7.3) turn into the channel
+there. There is one mouth for each bank row. In x it spans from the east edge
+of the spine's west bank plus one halo to the west edge of its east bank less
+one halo, which is between the halo corners of the two banks. In y it reaches
+one halo (30 um) to either side of the opening line, which lies one halo
+beyond the bank row's edge on the channel side.
+
+At insertion every keep-out is widened by 8 um, because detailed placement
+moves the cells of a cluster by up to about two rows. With 4 um, a spare flop
+slid 1.9 um into a mouth.
+
+The soft blockages that the macro placer leaves over the north band keep
+global placement out, but the rows under them hold the memory port's
+registers, so clusters may stand there.
+
+16.5 Ties and Diodes
+--------------------
+
+Every spare input is tied and every output is left open. Each cluster ties
+its 27 inputs on four tie cells, and no tie drives more than 8 inputs, the
+fanout limit of the kit's Liberty. Repair leaves the spares alone, so the
+limit must hold as inserted. The loads of each tie are listed below by role
+and pin.
+
+=======  ============  ==================================================================  =====
+Tie      Cell          Inputs                                                              Loads
+=======  ============  ==================================================================  =====
+tielo0   sg13g2_tielo  flop/D, flop/SCD, flop/SCE, mux2/A0, mux2/A1, mux2/S, xor2/A,       8
+                       xor2/B
+tielo1   sg13g2_tielo  a21oi/A1, a21oi/A2, a21oi/B1, o21ai/A1, o21ai/A2, o21ai/B1,         8
+                       buf2/A, dlygate/A
+tielo2   sg13g2_tielo  nand2_0/B, nand2_1/B, nor2_0/A, nor2_0/B, nor2_1/A, nor2_1/B,       8
+                       inv_0/A, inv_1/A
+tiehi    sg13g2_tiehi  flop/RESET_B, nand2_0/A, nand2_1/A                                  3
+=======  ============  ==================================================================  =====
+
+The tie nets are named spare_NNN_low0 to low2 and spare_NNN_high, apart
+from their tie cells, because a netlist cannot give a net the name of an
+instance. Every spare but the flop, and the four tie nets of each cluster,
+are dont_touch, so repair, hold fixing and the ECO stage leave them as
+inserted.
+The flop is left free because a dont_touch flop would stop the tree builder.
+
+The two sg13g2_antennanp diodes of a cluster have their pins left open until a
+metal-only change connects them. A reconnect to a spare up to 100 um away can
+break the kit's antenna rules at the spare's input gate, and a new diode cell
+would change the base layers. The cluster's own diodes let the change repair
+such a net in metal.
+
+16.6 Spare Flop
+---------------
+
+The spare flop's CLK joins the net driven by u_clock_mux_fclk.mux/X, the root
+of the ungated fclk tree, as an ordinary sink. The tree builder balances it
+with the other fclk sinks, so a change that uses it gets a balanced clock at
+every corner. In shift mode tclk passes the same clock mux and drives it as it
+drives every flop. RESET_B is tied high (inactive), and D, SCD and SCE are
+tied low. The 168 spare flops add as many sinks to the fclk tree.
+
+The spare flops are the one exception to the rule of section 10 that the
+chains run through every flop. They stay out of the six chains, whose lengths
+remain those of release 1.2. The set-up of the scan shift simulation
+(scripts/scan_shift.tcl, ``make scan-shift``) builds the chains from the
+chain order and checks that every flop of the netlist is either in a chain or
+a spare flop. It names the spare flops outside the chains and fails on any
+other flop missing from them. Its kept bad input,
+tests/cases/chain_check_unchained_flop.txt, takes one flop out of chain 2 and
+must fail (``make chain-check-case``). The simulation then shifts through all
+six chains. The floorplan check (``make floorplan-check``), which traces the
+chains back from scan_out, names them too, and checks that their scan
+enable is tied low. Its utilization target of 52% counts the cells without
+the spares, and it gives the utilization with them beside it (53.9% after
+global placement).
+
+16.7 Flow Steps After Insertion
+-------------------------------
+
+Repair and hold fixing leave the spares alone, because the spares sit on no
+timed path and every spare cell but the flop, and every tie net, is
+dont_touch (section 16.5). Three other steps are kept from them:
+
+- The post-tree step of flow/post_cts.tcl removes cells that drive nothing.
+  It skips every spare_* cell, since a spare drives nothing by design.
+- The hold report (scripts/hold_report.tcl) counts every delay cell as a hold
+  cell, but no spare_* delay cell, whose output is open.
+- Fill only takes the sites left free.
+
+The count by type after routing must therefore equal the count inserted.
+
+16.8 Spare Check
+----------------
+
+The project's spare check (scripts/spare_check.tcl, ``make spare-check``) reads
+the routed database and the list written at insertion. ``make signoff`` runs
+it after the level's sign-off. A failed item prints its own FAIL line and
+fails the check. The items are listed below.
+
+==============  ===============================================================
+Item            Rule
+==============  ===============================================================
+count by type   every inserted spare is present with its master, and no other
+                spare_* cell stands in the layout
+ties            every spare input is driven by a tie of its own cluster, no tie
+                drives more than 8 inputs, and no spare output drives anything
+dont_touch      set on every spare but the flop
+clock           each spare flop's clock traces back through buffers to
+                u_clock_mux_fclk.mux with no clock gate on the way
+reach           every standard-cell register within 100 um of a cluster
+                (section 16.3)
+area            spare area between 3.5% and 6.0% of the standard-cell area
+keep-outs       no spare overlaps a macro, a halo or a channel mouth
+==============  ===============================================================
+
+The check judges the keep-outs without the margin of insertion. It also
+writes the spare list of the hand-off set, which gives each spare's instance,
+master, place, orientation and cluster. Its kept bad input,
+tests/cases/spare_check_north_band.txt, takes out the north-band cluster
+nearest the middle of the north edge, and the check must then fail on reach
+(``make spare-check-case``).
+
+Measured on the layout of the spare variant, the insertion and the check give
+the figures below (run 018).
+
+=====================================  ===================================
+Quantity                               Layout
+=====================================  ===================================
+grid clusters                          110 (40 grid points dropped)
+clusters added for the reach           58
+clusters                               168
+spare cells                            3,192
+spare area                             36,883 um2
+standard-cell area                     730,514 um2
+spare share of the cell area           5.05%
+farthest register from a cluster       98.6 um
+mean distance of a register            54.6 um
+=====================================  ===================================
+
+The plan expected about 150 clusters and 32,000 um2, 4.5% of release 1.2's
+692,649 um2 of cells. The difference is the clusters added along the halo
+edges.
+
+The check measures the reach as a Manhattan distance between centres, not as
+routed wire, and it does not judge whether a given change fits the spares
+near its logic. That is judged with the change itself (section 16.9).
+
+16.9 Metal-Only Change
+----------------------
+
+A metal-only change keeps the base layers. Every cell, fill and tap stays in
+its place, and Activ, GatPoly and Cont do not change. Metal1 to Metal5 and
+their vias may change, and TopMetal1 and the power grid stay as they are. The
+change belongs to a later release, and it is made by a script on the routed
+database of release 1.3 in these steps:
+
+1. incremental global route,
+2. reconnect the spares,
+3. destroy the wires of each touched net,
+4. detailed route,
+5. antenna check,
+6. new GDS.
+
+An antenna violation is fixed by a layer change near the gate or with the
+cluster's spare diodes, because a new diode cell would change the base
+layers. Sign-off's frozen check of the change holds base layers, ports, pins,
+pin order and outline against the release 1.3 DEF.
+
+A function change comes as a patch in eco/, as release 1.1's did (section
+14.1). It must be written as gates that the spares nearest its logic can
+implement. Hold and slew fixes use spare delay cells and buffers only. A
+spare flop put into use is stitched by metal into its neighbours' chain,
+between two fclk flops, so that its bit is scanned.
