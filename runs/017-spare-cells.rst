@@ -153,6 +153,9 @@ on tests/cases/chain_check_unchained_flop.txt ("1 flops are in no chain and
 are not spares"). The floorplan check names the spare flops outside the
 chains and checks that their scan enable is tied low; its utilization
 target counts the cells without the spares (52.53%, and 53.86% with them).
+In a scratch copy of the placed database whose spare_000_flop took its
+scan enable from scan_en, the check failed with "167 of 168 spare flops
+have it tied low".
 The parasitic fit of the own reports now lets an open output pin pass: the
 spare outputs had made every report stop with "2184 drivers lack
 parasitics".

@@ -35,6 +35,7 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 015    dde6746     clean run      +0.027     0        +0.016     0         0         692,649      repair as patch, lock passes
 016    f70fda9     release, 135   +0.027     0        +0.016     0         0         692,649      SIGNOFF PASS, release 1.2
 017    bef7827     spare cells    +0.072     0        +0.051     0         0         730,514      staggered grid, keep-outs, tie nets
+018    3977ec4     release, 1.3   +0.072     0        +0.051     0         0         730,514      SIGNOFF PASS, release 1.3
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
