@@ -1,13 +1,17 @@
 # ======================================================================
 # check_floorplan.tcl
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed or routed design
 # ======================================================================
 
 # Run in an OpenROAD session:
-#   CHECK_DESIGN=3_3_place_gp.odb|.def [CHECK_SETTINGS=config.mk] openroad -exit check_floorplan.tcl
+#   CHECK_DESIGN=3_3_place_gp.odb|6_final.odb|.def [CHECK_SETTINGS=config.mk]
+#   [SPARE_USED=spares_used.txt] [CHECK_CASE=case.txt] openroad -exit check_floorplan.tcl
 # A DEF needs TECH_LEF, SC_LEF and ADDITIONAL_LEFS, as the flow exports
 # them. MIN_ROUTING_LAYER and MAX_ROUTING_LAYER come from the environment,
-# and a settings file overrides them.
+# and a settings file overrides them. SPARE_USED lists the spares that a
+# metal-only change put into use ("INSTANCE ROLE"), and a used spare flop
+# is then checked as a chain flop. A kept bad input (CHECK_CASE) changes
+# the design in memory before the checks.
 
 set target_utilization 52.0
 set utilization_margin 1.0
@@ -80,6 +84,20 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
   close $settings_file
 }
 
+set used_flops {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file exists $::env(SPARE_USED)]} {
+    give_up "SPARE_USED names $::env(SPARE_USED), which does not exist"
+  }
+  set used_file [open $::env(SPARE_USED)]
+  foreach line [split [read $used_file] "\n"] {
+    if {[regexp {^\s*(spare_[0-9]+_flop)\s} $line -> name]} {
+      lappend used_flops $name
+    }
+  }
+  close $used_file
+}
+
 set db    [ord::get_db]
 set tech  [$db getTech]
 set block [ord::get_db_block]
@@ -89,6 +107,44 @@ set core  [$block getCoreArea]
 
 proc microns {value} {
   expr {double($value) / $::dbu}
+}
+
+# ----------------------------------------------------------------------
+# Kept bad input
+# ----------------------------------------------------------------------
+
+# stitch_spare SPARE FLOP: the spare flop is put into the chain just ahead
+# of FLOP, taking over its scan data and scan enable nets, and FLOP then
+# shifts from the spare's output.
+if {[info exists ::env(CHECK_CASE)]} {
+  set case_file [open $::env(CHECK_CASE)]
+  set case_lines [split [read $case_file] "\n"]
+  close $case_file
+  foreach line $case_lines {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line action spare_name flop_name
+    set spare [$block findInst $spare_name]
+    set flop  [$block findInst $flop_name]
+    if {$action ne "stitch_spare" || $spare eq "NULL" || $flop eq "NULL"} {
+      give_up "case line not understood, or its cells not found: $line"
+    }
+    foreach pin {SCD SCE Q} {
+      set iterm [$spare findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+      }
+    }
+    [$spare findITerm SCD] connect [[$flop findITerm SCD] getNet]
+    [$spare findITerm SCE] connect [[$flop findITerm SCE] getNet]
+    set link [odb::dbNet_create $block case_scan_link_$spare_name]
+    [$flop findITerm SCD] disconnect
+    [$flop findITerm SCD] connect $link
+    [$spare findITerm Q] connect $link
+    puts "case: $spare_name stitched into the chain ahead of $flop_name"
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -362,6 +418,24 @@ proc inverting {inst} {
   expr {[[$inst getMaster] findMTerm Y] ne "NULL"}
 }
 
+# Input port behind a net through buffers and inverters, and whether the
+# path inverts; repair puts inverter pairs on scan_mode and scan_en.
+proc source_port {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32 && [input_port $net] eq ""} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![pass_through [$driver getInst]]} {
+      break
+    }
+    incr inverted [inverting [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {"" 0}
+    }
+  }
+  list [input_port $net] [expr {$inverted % 2}]
+}
+
 proc clock_tree {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set port [input_port $net]
@@ -393,14 +467,15 @@ proc clock_tree {net} {
 }
 
 # Spare flops (spare_NNN_flop) stay out of the chains, with their scan
-# enable tied low, and are named apart.
+# enable tied low, and are named apart. A spare flop that a metal-only
+# change put into use is checked as every other flop.
 set flops {}
 set plain {}
 set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
-    if {[regexp {^spare_[0-9]+_flop$} [$inst getName]]} {
+    if {[regexp {^spare_[0-9]+_flop$} [$inst getName]] && [$inst getName] ni $used_flops} {
       lappend spare_flops [$inst getName]
       continue
     }
@@ -454,7 +529,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } elseif {[pass_through $inst]} {
       incr inverted [inverting $inst]
       set net [[$inst findITerm A] getNet]
-    } elseif {[$master getName] eq "sg13g2_and2_1" && [[$inst findITerm B] getNet] eq [[$block findBTerm scan_mode] getNet]} {
+    } elseif {[$master getName] eq "sg13g2_and2_1" && [[$inst findITerm B] getNet] ne "NULL"
+              && [source_port [[$inst findITerm B] getNet]] eq {scan_mode 0}} {
       # scan_out is gated by scan_mode, so that it is 0 in functional mode
       set net [[$inst findITerm A] getNet]
     } else {
@@ -512,21 +588,33 @@ foreach inst $flops {
     incr repeated
   }
 }
-set chained_spares 0
+set chained_spares {}
 foreach name $spare_flops {
   if {[dict exists $in_chain $name]} {
-    incr chained_spares
+    lappend chained_spares $name
   }
 }
 set spare_names ""
-if {[llength $spare_flops]} {
-  set spare_names ", [llength $spare_flops] spare flops outside them ([join [lsort $spare_flops] { }])"
+if {[llength $used_flops]} {
+  append spare_names ", used spare flops checked as chain flops: [join [lsort $used_flops] { }]"
+}
+if {[llength $chained_spares]} {
+  append spare_names ", unused in a chain: [join [lsort $chained_spares] { }]"
+}
+set outside {}
+foreach name $spare_flops {
+  if {$name ni $chained_spares} {
+    lappend outside $name
+  }
+}
+if {[llength $outside]} {
+  append spare_names ", [llength $outside] unused spare flops outside them ([join [lsort $outside] { }])"
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
-report [expr {$missing == 0 && $repeated == 0 && $chained_spares == 0 && [llength $lengths] == $chain_count
+report [expr {$missing == 0 && $repeated == 0 && [llength $chained_spares] == 0 && [llength $lengths] == $chain_count
               && $spread <= 1}] \
   "chain balance" "lengths [join $lengths {, }], $missing flops in no chain, $repeated in several,\
-                   $chained_spares spare flops in a chain$spare_names"
+                   [llength $chained_spares] unused spare flops in a chain$spare_names"
 
 set enable_port [$block findBTerm scan_en]
 set off_enable 0
@@ -536,17 +624,7 @@ foreach inst $flops {
     incr off_enable
     continue
   }
-  set net [$iterm getNet]
-  set inverted 0
-  for {set depth 0} {$depth < 32 && [input_port $net] eq ""} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![pass_through [$driver getInst]]} {
-      break
-    }
-    incr inverted [inverting [$driver getInst]]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {[input_port $net] ne "scan_en" || $inverted % 2} {
+  if {[source_port [$iterm getNet]] ne {scan_en 0}} {
     incr off_enable
   }
 }
@@ -560,7 +638,10 @@ foreach name $spare_flops {
 }
 set spare_enable ""
 if {[llength $spare_flops]} {
-  set spare_enable ", $spare_low of [llength $spare_flops] spare flops have it tied low"
+  set spare_enable ", $spare_low of [llength $spare_flops] unused spare flops have it tied low"
+}
+if {[llength $used_flops]} {
+  set spare_enable ", used spare flops included$spare_enable"
 }
 report [expr {$off_enable == 0 && [llength $flops] > 0 && $spare_low == [llength $spare_flops]}] "scan enable" \
   "[expr {[llength $flops] - $off_enable}] of [llength $flops] flops take SCE from scan_en$spare_enable"

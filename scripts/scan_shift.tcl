@@ -4,8 +4,10 @@
 # Scan shift testbench set-up from the chain order
 # ----------------------------------------------------------------------
 
-# Usage: tclsh scripts/scan_shift.tcl ORDER NETLIST FOLDER [CASE]
+# Usage: [SPARE_USED=spares_used.txt] tclsh scripts/scan_shift.tcl ORDER NETLIST FOLDER [CASE]
 # A CASE from tests/cases/ damages a copy of the netlist or of the order.
+# SPARE_USED lists the spares that a metal-only change put into use, one
+# "INSTANCE ROLE" a line; a spare flop named there belongs in a chain.
 
 if {[llength $argv] < 3} {
     puts stderr "usage: scan_shift.tcl ORDER NETLIST FOLDER \[CASE\]"
@@ -86,7 +88,7 @@ if {$case_file ne ""} {
         lassign $line action chain first second
         set members [dict get $chains $chain]
         set first_flop  [lindex $members [expr {$first - 1}]]
-        set second_flop [expr {$second eq "" ? "" : [lindex $members [expr {$second - 1}]]}]
+        set second_flop [expr {[string is integer -strict $second] ? [lindex $members [expr {$second - 1}]] : ""}]
         switch -- $action {
             swap_scan_inputs {
                 # The later span is replaced first, so the earlier one keeps its place.
@@ -110,6 +112,10 @@ if {$case_file ne ""} {
                 dict set chains $chain [lreplace $members [expr {$first - 1}] [expr {$first - 1}]]
                 puts "case: flop $first of chain $chain taken out of the order"
             }
+            insert_flop {
+                dict set chains $chain [linsert $members $first $second]
+                puts "case: $second put into the order of chain $chain after flop $first"
+            }
             default {
                 error "scan_shift.tcl: unknown case action $action"
             }
@@ -129,6 +135,19 @@ if {$netlist_changed} {
 # Every flop of the netlist is in a chain, except the spare flops
 # (spare_NNN_flop), which stay out of the chains until a metal-only change
 # puts one into use. A flop in no chain would never be scanned.
+set used_flops {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    if {![file exists $::env(SPARE_USED)]} {
+        puts "FAIL scan_shift: $::env(SPARE_USED) does not exist"
+        exit 1
+    }
+    foreach line [split [read_file $::env(SPARE_USED)] \n] {
+        if {[regexp {^\s*(spare_[0-9]+_flop)\s} $line -> instance]} {
+            lappend used_flops $instance
+        }
+    }
+}
+
 set chained [dict create]
 dict for {chain members} $chains {
     foreach instance $members {
@@ -137,13 +156,13 @@ dict for {chain members} $chains {
 }
 set spares {}
 set unchained {}
+set misplaced {}
 set flop_count 0
 foreach {match instance} [regexp -all -inline {\msg13g2_sdfrbpq_[0-9]+\s+\\?(\S+)\s*\(} $netlist] {
     incr flop_count
-    if {[regexp {^spare_[0-9]+_flop$} $instance]} {
+    if {[regexp {^spare_[0-9]+_flop$} $instance] && $instance ni $used_flops} {
         if {[dict exists $chained $instance]} {
-            puts "FAIL scan_shift: spare flop $instance is in chain [dict get $chained $instance]"
-            exit 1
+            lappend misplaced "$instance is in chain [dict get $chained $instance]"
         }
         lappend spares $instance
     } elseif {![dict exists $chained $instance]} {
@@ -154,12 +173,18 @@ if {!$flop_count} {
     puts "FAIL scan_shift: no flop found in $netlist_file"
     exit 1
 }
+foreach entry $misplaced {
+    puts "FAIL scan_shift: spare flop $entry and is not listed as used"
+}
 if {[llength $unchained]} {
-    puts "FAIL scan_shift: [llength $unchained] flops are in no chain and are not spares: [join $unchained { }]"
+    puts "FAIL scan_shift: [llength $unchained] flops are in no chain and are not unused spares: [join $unchained { }]"
+}
+if {[llength $misplaced] || [llength $unchained]} {
     exit 1
 }
 set spare_names [expr {[llength $spares] ? ": [join $spares { }]" : ""}]
-puts "scan_shift.tcl: [expr {$flop_count - [llength $spares]}] flops in the chains,\
+set used_names  [expr {[llength $used_flops] ? ", used spare flops among them: [join $used_flops { }]" : ""}]
+puts "scan_shift.tcl: [expr {$flop_count - [llength $spares]}] flops in the chains$used_names,\
       [llength $spares] spare flops outside them$spare_names"
 
 # ----------------------------------------------------------------------

@@ -8,10 +8,12 @@
 # cells asks:
 #   count    every inserted spare is still there with its master, and no
 #            other spare_* cell stands in the layout;
-#   ties     every input of every spare is driven by a tie cell of its own
-#            cluster, no tie drives more than 8 inputs, and no spare
-#            output drives anything;
-#   touch    every spare but the flop is dont_touch;
+#   used     the spares that a metal-only change put into use (SPARE_USED)
+#            drive something and have no open input, and no other spare
+#            drives anything;
+#   ties     every input of every unused spare is driven by a tie cell of
+#            its own cluster, and no tie drives more than 8 inputs;
+#   touch    every unused spare but the flop is dont_touch;
 #   clock    each spare flop hangs on the fclk tree, behind the fclk clock
 #            mux and no clock gate;
 #   reach    every standard-cell register lies within the reach
@@ -81,6 +83,29 @@ close $channel
 if {![dict size $inserted]} {
   puts "FAIL spare_check: $::env(SPARE_INSERTED) lists no spare"
   exit 1
+}
+
+# Spares put into use by a metal-only change, one a line: the instance and
+# then its role, which may run to several words
+set used      [dict create]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+if {$used_file ne ""} {
+  if {![file exists $used_file]} {
+    puts "FAIL spare_check: $used_file does not exist"
+    exit 1
+  }
+  set channel [open $used_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(spare_[0-9]+_\S+)\s+(\S.*?)\s*$} $line -> name role]} {
+      puts "FAIL spare_check: unparsed line in $used_file: $line"
+      exit 1
+    }
+    dict set used $name $role
+  }
+  close $channel
 }
 
 set spares [dict create]
@@ -190,7 +215,7 @@ foreach master [lsort [dict keys $inserted_by_type]] {
 }
 
 # ----------------------------------------------------------------------
-# Ties, open outputs and dont_touch
+# Used spares
 # ----------------------------------------------------------------------
 
 proc net_driver {net} {
@@ -202,11 +227,111 @@ proc net_driver {net} {
   return ""
 }
 
+proc signal_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# What a spare drives: every load of its output, the loads of a tie other
+# than spare inputs, or the net that a diode was joined to.
+proc spare_loads {inst} {
+  set master_name [[$inst getMaster] getName]
+  set loads {}
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[string match sg13g2_antenna* $master_name]} {
+      lappend loads [$net getName]
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      if {![string match sg13g2_tie* $master_name] || ![string match spare_* [[$load getInst] getName]]} {
+        lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+    foreach port [$net getBTerms] {
+      lappend loads "port [$port getName]"
+    }
+  }
+  return $loads
+}
+
+foreach name [dict keys $used] {
+  if {![dict exists $spares $name]} {
+    fail used "$name ([dict get $used $name]) is listed as used but is no spare of the layout"
+    dict unset used $name
+  }
+}
+
+set used_lines {}
+dict for {name entry} $spares {
+  set inst  [lindex $entry 2]
+  set loads [spare_loads $inst]
+  if {![dict exists $used $name]} {
+    if {[llength $loads]} {
+      set more [expr {[llength $loads] > 3 ? " and [expr {[llength $loads] - 3}] more" : ""}]
+      fail used "$name drives [join [lrange $loads 0 2] {, }]$more but is not listed as used"
+    }
+    continue
+  }
+  if {![llength $loads]} {
+    fail used "$name is listed as used ([dict get $used $name]) but drives nothing"
+  }
+  foreach iterm [signal_iterms $inst] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([net_driver $net] eq "" && ![llength [$net getBTerms]])} {
+      fail used "$name/[[$iterm getMTerm] getName] of a used spare is open"
+    }
+  }
+  lappend used_lines [format "  %-20s %-22s %3d loads  %s" \
+                        $name [[$inst getMaster] getName] [llength $loads] [dict get $used $name]]
+}
+
+# ----------------------------------------------------------------------
+# Ties and dont_touch of the unused spares
+# ----------------------------------------------------------------------
+
 set tie_loads {}
 set spare_flops 0
 dict for {name entry} $spares {
   lassign $entry cluster role inst
   set master_name [[$inst getMaster] getName]
+  if {[string match sg13g2_tie* $master_name]} {
+    set net [[lindex [signal_iterms $inst] 0] getNet]
+    if {$net eq "NULL"} {
+      fail ties "$name drives no net"
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    lappend tie_loads $loads
+    if {$loads > $tie_most} {
+      fail ties "$name drives $loads inputs, more than $tie_most"
+    }
+  }
+  if {[dict exists $used $name]} {
+    continue
+  }
   if {$role eq "flop"} {
     incr spare_flops
     if {[$inst isDoNotTouch]} {
@@ -215,34 +340,13 @@ dict for {name entry} $spares {
   } elseif {![$inst isDoNotTouch]} {
     fail touch "$name is not dont_touch"
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
+  if {[string match sg13g2_tie* $master_name]} {
+    continue
+  }
+  foreach iterm [signal_iterms $inst] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm isOutputSignal]} {
-      if {[string match sg13g2_tie* $master_name]} {
-        if {$net eq "NULL"} {
-          fail ties "$name drives no net"
-          continue
-        }
-        set loads 0
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal]} {
-            incr loads
-          }
-        }
-        lappend tie_loads $loads
-        if {$loads > $tie_most} {
-          fail ties "$name drives $loads inputs, more than $tie_most"
-        }
-      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        fail ties "$name/$pin drives [$net getName]"
-      }
-      continue
-    }
-    if {$role eq "flop" && $pin eq "CLK"} {
+    if {[$iterm isOutputSignal] || ($role eq "flop" && $pin eq "CLK")} {
       continue
     }
     if {$net eq "NULL"} {
@@ -438,18 +542,46 @@ puts $report [format "reach, farthest          %.1f um (%s), at most %.0f um" $f
 puts $report [format "reach, mean              %.1f um" [expr {$registers ? $reach_sum / $registers : 0}]]
 puts $report [format "tie loads                at most %d of %d allowed" \
                 [expr {[llength $tie_loads] ? [tcl::mathfunc::max {*}$tie_loads] : 0}] $tie_most]
+if {$used_file ne ""} {
+  puts $report [format "used spares              %d, listed in %s" [dict size $used] $used_file]
+}
 puts $report ""
 puts $report "count by type"
 puts $report [join $type_lines \n]
+if {[llength $used_lines]} {
+  puts $report ""
+  puts $report "used spares"
+  puts $report [join [lsort $used_lines] \n]
+}
 close $report
+
+# With a used list, each line ends in the spare's role, or "unused", and the
+# used spares come first.
+proc list_line {name} {
+  lassign [dict get $::spares $name] cluster role inst
+  lassign [$inst getLocation] x y
+  format "%s %s %.2f %.2f %s %s" $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $cluster
+}
 
 set listing [open $::env(SPARE_LIST) w]
 puts $listing "# Spare cells of the routed layout, written by scripts/spare_check.tcl"
-puts $listing "# instance master x_um y_um orientation cluster"
-foreach name [lsort [dict keys $spares]] {
-  lassign [dict get $spares $name] cluster role inst
-  lassign [$inst getLocation] x y
-  puts $listing [format "%s %s %.2f %.2f %s %s" $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] $cluster]
+if {$used_file ne ""} {
+  puts $listing "# instance master x_um y_um orientation cluster use"
+  puts $listing "# used"
+  foreach name [lsort [dict keys $used]] {
+    puts $listing "[list_line $name] [dict get $used $name]"
+  }
+  puts $listing "# unused"
+  foreach name [lsort [dict keys $spares]] {
+    if {![dict exists $used $name]} {
+      puts $listing "[list_line $name] unused"
+    }
+  }
+} else {
+  puts $listing "# instance master x_um y_um orientation cluster"
+  foreach name [lsort [dict keys $spares]] {
+    puts $listing [list_line $name]
+  }
 }
 close $listing
 
@@ -457,9 +589,10 @@ puts "FIGURE spare_clusters $clusters"
 puts "FIGURE spare_cells [dict size $spares]"
 puts [format "FIGURE spare_area_pct %.2f" $area_pct]
 puts [format "FIGURE spare_reach_max_um %.1f" $farthest]
+puts "FIGURE spare_used [dict size $used]"
 if {$failures} {
   puts "FAIL spare_check: $failures items failed"
   exit 1
 }
-puts [format "PASS spare_check: %d clusters, %.2f%% of the cell area, every register within %.1f um" \
-        $clusters $area_pct $farthest]
+puts [format "PASS spare_check: %d clusters, %.2f%% of the cell area, every register within %.1f um, %d spares used" \
+        $clusters $area_pct $farthest [dict size $used]]
