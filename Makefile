@@ -258,8 +258,11 @@ $(STAMP_DIR)/gds.sha: FORCE
 
 gds: $(RESULTS)/6_final.gds
 
+# The metal-only variant has its own merge rule with its change below.
+ifneq ($(FLOW_VARIANT),metal)
 $(RESULTS)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(ORFS) gds
+endif
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -380,7 +383,8 @@ view-check-case: views
 HANDOFF_FILES := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
                  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
                  $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
-                 $(DESIGN)_hold.rpt $(DESIGN)_hold_cells.txt $(if $(BITPLANE_SPARES),$(DESIGN)_spares.txt)
+                 $(DESIGN)_hold.rpt $(DESIGN)_hold_cells.txt $(if $(BITPLANE_SPARES),$(DESIGN)_spares.txt) \
+                 $(if $(BITPLANE_MASK_LIST),$(DESIGN)_masks.txt)
 
 # The DEF goes with the database because OpenROAD cannot read the router's
 # .odb. The manifest compares the delivered DEF and GDS with the files that
@@ -397,6 +401,7 @@ handoff: views view-check hold-report
 	cp $(CHECK_DIR)/hold_report.txt $(HANDOFF_DIR)/$(DESIGN)_hold.rpt
 	cp $(CHECK_DIR)/hold_cells.txt $(HANDOFF_DIR)/$(DESIGN)_hold_cells.txt
 	$(if $(BITPLANE_SPARES),cp $(CHECK_DIR)/spare_list.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt)
+	$(if $(BITPLANE_MASK_LIST),cp $(BITPLANE_MASK_LIST) $(HANDOFF_DIR)/$(DESIGN)_masks.txt)
 	verdict=$$(grep -m1 -o "^SIGNOFF [A-Z]* $(DESIGN).*" $(SIGNOFF_LOG)) \
 	    || { echo "FAIL handoff: $(SIGNOFF_LOG) holds no verdict line"; exit 1; }; \
 	judged_def=$$(grep -o '"[^"]*/$(notdir $(VIEW_RESULTS))/6_final.def": "[0-9a-f]*"' $(SIGNOFF_REPORT) | cut -d'"' -f4); \
@@ -460,6 +465,9 @@ CHECK_DIR      ?= build/checks
 FINAL_DATABASE ?= $(VIEW_RESULTS)/6_final.odb
 FINAL_NETLIST  ?= $(VIEW_RESULTS)/6_final.v
 SCAN_ORDER     ?= $(VIEW_RESULTS)/scan_chains.txt
+
+# Spares that a metal-only change put into use, one "INSTANCE ROLE" a line
+SPARE_USED     ?=
 KIT_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
@@ -515,9 +523,13 @@ hold-report:
 	    HOLD_LIST=$(CHECK_DIR)/hold_cells.txt $(LAYOUT_RUN) scripts/hold_report.tcl > $(CHECK_DIR)/hold_report.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/hold_report.log; exit $$status
 
+# Named sets of registers that a level adds to the script's own
+PATHS_NAMED ?=
+
 worst-paths:
 	mkdir -p $(CHECK_DIR)
-	PATHS_DATABASE=$(FINAL_DATABASE) CHECK_SPEF="$(CHECK_SPEF)" PATHS_REPORT=$(CHECK_DIR)/worst_paths.txt \
+	PATHS_NAMED_EXTRA="$(PATHS_NAMED) $$PATHS_NAMED_EXTRA" \
+	    PATHS_DATABASE=$(FINAL_DATABASE) CHECK_SPEF="$(CHECK_SPEF)" PATHS_REPORT=$(CHECK_DIR)/worst_paths.txt \
 	    $(LAYOUT_RUN) scripts/worst_paths.tcl > $(CHECK_DIR)/worst_paths.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/worst_paths.log; exit $$status
 
@@ -555,7 +567,7 @@ placed-spef-case:
 	$(call report_case,cts-clock-report,placed_spef_no_capacitance_unit,FAIL placed_spef: no capacitance unit of 1 PF in the estimate)
 
 scan-shift:
-	tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
+	SPARE_USED=$(SPARE_USED) tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
 	$(call simulate_netlist,scan_shift_tb,$(CHECK_DIR)/scan_shift/files.f) > $(CHECK_DIR)/scan_shift.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)|FAIL scan_shift" $(CHECK_DIR)/scan_shift.log; exit $$status
 
@@ -571,19 +583,39 @@ reset-xcheck: $(CHECK_DIR)/reset_xcheck.f
 # scan shift set-up.
 chain-check-case:
 	mkdir -p $(CHECK_DIR)
-	tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/chain_check_unchained_flop \
-	    tests/cases/chain_check_unchained_flop.txt > $(CHECK_DIR)/chain_check_unchained_flop.log 2>&1; \
+	SPARE_USED=$(SPARE_USED) tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) \
+	    $(CHECK_DIR)/chain_check_unchained_flop tests/cases/chain_check_unchained_flop.txt \
+	    > $(CHECK_DIR)/chain_check_unchained_flop.log 2>&1; \
 	    if [ $$? -eq 0 ]; then echo "FAIL chain_check_unchained_flop: the chain check passed"; exit 1; fi
 	grep -q "^FAIL scan_shift: 1 flops are in no chain" $(CHECK_DIR)/chain_check_unchained_flop.log \
 	    || { echo "FAIL chain_check_unchained_flop: the chain check failed without its message"; exit 1; }
 	echo "PASS chain_check_unchained_flop: the chain check failed"
 
+# An unused spare flop put into the order of chain 4 must fail the chain
+# check, whatever the used-spare list holds.
+.PHONY: chain-check-spare-case
+chain-check-spare-case:
+	mkdir -p $(CHECK_DIR)
+	SPARE_USED=$(SPARE_USED) tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) \
+	    $(CHECK_DIR)/chain_check_spare_in_chain tests/cases/chain_check_spare_in_chain.txt \
+	    > $(CHECK_DIR)/chain_check_spare_in_chain.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL chain_check_spare_in_chain: the chain check passed"; exit 1; fi
+	grep -q "^FAIL scan_shift: spare flop spare_090_flop is in chain 4" $(CHECK_DIR)/chain_check_spare_in_chain.log \
+	    || { echo "FAIL chain_check_spare_in_chain: the chain check failed without its message"; exit 1; }
+	echo "PASS chain_check_spare_in_chain: the chain check failed"
+
 # Every bad input must make its check fail with its own message.
-check-cases: $(CHECK_DIR)/reset_xcheck.f exception-report-case clock-report-case hold-report-case worst-paths-case \
-             chain-check-case
+check-cases: exception-report-case clock-report-case hold-report-case worst-paths-case chain-check-case \
+             netlist-cases
+
+# The cases on the final netlist alone, which a layout without placed and
+# tree databases of its own (release 1.4) runs apart
+.PHONY: netlist-cases
+netlist-cases: $(CHECK_DIR)/reset_xcheck.f
 	for case in tests/cases/scan_shift_*.txt; do \
 	    name=$$(basename $$case .txt); \
-	    tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/$$name $$case || exit 1; \
+	    SPARE_USED=$(SPARE_USED) tclsh scripts/scan_shift.tcl $(SCAN_ORDER) $(FINAL_NETLIST) $(CHECK_DIR)/$$name $$case \
+	        || exit 1; \
 	    $(call simulate_netlist,scan_shift_tb,$(CHECK_DIR)/$$name/files.f) > $(CHECK_DIR)/$$name.log 2>&1; \
 	    grep -q "FAIL scan_shift:" $(CHECK_DIR)/$$name.log || { echo "FAIL $$name: scan_shift did not fail"; exit 1; }; \
 	    echo "PASS $$name: scan_shift failed"; \
@@ -628,19 +660,38 @@ include tools/equivalence.mk
 PLACED_DATABASE := $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF      := $(RESULTS)/3_3_place_gp.def
 
+# The floorplan check reads the first global placement, and the final
+# database of a metal-only change, whose ECO changes a chain after placement.
+FLOORPLAN_DATABASE ?= $(PLACED_DATABASE)
+
 floorplan-check:
 	mkdir -p $(CHECK_DIR)
-	CHECK_DESIGN=$(PLACED_DATABASE) CHECK_SETTINGS=flow/config.mk $(LAYOUT_RUN) scripts/check_floorplan.tcl \
-	    > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/floorplan.log; exit $$status
+	CHECK_DESIGN=$(FLOORPLAN_DATABASE) CHECK_SETTINGS=flow/config.mk SPARE_USED=$(SPARE_USED) \
+	    $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/floorplan.log; exit $$status
 
 # The kept bad settings must make the check fail.
 floorplan-check-case:
 	mkdir -p $(CHECK_DIR)
-	CHECK_DESIGN=$(PLACED_DATABASE) CHECK_SETTINGS=tests/cases/check_floorplan_topmetal2.mk $(LAYOUT_RUN) \
-	    scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_case.log 2>&1; \
+	CHECK_DESIGN=$(FLOORPLAN_DATABASE) CHECK_SETTINGS=tests/cases/check_floorplan_topmetal2.mk SPARE_USED=$(SPARE_USED) \
+	    $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_case.log 2>&1; \
 	    if [ $$? -eq 0 ]; then echo "FAIL check_floorplan_topmetal2: the check passed"; exit 1; fi
 	grep -q "^FAIL setting MAX_ROUTING_LAYER" $(CHECK_DIR)/floorplan_case.log
 	echo "PASS check_floorplan_topmetal2: the check failed"
+
+# An unused spare flop stitched into chain 4 in memory must fail the chain
+# balance and scan enable items. Layouts with spare cells only.
+.PHONY: floorplan-check-spare-case
+floorplan-check-spare-case:
+	mkdir -p $(CHECK_DIR)
+	CHECK_DESIGN=$(FLOORPLAN_DATABASE) CHECK_SETTINGS=flow/config.mk SPARE_USED=$(SPARE_USED) \
+	    CHECK_CASE=tests/cases/check_floorplan_spare_in_chain.txt $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(CHECK_DIR)/floorplan_spare_case.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL check_floorplan_spare_in_chain: the check passed"; exit 1; fi
+	grep -q "^FAIL chain balance: .*unused in a chain: spare_090_flop" $(CHECK_DIR)/floorplan_spare_case.log \
+	    && grep -q "^FAIL scan enable: " $(CHECK_DIR)/floorplan_spare_case.log \
+	    || { echo "FAIL check_floorplan_spare_in_chain: the spare items did not fail"; exit 1; }
+	echo "PASS check_floorplan_spare_in_chain: the check failed"
 
 # ----------------------------------------------------------------------
 # Tile width
@@ -715,8 +766,10 @@ ci-function:
 # The bench adds the scheduler order check and the run from a random start,
 # which sign-off's bench leaves out. It runs beside the function sign-off,
 # whose mutants take about 18 minutes, instead of after it (8 minutes more).
+# Release 1.4's patched bench follows it there on the patched RTL.
 ci-bench:
 	$(MAKE) bench
+	$(MAKE) metal-bench
 
 # What every landing runs. Release 1.1's bench added eight minutes to CI
 # (1,609 s in all), so it runs in make signoff only.
@@ -739,12 +792,13 @@ drc-extra: finish
 # first, one after another and each at the thread count of its release
 # (NUM_CORES), so that every layout repeats exactly. Release 1.0 and its
 # ECO, release 1.1, form a chain, the grade starts from synthesis, and
-# release 1.3 from the grade's floorplan. Then the four levels' checks and
+# release 1.3 from the grade's floorplan, and release 1.4 from release
+# 1.3's routed database. Then the five levels' checks and
 # sign-off runs go side by side, each run on SIGNOFF_CORES threads, with
 # LAYOUTS_BUILT set so that no level goes back to a layout or a stamp that
 # another level reads. A level whose sign-off fails still writes its
 # hand-off set and lets the others run, and the target fails at its end.
-SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff spare-signoff
+SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff spare-signoff metal-signoff
 
 .PHONY: signoff-layouts base-signoff
 
@@ -756,9 +810,10 @@ signoff-layouts:
 	cp build/views-eco/$(DESIGN).lef $(RELEASE_1_1_LEF)
 	$(MAKE) --no-print-directory grade-pins grade-layout
 	$(MAKE) --no-print-directory spare-layout
+	$(MAKE) --no-print-directory metal-synth metal-layout
 
 signoff: signoff-layouts
-	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse LAYOUTS_BUILT=1 SIGNOFF_CORES=4 $(SIGNOFF_LEVELS)
+	$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse LAYOUTS_BUILT=1 SIGNOFF_CORES=3 $(SIGNOFF_LEVELS)
 
 # The steps of one level run one after another (-j 1), since the views
 # are written again before the checks and the hand-off set read them.
@@ -999,9 +1054,10 @@ spare-checks: spare-layout
 # area, the count by type against the list written at insertion, the loads
 # of each tie, and no spare in a halo or channel mouth. It also writes the
 # spare list of the hand-off set.
-SPARE_CHECKED ?= 6_final.odb
-SPARE_CHECK    = SPARE_DATABASE=$(SPARE_RESULTS)/$(SPARE_CHECKED) SPARE_INSERTED=$(SPARE_RESULTS)/spares.txt \
-                 $(LAYOUT_RUN) scripts/spare_check.tcl
+SPARE_CHECKED     ?= 6_final.odb
+SPARE_CHECKED_DIR ?= $(SPARE_RESULTS)
+SPARE_CHECK        = SPARE_DATABASE=$(SPARE_CHECKED_DIR)/$(SPARE_CHECKED) SPARE_INSERTED=$(SPARE_RESULTS)/spares.txt \
+                     SPARE_USED=$(SPARE_USED) $(LAYOUT_RUN) scripts/spare_check.tcl
 
 spare-check:
 	mkdir -p $(CHECK_DIR)
@@ -1019,6 +1075,20 @@ spare-check-case:
 	grep -q "^FAIL reach" $(CHECK_DIR)/spare_check_north_band.log \
 	    || { echo "FAIL spare_check_north_band: the check failed without its reach message"; exit 1; }
 	echo "PASS spare_check_north_band: the check failed"
+
+# A used-spare list naming two spares that the layout leaves tied must fail
+# the used item.
+.PHONY: spare-check-used-case
+spare-check-used-case: override SPARE_USED = tests/cases/spare_check_tied_used.txt
+spare-check-used-case:
+	mkdir -p $(CHECK_DIR)/spare_check_tied_used
+	SPARE_REPORT=$(CHECK_DIR)/spare_check_tied_used/spare_check.txt \
+	    SPARE_LIST=$(CHECK_DIR)/spare_check_tied_used/spare_list.txt \
+	    $(SPARE_CHECK) > $(CHECK_DIR)/spare_check_tied_used.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL spare_check_tied_used: the check passed"; exit 1; fi
+	grep -q "^FAIL used: spare_090_flop is listed as used" $(CHECK_DIR)/spare_check_tied_used.log \
+	    || { echo "FAIL spare_check_tied_used: the check failed without its used message"; exit 1; }
+	echo "PASS spare_check_tied_used: the check failed"
 
 # CI inserts the spares on the grade's placed design and runs the spare
 # check and its case after detailed placement.
@@ -1050,7 +1120,8 @@ spare-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins spare-layout)
 	status=$$(cat build/signoff-spare-run.log.status); \
 	    $(SPARE_MAKE) spare-check handoff || status=1; \
 	    $(SPARE_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case \
-	        worst-paths-named-case placed-spef-case spare-check-case chain-check-case || status=1; \
+	        worst-paths-named-case placed-spef-case spare-check-case spare-check-used-case chain-check-case \
+	        chain-check-spare-case floorplan-check-spare-case || status=1; \
 	    exit $$status
 
 # Release 1.3's picture in doc/, with the spare clusters marked
@@ -1064,3 +1135,188 @@ spare-drc-extra: spare-layout
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SPARE_CONFIG) > $(DRC_EXTRA_DIR)-spare/$(DESIGN)_135_spare.toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-spare/$(DESIGN)_135_spare.toml
 	signoff run $(DRC_EXTRA_DIR)-spare/$(DESIGN)_135_spare.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-spare/out
+
+# ----------------------------------------------------------------------
+# Release 1.4: single-pass mode as a metal-only change on release 1.3
+# ----------------------------------------------------------------------
+
+# The grade's source (release 1.1's patched copy) with the single-pass patch
+# of the RTL and the patch of the model and testbench on top
+METAL_NAME          := $(DESIGN)_135-metal
+METAL_CONFIG        := signoff/$(DESIGN)_135_metal.toml
+METAL_DIR           := build/metal
+METAL_SOURCE        := $(METAL_DIR)/source
+METAL_PATCHES       := eco/single_pass.patch eco/single_pass_bench.patch
+METAL_RTL_FILES      = $(addprefix $(METAL_SOURCE)/,$(DESIGN_RTL_FILES))
+METAL_SYNTH_DIR     := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: metal-source metal-bench metal-synth metal-function-signoff
+
+metal-source: $(METAL_SOURCE)/patched
+
+$(METAL_DIR)/source.sha: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(ECO_PATCH) $(METAL_PATCHES),)
+
+$(METAL_SOURCE)/patched: $(METAL_DIR)/source.sha
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)/scripts
+	cp -r rtl tb $(METAL_SOURCE)/
+	cp scripts/run_bench.sh $(METAL_SOURCE)/scripts/
+	for patch in $(ECO_PATCH) $(METAL_PATCHES); do \
+	    patch -d $(METAL_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch >> $(METAL_DIR)/patch.log \
+	        || { cat $(METAL_DIR)/patch.log; exit 1; }; \
+	done
+	cat $(METAL_DIR)/patch.log
+	touch $@
+
+# The patched bench builds and runs inside the patched copy.
+metal-bench: metal-source
+	$(METAL_SOURCE)/scripts/run_bench.sh
+
+# The patched RTL with the grade's settings; equivalence compares the
+# metal-only change with this netlist.
+metal-synth: metal-source
+	$(GRADE_MAKE) SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)" synth
+
+metal-function-signoff: metal-source
+	signoff run $(METAL_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-metal-function
+
+# The metal-only change runs on release 1.3's routed database in a flow
+# variant of its own, and writes the filled database of that variant. The
+# flow's final report and GDS merge then run on it as on the other layouts.
+METAL_RESULTS := $(abspath build/flow-$(GRADE_NAME))/results/ihp-sg13g2/$(DESIGN)/metal
+METAL_SCRIPT  := flow/eco_single_pass.tcl
+METAL_MAKE     = $(MAKE) --no-print-directory -j 1 $(METAL_SETTINGS)
+
+.PHONY: metal-layout metal-eco
+
+$(STAMP_DIR)/metal-eco.sha: FORCE
+	$(call content_stamp,$@,$(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/scan_chains.txt $(METAL_SCRIPT) \
+	    flow/config.mk $(FLOW_SDC) $(CONSTRAINTS),$(LAYOUT_VERSION) $(NUM_CORES))
+
+$(METAL_RESULTS)/6_final.def: $(STAMP_DIR)/metal-eco.sha
+	rm -rf $(METAL_RESULTS)
+	mkdir -p $(METAL_RESULTS)
+	$(ORFS) RUN_SCRIPT=$(abspath $(METAL_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_single_pass run
+	cp $(SPARE_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
+	$(ORFS) do-6_report
+
+$(STAMP_DIR)/metal-gds.sha: FORCE
+	$(call content_stamp,$@,$(METAL_RESULTS)/6_final.def,)
+
+$(METAL_RESULTS)/6_final.gds: $(STAMP_DIR)/metal-gds.sha
+	$(ORFS) do-gds
+
+metal-eco:
+	$(MAKE) --no-print-directory $(METAL_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(METAL_RESULTS)/6_final.gds
+
+# Release 1.3 is finished first, since the change starts from it.
+metal-layout: $(if $(LAYOUTS_BUILT),,spare-layout)
+	$(METAL_MAKE) metal-eco
+
+# ----------------------------------------------------------------------
+# Release 1.4 own checks
+# ----------------------------------------------------------------------
+
+METAL_USED := $(METAL_RESULTS)/spares_used.txt
+PYTHON_EXE ?= python3
+
+# Masks that release 1.4 changes against release 1.3, layer by layer. A
+# change outside Metal1 to Metal5 and Via1 to Via4 fails.
+MASK_BEFORE ?= $(SPARE_RESULTS)/6_final.gds
+MASK_AFTER  ?= $(METAL_RESULTS)/6_final.gds
+
+.PHONY: mask-list mask-list-case metal-own-checks
+
+mask-list:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/mask_list.py $(MASK_BEFORE) $(MASK_AFTER) $(CHECK_DIR)/mask_list.txt \
+	    > $(CHECK_DIR)/mask_list.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_DIR)/mask_list.log; exit $$status
+
+# A box on Activ and a moved cell must fail on Activ; a box on Metal2 must
+# pass and name Metal2.
+mask-list-case:
+	mkdir -p $(CHECK_DIR)
+	for name in mask_list_activ_box mask_list_moved_cell; do \
+	    $(PYTHON_EXE) scripts/mask_list.py $(MASK_BEFORE) $(MASK_AFTER) $(CHECK_DIR)/$$name.txt tests/cases/$$name.txt \
+	        > $(CHECK_DIR)/$$name.log 2>&1 && { echo "FAIL $$name: the mask list passed"; exit 1; }; \
+	    grep -q "^FAIL mask_list: Activ.drawing (1/0) differs" $(CHECK_DIR)/$$name.log \
+	        || { echo "FAIL $$name: the mask list failed without naming Activ"; exit 1; }; \
+	    echo "PASS $$name: the mask list failed on Activ"; \
+	done
+	$(PYTHON_EXE) scripts/mask_list.py $(MASK_BEFORE) $(MASK_AFTER) $(CHECK_DIR)/mask_list_metal2_box.txt \
+	    tests/cases/mask_list_metal2_box.txt > $(CHECK_DIR)/mask_list_metal2_box.log 2>&1 \
+	    || { echo "FAIL mask_list_metal2_box: the mask list failed"; exit 1; }
+	grep -q "^PASS mask_list: .*Metal2.drawing" $(CHECK_DIR)/mask_list_metal2_box.log \
+	    || { echo "FAIL mask_list_metal2_box: Metal2 is not named as changed"; exit 1; }
+	echo "PASS mask_list_metal2_box: the mask list passed and named Metal2"
+
+# The spare check with the used list, the floorplan check on the final
+# database, the chain check and scan shift simulation with the stitched
+# flop, the mask list against release 1.3, and their bad inputs
+METAL_OWN_CHECKS := spare-check spare-check-case spare-check-used-case floorplan-check floorplan-check-case \
+                    floorplan-check-spare-case scan-shift chain-check-case chain-check-spare-case mask-list mask-list-case
+
+metal-own-checks:
+	$(METAL_MAKE) -k $(METAL_OWN_CHECKS)
+
+# ----------------------------------------------------------------------
+# Release 1.4 views, checks, sign-off and hand-off
+# ----------------------------------------------------------------------
+
+# The worst paths add the new logic's registers as named sets: the
+# SINGLE_PASS register, the sequencer's pass decision from entry_end and
+# SEQUENCE_ENABLE through its hold input.
+METAL_PATHS    := {single_pass register} -from spare_*_flop {single_pass next state} -to spare_*_flop \
+                  {pass decision from entry_end} -from u_sequencer.entry_end* \
+                  {SEQUENCE_ENABLE hold input} -to u_register_file.sequence_enable*
+METAL_SETTINGS  = $(GRADE_SETTINGS) FLOW_VARIANT=metal BITPLANE_SPARES=1 VIEW_LAYOUT=$(if $(LAYOUTS_BUILT),,metal-eco) \
+                  VIEW_DIR=build/views-metal CHECK_DIR=build/checks-metal VIEW_CHECK_DIR=build/view-check-metal \
+                  EXCEPTION_DIR=build/exceptions-metal HANDOFF_DIR=build/handoff-metal \
+                  SIGNOFF_CONFIG=$(METAL_CONFIG) SIGNOFF_REPORT=build/signoff/$(METAL_NAME)/report.json \
+                  SIGNOFF_LOG=build/signoff-metal-run.log SPARE_CHECKED_DIR=$(METAL_RESULTS) SPARE_USED=$(METAL_USED) \
+                  FLOORPLAN_DATABASE=$(METAL_RESULTS)/6_final.odb BITPLANE_MASK_LIST=build/checks-metal/mask_list.txt \
+                  PATHS_NAMED='$(METAL_PATHS)'
+
+.PHONY: metal-views metal-checks metal-handoff metal-signoff metal-drc-extra
+
+metal-views: metal-layout
+	$(METAL_MAKE) views
+
+metal-checks: metal-layout
+	$(METAL_MAKE) -k checks $(METAL_OWN_CHECKS)
+
+metal-handoff: metal-layout
+	$(METAL_MAKE) spare-check mask-list handoff
+
+# The patched synthesis, the change on release 1.3's layout, its views,
+# its own sign-off and hand-off set with the spare list and the mask list,
+# then the project's checks on its layout, every one run even where another
+# fails. The tree is release 1.3's, so its report after the tree stands.
+metal-signoff: $(if $(LAYOUTS_BUILT),,metal-synth metal-layout)
+	$(METAL_MAKE) views
+	{ signoff run $(METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-metal-run.log.status; } 2>&1 \
+	    | tee build/signoff-metal-run.log
+	status=$$(cat build/signoff-metal-run.log.status); \
+	    $(METAL_MAKE) spare-check mask-list handoff || status=1; \
+	    $(METAL_MAKE) -k checks netlist-cases exception-report-case hold-report-case $(METAL_OWN_CHECKS) \
+	        clock-report-capture-case worst-paths-named-case \
+	        || status=1; \
+	    exit $$status
+
+metal-drc-extra: metal-layout
+	mkdir -p $(DRC_EXTRA_DIR)-metal
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(METAL_CONFIG) > $(DRC_EXTRA_DIR)-metal/$(DESIGN)_135_metal.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-metal/$(DESIGN)_135_metal.toml
+	signoff run $(DRC_EXTRA_DIR)-metal/$(DESIGN)_135_metal.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-metal/out
+
+.PHONY: metal-picture
+
+# Release 1.4's picture in doc/, with the spare clusters, the used spares
+# and the nets routed again marked
+metal-picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout_135_metal.png) \
+	    LAYOUT_WIDTH=760 LAYOUT_MARK=spare_ LAYOUT_USED=$(METAL_USED) LAYOUT_NETS=$(METAL_RESULTS)/nets_rerouted.txt \
+	    openroad -no_init -threads 4 -exit scripts/layout_picture.tcl > build/picture-metal.log 2>&1

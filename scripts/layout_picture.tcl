@@ -46,6 +46,64 @@ if {[info exists ::env(LAYOUT_MARK)] && $::env(LAYOUT_MARK) ne ""} {
     set marked TopMetal2
 }
 
+# Spares put into use (LAYOUT_USED, a list of instances) and the nets
+# routed again (LAYOUT_NETS) are drawn on TopVia2, which holds nothing
+# either: a larger square around each used cell and a broad trace along
+# each routed segment.
+proc read_names {path} {
+    set channel [open $path]
+    set names {}
+    foreach line [split [read $channel] \n] {
+        if {$line ne "" && ![string match #* $line]} {
+            lappend names [lindex $line 0]
+        }
+    }
+    close $channel
+    return $names
+}
+
+if {[info exists ::env(LAYOUT_USED)] && $::env(LAYOUT_USED) ne ""} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer TopVia2]
+    set dbu   [$block getDbUnitsPerMicron]
+    set half  [expr {14 * $dbu}]
+    foreach name [read_names $::env(LAYOUT_USED)] {
+        set box [[$block findInst $name] getBBox]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $half}] [expr {[$box yMin] - $half}] \
+            [expr {[$box xMax] + $half}] [expr {[$box yMax] + $half}]
+    }
+    set half    [expr {5 * $dbu}]
+    set decoder [odb::new_dbWireDecoder]
+    set traced  0
+    foreach name [read_names $::env(LAYOUT_NETS)] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        set last {}
+        for {set code [$decoder next]} {$code != $odb::dbWireDecoder_END_DECODE} {set code [$decoder next]} {
+            if {$code == $odb::dbWireDecoder_PATH || $code == $odb::dbWireDecoder_JUNCTION
+                || $code == $odb::dbWireDecoder_SHORT} {
+                set last {}
+            }
+            if {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $last]} {
+                    lassign $last x0 y0
+                    lassign $point x1 y1
+                    odb::dbObstruction_create $block $layer [expr {min($x0, $x1) - $half}] \
+                        [expr {min($y0, $y1) - $half}] [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]
+                    incr traced
+                }
+                set last $point
+            }
+        }
+    }
+    puts "layout_picture: [llength [read_names $::env(LAYOUT_USED)]] used spares, $traced routed segments traced"
+    lappend marked TopVia2
+}
+
 # Macros, signal wiring and the TopMetal1 straps, without rails and vias,
 # so the floorplan and the bank hub read at a small size
 set hidden {}
