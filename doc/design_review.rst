@@ -414,3 +414,79 @@ to a later release, and the checks of that change run with it.
        thread count of its release, and only the checks and sign-off runs
        go side by side.
      - DEF hashes of releases 1.0 to 1.2 in the release run, run 018
+
+4 Release 1.4: Single-Pass Mode
+===============================
+
+The findings below were worked on the plan of release 1.4, which adds
+CONTROL.SINGLE_PASS to release 1.3 as a metal-only change on its spare cells
+(interface specification, section 7.8). M1 to M4 are faults. The clear term,
+the resets, the frozen keys and the timing of the new paths were worked
+through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The sequencer decided at the last row of the END entry from the
+       register's output. A CONTROL write of SEQUENCE_ENABLE = 1 performed
+       one cycle earlier won over the clear, so the sequencer went on into a
+       whole further pass without passing through idle while CONTROL read
+       SEQUENCE_ENABLE = 0. A write in the decision cycle itself was not
+       undone and restarted the sequencer after one idle cycle.
+     - serious
+     - The sequencer takes its enable from sequence_run = SEQUENCE_ENABLE &
+       ~(single_pass & entry_end & row_valid), the net that is also the
+       register's hold input. A write performed before the last row's
+       hand-over is undone, and one in that cycle or later starts a new pass
+       from idle (interface specification, sections 7.3 and 7.8). The loop
+       from entry_end to the pass start is timed in one fclk cycle.
+     - ``bench test=sequencer``, cases single_pass_handover and
+       single_pass_trial (the write performed in each cycle from three
+       before to three after the hand-over), on RTL and in sign-off's
+       gate-level runs of release 1.4
+   * - M2
+     - With SINGLE_PASS = 1 the hardware clears SEQUENCE_ENABLE in a register
+       whose other bits the host writes. A read-modify-write of CONTROL (0x7
+       read during the pass, 0x6 written after it to stop video) started a
+       pass that nobody asked for, a second exposure of a layer.
+     - serious
+     - With SINGLE_PASS = 1 bit 1 is a start command. A write not meant to
+       start a pass carries SEQUENCE_ENABLE = 0, and CONTROL is not read,
+       modified and written back (interface specification, sections 7.8 and
+       8.3).
+     - ``bench test=sequencer``, case single_pass_video_toggle
+       (VIDEO_ENABLE toggled across a pass end with SEQUENCE_ENABLE = 0, no
+       new pass, and with 1, exactly one new pass)
+   * - M3
+     - Five chains hold 1,161 flops and chain 4 holds 1,160, and the
+       floorplan check allows a spread of one. A spare flop stitched into
+       the chain of whichever neighbours lie nearest makes a chain of 1,162
+       unless it is chain 4, and no lockup latch can be added in metal.
+     - serious
+     - The single_pass flop goes into chain 4 between two fclk flops, chosen
+       from release 1.3's chain order by the mapping study. If chain 4
+       passes nowhere near the CONTROL nets, the flop stands at the cluster
+       nearest chain 4 and the study gives the distances.
+     - floorplan check chain balance and scan shift simulation through six
+       chains on release 1.4
+   * - M4
+     - The plan's estimate of about ten gates did not fit the spares, which
+       offer only two- and three-input gates. sequence_run takes about four
+       cells and the flop's D three, and release 1.1's read-back of one
+       status bit took eight with any cell allowed, so the change is one flop
+       and about 16 to 18 gates. A net that already drives 8 loads also needs
+       a spare buffer with one of its old loads moved behind it, which the
+       plan did not name.
+     - minor
+     - The mapping study counts cells and present loads per term and names
+       the clusters. Fanout joins slew and antennas as a reason for a spare
+       buffer.
+     - mapping study in the specification's metal-only section, sign-off's
+       electrical and frozen checks of release 1.4

@@ -358,9 +358,11 @@ pass at entry SEQUENCE_START and takes the entries in address order up to and
 including the next entry with END = 1 (address 511 is followed by 0). At the
 start of each pass it reads from the newest complete frame if there is one,
 and otherwise from the buffer it used before (buffer 0 after rst_core_n).
-When a pass ends, the next pass starts at once if SEQUENCE_ENABLE is still 1;
-otherwise the sequencer stops after the block resets of the last entry and is
-idle again.
+Whether a pass is followed by another is decided in the hand-over cycle of
+the last row of its END entry (section 7.3). The next pass starts at once if
+SEQUENCE_ENABLE is 1 and SINGLE_PASS is 0 in that cycle. Otherwise the
+sequencer stops after the block resets of the last entry and is idle again,
+and a later write of SEQUENCE_ENABLE = 1 starts a new pass from idle.
 
 7.3 Loading
 -----------
@@ -374,6 +376,11 @@ previous entry of the same pass or of the previous pass. When the sequencer
 starts from idle, its first row is sent once 16 rows are staged, which covers
 the longest read latency of section 5.4 at the load rate. Apart from these
 rules, rows follow one another without gaps while staged data is available.
+
+The sequencer hands each row to the memory port in one fclk cycle, the row's
+hand-over, in the order above. Its read request is offered on
+mem_rd_req_valid from the next cycle if mem_rd_req_valid was 0 or
+mem_rd_req_ready was 1 in the hand-over cycle, and later otherwise.
 
 7.4 Load bus
 ------------
@@ -431,6 +438,55 @@ the first row after a start from idle waits for 16 rows to be staged. At full
 rate, with read data returned within the latency of section 5.4 and without
 gaps, staging stays ahead of the load bus and the bit stays 0.
 
+7.8 Single-pass mode
+--------------------
+
+This mode is new in release 1.4. With CONTROL.SINGLE_PASS = 1 every start
+runs exactly one pass, so a resin printer exposes each layer once and a 3D
+scanner shows its pattern set once per capture, without the host having to
+time a write against the load.
+
+While SINGLE_PASS is 1 and the sequencer hands over the rows of an entry with
+END = 1, from the time it has read that entry from the table up to and
+including the hand-over of its last row (row 767, section 7.3),
+SEQUENCE_ENABLE is cleared at the end of every fclk cycle. The pass therefore
+ends at that entry. The sequencer stops after the entry's block resets, as it
+does when the host clears SEQUENCE_ENABLE, and SEQUENCE_STATUS[16] falls when
+it is idle. From the second of those cycles on, CONTROL reads
+SEQUENCE_ENABLE = 0. In the entries before the END entry the bit keeps the
+value that the host wrote.
+
+The host starts each pass by writing CONTROL with SEQUENCE_ENABLE = 1. A
+register write is performed in one fclk cycle (section 8.1), and the outcome
+of a write of SEQUENCE_ENABLE = 1 with SINGLE_PASS = 1 that meets the clear is
+fixed by that cycle, as the table below gives.
+
+=============================================  ==========================================
+Write performed                                Outcome
+=============================================  ==========================================
+before the hand-over of the END entry's last   Undone. The pass ends and the sequencer
+row                                            stays idle. CONTROL reads SEQUENCE_ENABLE
+                                               = 0.
+in the cycle of that hand-over or later        The pass ends, and the write starts a new
+                                               pass from idle once the entry's block
+                                               resets are done. As after every start from
+                                               idle, all 16 blocks of the first entry are
+                                               loaded before the first block reset.
+=============================================  ==========================================
+
+With SINGLE_PASS = 1, bit 1 of CONTROL is therefore a start command. A CONTROL
+write that is not meant to start a pass, such as one that only changes
+VIDEO_ENABLE, must carry SEQUENCE_ENABLE = 0. The host must not read CONTROL,
+modify it and write it back: a value read during a pass can carry
+SEQUENCE_ENABLE = 1, and writing it back after the pass starts another one,
+which exposes a layer twice.
+
+A sequence with no END entry never ends a pass. rst_core_n clears SINGLE_PASS
+with the other configuration bits (section 2.2). A reset in mid-pass stops the
+sequencer, and the first access after it reads CONTROL = 0x0, so passes
+follow one another again once the host sets SEQUENCE_ENABLE without
+SINGLE_PASS. With SINGLE_PASS = 0 the block behaves exactly as release 1.3.
+
 8 Register port
 ===============
 
@@ -445,6 +501,10 @@ reg_rdata. The host then lowers reg_req, and the block lowers reg_ack. A new
 request may start once reg_ack is 0. An access takes about 10 rclk cycles
 when the table it needs is free.
 
+A write to a register (addresses 0x000 to 0x007) is performed in one fclk
+cycle, the one that ends at the fourth fclk rising edge after the second rclk
+rising edge at which reg_req is 1. The new value holds from the next cycle.
+
 8.2 Register map
 ----------------
 
@@ -454,7 +514,8 @@ Addresses are word addresses. Addresses not listed read 0 and ignore writes.
 Address        Name              Access  Reset       Contents
 =============  ================  ======  ==========  =============================================
 0x000          ID                RO      0x42504601  block identifier
-0x001          CONTROL           RW      0x0         [0] VIDEO_ENABLE, [1] SEQUENCE_ENABLE
+0x001          CONTROL           RW      0x0         [0] VIDEO_ENABLE, [1] SEQUENCE_ENABLE,
+                                                     [2] SINGLE_PASS (release 1.4)
 0x002          PLANES            RW      0x777       [2:0] red, [6:4] green, [10:8] blue: N_c - 1
 0x003          FRAME_BASE        RW      0x0         [3:0] BASE, frame memory address bits 23:20
 0x004          SEQUENCE_START    RW      0x0         [8:0] first entry of a pass
@@ -497,6 +558,22 @@ Load request for a row not yet staged  Not made: the sequencer waits until the r
                                        staged, and the row goes out late. Each fclk
                                        cycle of the wait sets STATUS.LOAD_LATE (section
                                        7.7).
+CONTROL write of SEQUENCE_ENABLE = 1   Performed before the hand-over of the last row of
+with SINGLE_PASS = 1 while the END     that entry, it is undone and the sequencer stops.
+entry of a pass is loaded              Performed in that cycle or later, it starts a new
+                                       pass from idle after the entry's block resets
+                                       (section 7.8).
+CONTROL write of SEQUENCE_ENABLE = 1   The bit stays 1 until the END entry is reached,
+with SINGLE_PASS = 1 in an entry       and the pass ends there.
+before the END entry
+CONTROL write with SEQUENCE_ENABLE =   No new pass. With SEQUENCE_ENABLE = 1 the write
+0 and SINGLE_PASS = 1 after a single   starts one, so a write that only changes
+pass has ended                         VIDEO_ENABLE must carry SEQUENCE_ENABLE = 0.
+CONTROL write of SINGLE_PASS = 0 and   The pass continues into the next one if both
+SEQUENCE_ENABLE = 1 in the END entry   values hold in the hand-over cycle of the
+                                       entry's last row, as in release 1.3.
+rst_core_n during a single pass        The sequencer stops (section 2.2) and SINGLE_PASS
+                                       reads 0 from the first access after the reset.
 Four kinds of bank access in one       Priority: load read, corner-turn write,
 cycle (internal)                       corner-turn read, staging write. Not visible at the
                                        ports except through the rates in sections 5 and 7.
