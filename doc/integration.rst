@@ -840,13 +840,106 @@ build/handoff-spare/, with the files of section 2, the spare list
 (bitplane_formatter_spares.txt) and a manifest that names the sign-off
 run, its verdict and the commit it was built from.
 
-15 Sources
+15 Release 1.4: Single-Pass Mode
+================================
+
+15.1 What the Chip Sees
+-----------------------
+
+Release 1.4 is release 1.3 with CONTROL[2] SINGLE_PASS added in Metal1 to
+Metal5 and their vias (specification, section 17). Every cell, fill and tap
+stands where release 1.3 placed it, and sign-off holds base layers, ports,
+pins, pin order, outline and the clock tree frozen against the release 1.3
+DEF, with TopMetal1 and TopMetal2 unchanged. Nothing changes at the pins, so
+release 1.4 replaces release 1.3, 1.2 or 1.1 in the chip without a change
+there. The budgets of section 13.1 and the memory controller's rule of 256
+fclk cycles (1.90 us) are unchanged. The hand-off set lists the changed
+masks (bitplane_formatter_masks.txt): Metal1 to Metal5 and Via1 to Via4.
+
+The host gains one bit. With SINGLE_PASS = 1 every write of
+SEQUENCE_ENABLE = 1 starts one pass, which ends at the next entry with
+END = 1, and SEQUENCE_ENABLE reads 0 once the pass has ended. Bit 1 of
+CONTROL is then a start command: a write that is not meant to start a pass
+(one that only changes VIDEO_ENABLE, say) must carry SEQUENCE_ENABLE = 0,
+and CONTROL must not be read, modified and written back, since a value read
+during a pass written back after it starts a second pass. The outcome of a
+start written while a pass ends is given in the interface specification,
+section 7.8. With SINGLE_PASS = 0, its reset value, the block behaves as
+release 1.3.
+
+Power and drop, from the sign-off of each release on the testbench's
+workload at the typical corner:
+
+==================================  =============  =============
+Figure                              Release 1.3    Release 1.4
+==================================  =============  =============
+Power (mW)                          47.4           47.4
+Clock power (mW)                    9.8            9.8
+Static IR drop, VDD (% of supply)   0.122          0.122
+Static IR drop, VSS (% of supply)   0.073          0.073
+==================================  =============  =============
+
+15.2 Clock Insertion and Port Registers
+---------------------------------------
+
+The trees are release 1.3's, and the spare flop put into use was already an
+fclk sink. Every figure of section 14.2 holds for release 1.4 within
+0.001 ns, from the clock report of the layout (run 019): the lclk mean at
+slow reads 1.626 ns and the tclk mean at slow 1.821 ns, 0.001 ns above
+release 1.3's, from the wires routed again nearby. The insertion, the port
+register windows at every corner and the lclk lead are listed below.
+
+=====================  ======  ===================  ===================
+Figure                 Corner  Release 1.3 (ns)     Release 1.4 (ns)
+=====================  ======  ===================  ===================
+fclk insertion (max)   slow    1.951                1.951
+tclk insertion (max)   slow    1.932                1.932
+memory port registers  slow    1.763 to 1.870       1.763 to 1.870
+memory port registers  typ     1.122 to 1.194       1.122 to 1.194
+memory port registers  fast    0.764 to 0.815       0.764 to 0.815
+load bus registers     slow    1.579 to 1.664       1.579 to 1.664
+load bus registers     typ     1.023 to 1.074       1.023 to 1.074
+load bus registers     fast    0.708 to 0.741       0.708 to 0.741
+pixel input registers  slow    1.033 to 1.043       1.033 to 1.043
+pixel input registers  typ     0.658 to 0.667       0.658 to 0.667
+pixel input registers  fast    0.446 to 0.455       0.446 to 0.455
+register port          slow    0.829 to 0.864       0.829 to 0.864
+register port          typ     0.523 to 0.544       0.523 to 0.544
+register port          fast    0.351 to 0.364       0.351 to 0.364
+lclk lead              slow    0.214                0.214
+lclk lead              typ     0.120                0.120
+lclk lead              fast    0.066                0.066
+=====================  ======  ===================  ===================
+
+15.3 What Differs Inside
+------------------------
+
+Ten spare cells of the clusters spare_009 and spare_038 are in use, and the
+spare list of the hand-off set marks them with their role. The other 3,182
+spares are tied as in release 1.3, so 167 clusters and two diodes in each of
+the two used clusters remain for later changes.
+
+The single_pass flop is stitched into scan chain 4 between
+u_register_file.acknowledge and u_register_file.active, at position 519, so
+chain 4 holds 1,161 flops like the other five. The chain order that the
+change writes (scan_chains.txt in the layout's results) has it. Test patterns of
+release 1.3 stand for chains 0 to 3 and 5, and chain 4's must be generated
+again for the one more flop. tclk clocks the flop in shift, and its scan
+enable is scan_en.
+
+``make metal-signoff`` writes the hand-off set of release 1.4 into
+build/handoff-metal/, with the files of section 2, the spare list with the
+used spares marked, the changed-mask list and a manifest that names the
+sign-off run, its verdict and the commit it was built from.
+
+16 Sources
 ==========
 
 Sections 1 to 11 give the figures of release 1.0's layout (Run 010),
 section 12 those of release 1.1 (Run 011), section 13 those of release
-1.2 beside release 1.1's (Run 016 and Run 011) and section 14 those of
-release 1.3 beside release 1.2's (Run 018 and Run 016).
+1.2 beside release 1.1's (Run 016 and Run 011), section 14 those of
+release 1.3 beside release 1.2's (Run 018 and Run 016) and section 15 those
+of release 1.4 beside release 1.3's (Run 019 and Run 018).
 
 ==================================  =====================================================
 Figures                             Source

@@ -156,7 +156,31 @@ Release 1.3 is the spare variant's layout of commit bef7827, judged with
 the release bars by run 018. Its figures stand in the README's table and in
 record 018.
 
-5 The Core-Reset Test and the Lock
+5 Release 1.4: Single-Pass Mode in Metal
+========================================
+
+Release 1.4 adds CONTROL[2] SINGLE_PASS to release 1.3 in Metal1 to Metal5
+and their vias alone, so that a resin printer or a 3D scanner can run one
+pass of the sequence a start. It is the first change made on the spare
+cells: ten spares of two clusters are reconnected, the spare flop is
+stitched into scan chain 4, and 25 nets are routed again, with every cell,
+fill and tap in its place (specification, section 17; interface
+specification, section 7.8; integration notes, section 15).
+
+==========  =========================================================================
+Run         What it decided
+==========  =========================================================================
+019         the mapping onto spare_009 and spare_038, chain 4 between acknowledge
+            and active, the sequence_run buffer, the checks of used spares and the
+            changed-mask list with their bad inputs, the extra DRC of 1.3 and 1.4
+020         release run of release 1.4, with releases 1.0 to 1.3 beside it
+==========  =========================================================================
+
+Release 1.4 is the metal variant's layout of commit 7ab4b48, judged with
+the release bars by run 020. Its figures stand in the README's table and in
+record 020.
+
+6 The Core-Reset Test and the Lock
 ==================================
 
 The core-reset run of the testbench as first locked waited, after video
@@ -184,7 +208,7 @@ line "write held N fclk cycles after the hold began" prints the bound of
 40,000 after the error instead of a held write. This is a weakness of the
 locked test's message and is listed, not changed.
 
-6 Weak Points of Releases 1.0 and 1.1
+7 Weak Points of Releases 1.0 and 1.1
 =====================================
 
 * The whole sign-off runs leave out the deck's extra DRC rules, as a

@@ -1707,3 +1707,239 @@ A function change comes as a patch in eco/, as release 1.1's did (section
 implement. Hold and slew fixes use spare delay cells and buffers only. A
 spare flop put into use is stitched by metal into its neighbours' chain,
 between two fclk flops, so that its bit is scanned.
+
+17 Release 1.4: Single-Pass Mode in Metal
+=========================================
+
+17.1 Level and Change
+---------------------
+
+Release 1.4 adds CONTROL[2] SINGLE_PASS to release 1.3 in Metal1 to Metal5
+and their vias alone, using the spare cells of section 16. With the bit set,
+each start of the sequencer runs one pass and stops. The function, the
+register and the host rules are given in the interface document, sections
+7.8 and 8.2. It is the first change made on the spares, and it shows that a
+fix after tape-out needs new masks for Metal1 to Metal5 and their vias only.
+
+The RTL change is eco/single_pass.patch, applied to the grade's source after
+release 1.1's patch, and the reference model and testbench change by
+eco/single_pass_bench.patch. The locked RTL and testbench are not touched.
+The level is bitplane_formatter_135-metal, configured in
+signoff/bitplane_formatter_135_metal.toml, which includes the grade's locked
+limits file unchanged. Its frozen table holds base layers, ports, pins, pin
+order, outline and the clock tree against the release 1.3 DEF, with
+TopMetal1, TopMetal2 and their vias unchanged, and its goals allow no cell
+added, removed or moved. Equivalence compares the final netlist with the
+synthesized patched RTL (build/metal/synth).
+
+The layout is the flow variant metal in the grade's flow folder. The script
+flow/eco_single_pass.tcl reads release 1.3's routed database, reconnects the
+spares and writes the filled database of the variant, and the flow's final
+report and GDS merge then run on it as on the other layouts. The release is
+built and checked by the targets below.
+
+============================  =====================================================
+Target                        Action
+============================  =====================================================
+``make metal-source``         the patched copy of the source in build/metal/source
+``make metal-bench``          the patched testbench on the patched RTL
+``make metal-synth``          the patched RTL with the grade's settings
+``make metal-layout``         the change on release 1.3's routed database, to GDS
+``make metal-own-checks``     the checks of section 17.7 with their bad inputs
+``make metal-signoff``        sign-off of the level, the hand-off set and the
+                              project's checks on the layout
+``make metal-picture``        the layout picture with the used spares and routes
+``make metal-drc-extra``      the deck's extra rules on the GDS, outside CI
+============================  =====================================================
+
+17.2 Logic
+----------
+
+The register single_pass is written and reset as VIDEO_ENABLE and
+SEQUENCE_ENABLE are, and is read back as bit 2 of CONTROL. The term
+
+    sequence_run = SEQUENCE_ENABLE & ~(single_pass & entry_end & row_valid)
+
+is both the hold input of SEQUENCE_ENABLE and the enable that the sequencer
+reads in place of the register. entry_end is the END bit of the entry being
+loaded and row_valid is high while its rows are handed over, both registers
+of the sequencer. Because the sequencer's decision at the last row of the END
+entry and the register's next state come from the same net, no write can
+slip between the clear and that decision. The loop from entry_end through
+sequence_run to the sequencer's pass start is timed in one fclk cycle.
+
+17.3 Mapping Study
+------------------
+
+The study was made on the routed database and netlist of release 1.3 before
+any script changed the layout. The synthesized netlist already holds three of
+the terms that the plan expected to build from spares: the hold select of the
+CONTROL write, the written bit with the core reset, and the address select of
+CONTROL. The nets for every term and their loads in release 1.3 are listed
+below.
+
+=================================  ==========================  =====  ==============================================
+Term                               Net in release 1.3          Loads  Driver and use
+=================================  ==========================  =====  ==============================================
+CONTROL write, hold select         _18124_                     3      a21oi, 1 with no CONTROL write and no core
+                                                                      reset, B2 of the next state of VIDEO_ENABLE
+                                                                      and SEQUENCE_ENABLE
+access_wdata[2] with core reset    _00905_                     2      nor2b of access_wdata[2] and the core reset
+core reset                         net15022                    8      not used, since _00905_ carries it and the
+                                                                      net has the full fanout
+CONTROL address select             _00634_                     3      and2, also the read of bit 1
+read value of bit 2                _00671_                     1      nand4 of the read terms, A1 of the a21o
+                                                                      ahead of read_data[2]
+SEQUENCE_ENABLE                    the register's output       6      hold input (a22oi B1), read of bit 1, scan
+                                                                      data, 3 gates of the sequencer
+entry_end                          u_sequencer.entry_end       5      register
+row_valid                          u_sequencer.row_valid       3      register
+=================================  ==========================  =====  ==============================================
+
+The change takes 10 spare cells in two clusters, against the 16 to 18 cells
+that the plan estimated before the netlist was read. The single_pass
+register's next state is a single mux2 (A0 the written bit, A1 the register,
+S the hold select), the read-back is an or of the read value with the
+register at the CONTROL address select, built as two nand2 and an inverter,
+and sequence_run is a nand2, two inverters and an a21oi. The cells and their
+clusters are listed below.
+
+=========  ==================  ==========  ============================================
+Cluster    Place (um)          Cells       Use
+=========  ==================  ==========  ============================================
+spare_009  1058, 153           flop        single_pass, in scan chain 4
+                               mux2        next state of single_pass
+                               nand2 x2    read-back of bit 2
+                               inv         read value inverted
+spare_038  1343, 437           nand2       entry_end and row_valid
+                               inv x2      of that term, and of SEQUENCE_ENABLE
+                               a21oi       sequence_run
+                               buf_2       sequence_run to the hold input
+=========  ==================  ==========  ============================================
+
+spare_009 lies 33.6 um from the centre of the CONTROL logic that it joins and
+spare_038 66.4 um from the centre of the sequencer's loads of the register.
+register_file and the sequencer's fetch logic are about 500 um apart, so
+three nets cross between them: SEQUENCE_ENABLE (527 um routed, as long as in
+release 1.3), the single_pass register output (599 um) and sequence_run
+towards the hold input (521 um). The last is driven by the cluster's buf_2,
+which keeps the a21oi to four short loads. No net of the change drives more
+than 7 loads, so no old load had to move behind a buffer. Before the change
+the new paths were expected from release 1.3's paths that they join (run
+019): 3.3 to 4.3 ns of setup slack at the slow corner, less about 0.8 ns for
+three gates and 500 um of wire, and 0.26 to 0.36 ns of hold slack at the
+fast corner.
+
+Scan chain 4 holds 1,160 flops and the other five 1,161, and it runs through
+register_file beside spare_009. The single_pass flop goes between
+u_register_file.acknowledge and u_register_file.active (positions 518 and
+519 of chain 4), two fclk flops 42.4 um of scan wire apart, so all six chains
+hold 1,161 flops. Its SCE joins the scan enable net of read_data[2] (7 loads
+after the change) and its RESET_B stays tied high.
+
+17.4 Change Script
+------------------
+
+flow/eco_single_pass.tcl finds every object by query from the register names
+of the RTL and the structure of their next-state logic, and stops with an
+error where the netlist does not have the expected form. It takes these
+steps:
+
+1. record every cell with its master, place and orientation, and start an
+   incremental global route,
+2. find the nets of section 17.3 and the nearest clusters with the cells
+   needed,
+3. lift dont_touch on each used spare and on the ties it leaves, reconnect
+   it, and set dont_touch again on the used gates,
+4. stitch the flop into chain 4 between the nearest pair of consecutive fclk
+   flops, and take the nearest scan enable net with a free load,
+5. check that no touched net drives more than 8 loads,
+6. destroy the wires of every touched net, end the incremental global route
+   and route in detail,
+7. check antennas, and connect a spare diode of the nearest cluster to each
+   violating net and route it again (two rounds at most),
+8. check that no cell was added, removed, moved, turned or resized, and
+   write the chain order, the list of used spares and the list of nets
+   routed again.
+
+17.5 Routes, Antennas and Masks
+-------------------------------
+
+The script routed 25 nets again, and the router jogged one Metal2 segment of
+a neighbour (net15022, the core reset) over 3 um to clear a spacing
+violation that its first pass had left, so the DEF differs in 26 nets, the
+count that sign-off gives. The detailed route ended with no violation. The
+antenna check found no violation, so no spare diode was used. The changed-mask
+list of the hand-off compares the GDS of release 1.4 with that of release 1.3
+layer by layer and is summarized below (run 019).
+
+======================================  =============  ===================
+Layers                                  State          Shapes (out / in)
+======================================  =============  ===================
+Metal1, Via1                            changed        5 / 15 each
+Metal2                                  changed        113 / 160
+Via2                                    changed        47 / 63
+Metal3                                  changed        103 / 164
+Via3                                    changed        12 / 28
+Metal4                                  changed        30 / 77
+Via4                                    changed        8 / 18
+Metal5                                  changed        16 / 31
+Activ, GatPoly, Cont, implants, NWell   unchanged
+TopVia1, TopMetal1, TopVia2, TopMetal2  unchanged
+======================================  =============  ===================
+
+17.6 Timing
+-----------
+
+Every target of the grade holds at every corner in both modes. The margins
+of release 1.3 are kept: setup +0.072 ns at the slow corner, shift hold
++0.051 ns and functional hold +0.083 ns at the fast corner, the same paths as
+before. The new paths are listed below with the release 1.3 paths that they
+join, from the worst-path report with named sets on the routed layouts
+(run 019).
+
+=====================================  ===============  ===============  ==============  ==============
+Paths                                  Setup 1.3 (ns)   Setup 1.4 (ns)   Hold 1.3 (ns)   Hold 1.4 (ns)
+=====================================  ===============  ===============  ==============  ==============
+from SEQUENCE_ENABLE                   3.790            3.478            0.360           0.462
+from entry_end (pass decision)         4.301            3.381            0.313           0.333
+from row_valid                         3.435            3.352            0.265           0.289
+to SEQUENCE_ENABLE (hold input)        3.346            3.146            0.360           0.438
+to read_data                           2.275            2.275            0.248           0.248
+from single_pass                       (none)           3.276            (none)          0.368
+to single_pass                         (none)           3.282            (none)          0.368
+=====================================  ===============  ===============  ==============  ==============
+
+The pass decision from entry_end lost 0.92 ns through four more stages and
+the long leg of the single_pass register, which stays well inside the
+expected range. No hold or slew repair was needed, so no spare delay cell was
+used. The clock tree is release 1.3's: the spare flop was already a sink of
+the ungated fclk tree, and the insertion, skew and lclk lead figures are
+those of release 1.3.
+
+17.7 Checks
+-----------
+
+The project's checks follow the change, and each changed check was seen to
+fail on a kept bad input. They are listed below.
+
+=====================  ==============================================  ===========================================
+Check                  Rule for release 1.4                             Kept bad input
+=====================  ==============================================  ===========================================
+spare check            used spares listed apart with their role, each  tests/cases/spare_check_tied_used.txt
+                       connected; every unused spare held as in
+                       section 16.8
+floorplan check        chain balance with the stitched flop (spread     tests/cases/check_floorplan_spare_in_chain.txt
+                       at most one), an unused spare flop in a chain
+                       fails
+chain check            the used flop may stand in a chain, an unused    tests/cases/chain_check_spare_in_chain.txt
+                       one may not
+scan shift             six chains of 1,161 flops shifted on the final   tests/cases/scan_shift_misordered.txt,
+                       netlist                                          scan_shift_swapped_inputs.txt
+mask list              only Metal1 to Metal5 and Via1 to Via4 differ    tests/cases/mask_list_activ_box.txt,
+                       from release 1.3                                 mask_list_moved_cell.txt
+=====================  ==============================================  ===========================================
+
+The floorplan check now also runs on a routed database. Repair had put an
+inverter pair on scan_mode, so it traces the scan-out gating and the scan
+enable back through buffers and inverter pairs to their ports.
