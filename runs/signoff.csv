@@ -41,6 +41,20 @@ bitplane_formatter_135,setup_slack_ns,0.027179
 bitplane_formatter_135,synth_cells,25004
 bitplane_formatter_135,timed_endpoints,29049
 bitplane_formatter_135,wire_length_um,2.51986e+06
+bitplane_formatter_135-metal,bench_plane_lclk_cycles,6144
+bitplane_formatter_135-metal,cell_area_um2,730514
+bitplane_formatter_135-metal,core_area_um2,2.76386e+06
+bitplane_formatter_135-metal,die_area_um2,2.91865e+06
+bitplane_formatter_135-metal,excepted_endpoints,14476
+bitplane_formatter_135-metal,exceptions,19
+bitplane_formatter_135-metal,hold_slack_ns,0.050846
+bitplane_formatter_135-metal,max_delays_ns,11.4
+bitplane_formatter_135-metal,period_ns,7.407
+bitplane_formatter_135-metal,power_mw,47.4386
+bitplane_formatter_135-metal,setup_slack_ns,0.071657
+bitplane_formatter_135-metal,synth_cells,25018
+bitplane_formatter_135-metal,timed_endpoints,29053
+bitplane_formatter_135-metal,wire_length_um,2.54398e+06
 bitplane_formatter_135-spare,bench_plane_lclk_cycles,6144
 bitplane_formatter_135-spare,cell_area_um2,730514
 bitplane_formatter_135-spare,core_area_um2,2.76386e+06
