@@ -884,7 +884,7 @@ Static IR drop, VSS (% of supply)   0.073          0.073
 
 The trees are release 1.3's, and the spare flop put into use was already an
 fclk sink. Every figure of section 14.2 holds for release 1.4 within
-0.001 ns, from the clock report of the layout (run 019): the lclk mean at
+0.001 ns, from the clock report of the layout (run 020): the lclk mean at
 slow reads 1.626 ns and the tclk mean at slow 1.821 ns, 0.001 ns above
 release 1.3's, from the wires routed again nearby. The insertion, the port
 register windows at every corner and the lclk lead are listed below.
@@ -939,7 +939,7 @@ Sections 1 to 11 give the figures of release 1.0's layout (Run 010),
 section 12 those of release 1.1 (Run 011), section 13 those of release
 1.2 beside release 1.1's (Run 016 and Run 011), section 14 those of
 release 1.3 beside release 1.2's (Run 018 and Run 016) and section 15 those
-of release 1.4 beside release 1.3's (Run 019 and Run 018).
+of release 1.4 beside release 1.3's (Run 020 and Run 018).
 
 ==================================  =====================================================
 Figures                             Source

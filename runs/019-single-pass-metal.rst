@@ -154,8 +154,21 @@ the dither, none in the logic that the patch changed, and the bars hold.
 ===========
 
 The deck's extra rules ran once on each GDS, outside CI and beside the runs
-above (``make spare-drc-extra`` and ``make metal-drc-extra``). On release
-1.3 the 862 rules gave no marker in 5,695 s.
+above (``make spare-drc-extra`` and ``make metal-drc-extra``, each with
+``--only drc`` on four threads). Both passed with no marker:
+
+=============  =====  =======  ========
+GDS            Rules  Markers  Time (s)
+=============  =====  =======  ========
+release 1.3    862    0        5,695
+release 1.4    862    0        5,634
+=============  =====  =======  ========
+
+The GDS of release 1.4 was merged a second time from the same DEF while
+its run went on, when the hand-off target met the merge's new content
+stamp. The two merges differ only in their date records. The deck read the
+first (00d392f9...10b7), and the run's report names the hash of the second
+(4a74ec80...0924), which stood when it ended.
 
 7 Not Checked
 =============

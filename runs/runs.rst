@@ -36,6 +36,8 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 016    f70fda9     release, 135   +0.027     0        +0.016     0         0         692,649      SIGNOFF PASS, release 1.2
 017    bef7827     spare cells    +0.072     0        +0.051     0         0         730,514      staggered grid, keep-outs, tie nets
 018    3977ec4     release, 1.3   +0.072     0        +0.051     0         0         730,514      SIGNOFF PASS, release 1.3
+019    7ab4b48     metal only     +0.072     0        +0.051     0         0         730,514      spares mapped, chain 4, mask list
+020    5befce0     release, 1.4   +0.072     0        +0.051     0         0         730,514      SIGNOFF PASS, release 1.4
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's
