@@ -7,49 +7,50 @@ controller: a flat hard block in IHP SG13G2 with eight SRAMs. It takes
 bit-planes, turns 256-pixel tiles into 128-bit plane words in frame
 memory, and loads the planes back into a 1024 x 768 mirror array, one
 1,024-bit row per 8 lclk cycles, under a sequence table with per-block
-resets. Releases 1.2 and 1.3 run fclk at 135 MHz, releases 1.0 and 1.1
-at 117.5 MHz. Release 1.3 is release 1.2 laid out again with 168 clusters
-of spare cells, so that a later fix can be made in metal alone.
+resets. Releases 1.2 to 1.4 run fclk at 135 MHz, releases 1.0 and 1.1 at
+117.5 MHz. Release 1.3 carries 168 clusters of spare cells, and release
+1.4 uses ten of them to add CONTROL.SINGLE_PASS in Metal1 to Metal5 and
+their vias alone.
 
-![Routed layout of release 1.3, spare clusters marked as squares](doc/layout_135_spare.png)
+![Routed layout of release 1.4: spare clusters as squares, used spares and rerouted nets in dark outline](doc/layout_135_metal.png)
 
 ## Targets and results
 
-Release 1.3 against the specification's targets, with release 1.2 beside
-it. Release 1.3's figures come from run 018 (`make signoff
-SIGNOFF_FLAGS=--release` at commit 3977ec4 on the layout of commit
-bef7827): slacks, power, IR drop, DRC and LVS from sign-off, clock figures
+Release 1.4 against the specification's targets, with release 1.3 beside
+it. Release 1.4's figures come from run 020 (`make signoff
+SIGNOFF_FLAGS=--release` at commit 5befce0 on the layout of commit
+7ab4b48): slacks, power, IR drop, DRC and LVS from sign-off, clock figures
 from the clock report, hold cells from the hold report, spares from the
-spare check. Release 1.2's come from run 016. Slow, typ and fast are
+spare check. Release 1.3's come from run 018. Slow, typ and fast are
 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C.
 
-| Target | Limit | Release 1.3 | Release 1.2 |
+| Target | Limit | Release 1.4 | Release 1.3 |
 |---|---|---|---|
 | fclk, lclk | 135 and 67.5 MHz | 7.407, 14.814 ns | same |
-| Setup, func, slow / typ / fast | >= 0 ns | +0.072 / +1.418 / +1.972 | +0.027 / +1.473 / +1.988 |
-| Setup, shift, slow / typ / fast | >= 0 ns | +3.198 / +3.505 / +3.681 | +3.205 / +3.508 / +3.683 |
-| Hold, func, slow / typ / fast | >= 0 ns | +0.228 / +0.135 / +0.083 | +0.230 / +0.136 / +0.082 |
-| Hold, shift, slow / typ / fast | >= 0 ns | +0.187 / +0.114 / +0.051 | +0.151 / +0.076 / +0.016 |
-| Insertion, func clocks | <= 2.7 ns | 1.951 ns (fclk, slow) | 2.042 ns |
-| Insertion, tclk | <= 3.5 ns | 1.932 ns (slow) | 2.067 ns |
-| Skew, earliest early to latest late | <= 0.6 ns | 0.385 fclk, 0.406 tclk (slow) | 0.442, 0.445 |
-| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.214 / 0.120 / 0.066 ns | 0.163 / 0.080 / 0.033 |
-| SRAM clock lead on fclk registers | <= 0.15 ns | 0.084 ns | 0.092 ns |
-| Hold cells | < 8% of cell area | 1.755% (1,004 cells) | 1.844% (980) |
-| Spare reach, register to cluster | about 100 um | 98.6 um (168 clusters) | no spares |
-| Spare area | 3.5 to 6% of cell area | 5.05% (36,883 um2) | no spares |
+| Setup, func, slow / typ / fast | >= 0 ns | +0.072 / +1.418 / +1.972 | same |
+| Setup, shift, slow / typ / fast | >= 0 ns | +3.198 / +3.505 / +3.681 | same |
+| Hold, func, slow / typ / fast | >= 0 ns | +0.228 / +0.135 / +0.083 | same |
+| Hold, shift, slow / typ / fast | >= 0 ns | +0.187 / +0.114 / +0.051 | same |
+| New paths, setup slow / hold fast | >= 0 ns | +3.146 / +0.289 or more | - |
+| Insertion, func clocks / tclk | <= 2.7 / 3.5 ns | 1.951 / 1.932 ns (slow) | same |
+| Skew, earliest early to latest late | <= 0.6 ns | 0.385 fclk, 0.406 tclk (slow) | same |
+| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.214 / 0.120 / 0.066 ns | same |
+| SRAM clock lead on fclk registers | <= 0.15 ns | 0.084 ns | same |
+| Hold cells | < 8% of cell area | 1.755% (1,004 cells) | same |
+| Cells added, removed, moved | 0 (metal only) | 0, 0, 0 | - |
+| Spares used, nets rerouted | - | 10 of 3,192; 26 nets | - |
+| Masks changed | Metal1 to 5, Via1 to 4 | Metal1 to 5, Via1 to 4 | - |
+| Spare reach, area | about 100 um; 3.5 to 6% | 98.6 um, 5.05% | same |
 | Outline | <= 2,918,648 um2, 1.4:1 | 2,021.28 x 1,443.96 um | same |
-| Utilization, routed | 52% at the start | 54.1% (52.5% placed, without spares) | 52.7% |
-| Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.073% | 0.057% / 0.044% |
-| Power, bench workload, typ | - | 47.4 mW | 44.9 mW |
+| Utilization, routed | 52% at the start | 54.1% | same |
+| Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.073% | same |
+| Power, bench workload, typ | - | 47.4 mW | 47.4 mW |
 | Plane load | <= 6,144 lclk | 6,144 | 6,144 |
 | DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
-| Cells | about 31,000 planned | 25,004 synthesized, 3,192 spares | 25,004 |
 
-Per-corner clock tables, port-register windows and what changes for the
-chip are in [doc/integration.rst](doc/integration.rst), section 14; the
-hold cells by cause and the margins against release 1.2 in records 017
-and 018.
+Clock tables, port-register windows and the host's new bit are in
+[doc/integration.rst](doc/integration.rst), section 15; the mapping onto
+the spares in the specification, section 17.
 
 ## Releases
 
@@ -59,54 +60,59 @@ and 018.
 | 1.1, STATUS.LOAD_LATE by ECO | 117.5 MHz | ea99fa6 | ea99fa6 | runs/011-eco-load-late.rst | `SIGNOFF PASS bitplane_formatter-eco`, release bars |
 | 1.2, the 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | f70fda9 | runs/016-release-1-2.rst | `SIGNOFF PASS bitplane_formatter_135`, release bars |
 | 1.3, release 1.2 with spare cells | 135 MHz | bef7827 | 3977ec4 | runs/018-release-1-3.rst | `SIGNOFF PASS bitplane_formatter_135-spare`, release bars |
+| 1.4, SINGLE_PASS in metal on 1.3 | 135 MHz | 7ab4b48 | 5befce0 | runs/020-release-1-4.rst | `SIGNOFF PASS bitplane_formatter_135-metal`, release bars |
 
-`make signoff` in a clean checkout rebuilds and judges all four, each
-with its hand-off set in `build/handoff*/` (release 1.3's with the spare
-list). How each came about is in [doc/releases.rst](doc/releases.rst).
+`make signoff` in a clean checkout rebuilds and judges all five, each
+with its hand-off set in `build/handoff*/` (release 1.4's with the used
+spares marked and the changed-mask list). Histories are in
+[doc/releases.rst](doc/releases.rst).
 
-Run 018, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
-commit 3977ec4 with an empty build folder:
+Run 020, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit 5befce0 with an empty build folder:
 
     SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bitplane_formatter_135: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bitplane_formatter_135-spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter_135-metal: 31 passed; not applicable: rebuilt, levels, faults
 
-It took 5,336 s alone, the four sign-offs side by side; release 1.3's
-manifest names commit 3977ec4, a clean work tree and the PASS verdict. DEFs (SHA-256): releases 1.0
-67696a4b...4597d, 1.1 7901609d...1fe2 and 1.2 0b21e031...2879d, byte for
-byte; release 1.3 3a40abf8...cdf63, as in run 017.
+It took 6,384 s, the five sign-offs side by side; release 1.4's manifest
+names commit 5befce0, a clean work tree and the PASS verdict. DEFs
+(SHA-256): releases 1.0 67696a4b...4597d, 1.1 7901609d...1fe2, 1.2
+0b21e031...2879d and 1.3 3a40abf8...cdf63, byte for byte; release 1.4
+12ad5d14...d053, as in run 019.
 
 ## Closed and open
 
-Closed at commit 3977ec4 (run 018): all four sign-offs with the release
-bars; the DEFs of releases 1.0 to 1.2 rebuilt byte for byte; every own
-check (clock and hold reports, worst paths, exceptions, scan shift through
-six chains with the spare flops named outside them, four-state reset,
-floorplan, spare check, view check, LEF pins, with sign-off's frozen check
-of releases 1.2 and 1.3 against release 1.1), each also seen to fail on its
-kept bad input in tests/cases/. No sign-off item is open, so there is no
-signoff/pending.
+Closed at commit 5befce0 (run 020): all five sign-offs with the release
+bars, release 1.4's frozen check of base layers, pins, outline and clock
+tree against release 1.3 with no cell added, removed or moved; the DEFs
+of releases 1.0 to 1.3 rebuilt byte for byte; every own check (clock and
+hold reports, worst paths with the new paths named, exceptions, scan shift
+through six chains of 1,161 flops, four-state reset, floorplan, spare check
+with the used spares, changed-mask list, view check, LEF pins), each also
+seen to fail on its kept bad input in tests/cases/. The deck's extra DRC
+rules gave no marker on releases 1.3 and 1.4 (run 019). No sign-off item is
+open, so there is no signoff/pending.
 
-Open or weak (figures of run 018 unless named):
+Open or weak (figures of run 020 unless named):
 
-* The reset scheduler's compare keeps +0.42 ns at slow in release 1.3
-  (+0.68 ns in release 1.2), not the 1.8 to 2.2 ns of the plan: its
-  comparators read timers spread across the sequencer, and in release 1.3
-  the clusters among them lengthened the worst path to 32 stages (record
-  017).
+* The reset scheduler's compare keeps +0.42 ns at slow in releases 1.3
+  and 1.4 (+0.68 ns in release 1.2), not the 1.8 to 2.2 ns of the plan:
+  the clusters among its timers lengthened the worst path to 32 stages
+  (record 017).
 * The bank reads' setup slack is small by design (+0.072 ns at slow):
   every 0.01 ns kept there costs fclk's and tclk's skew as much.
 * Shift hold is +0.051 ns at fast at the pixel inputs.
-* The spares have not yet carried a metal-only change: the antenna and
-  base-layer checks of such a change run with it (specification, section
-  16.9).
-* The core-reset test's failure message prints the bound of 40,000 cycles
-  as "write held N fclk cycles" after the error (locked test).
-* The deck's extra DRC rules run apart (`make spare-drc-extra`); CI and the
-  whole runs leave them out. They were not run on release 1.3.
+* A sequence with no END entry never ends a single pass; the bench does
+  not run one, since such a pass takes all 512 entries.
+* Test patterns of release 1.3 no longer fit scan chain 4, which gained
+  the single_pass flop.
+* The core-reset test's failure message misprints its bound (locked test).
+* The deck's extra DRC rules run apart (`make spare-drc-extra`, `make
+  metal-drc-extra`); CI and the whole runs leave them out.
 * The weak points of releases 1.0 and 1.1 that still hold are in
-  doc/releases.rst, section 6.
+  doc/releases.rst, section 7.
 
 ## Building and sign-off
 
@@ -120,23 +126,24 @@ content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make -k -j 4 ci` | the test command (`.ci/run`): function sign-off with coverage and mutants and the bench of release 1.0; beside it the flow through global placement with equivalence, early sign-off and floorplan check, for release 1.0 and for the grade, the grade's LEF pins against release 1.1's, and the spares inserted on the grade's placed design with the spare check and its bad input |
-| `make signoff` | everything from a clean checkout: the four layouts one after another, then the four levels side by side, each built, judged and handed off with the own checks and their bad-input cases; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make -k -j 4 ci` | the test command (`.ci/run`): function sign-off with coverage and mutants and the bench of release 1.0, the patched bench of release 1.4; beside it the flow through global placement with equivalence, early sign-off and floorplan check, for release 1.0 and for the grade, the grade's LEF pins against release 1.1's, and the spares inserted on the grade's placed design with the spare check and its bad input |
+| `make signoff` | everything from a clean checkout: the five layouts one after another, then the five levels side by side, each built, judged and handed off with the own checks and their bad-input cases; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make bench`, `make bench-case` | the sign-off bench runs, a random start, the scheduler order check; its bad input |
 | `make synth`, `make finish`, `make views`, `make checks`, `make handoff` | release 1.0: synthesis, layout to GDS, views, own checks, hand-off set |
 | `make eco-layout`, `make eco-checks`, `make eco-handoff` | release 1.1 |
-| `make grade-layout`, `make grade-signoff`, `make grade-check-cases` | release 1.2: layout, sign-off with hand-off and checks, bad-input cases |
-| `make spare-layout`, `make spare-signoff`, `make spare-check`, `make spare-picture` | release 1.3: layout, sign-off with hand-off and checks, spare check, picture |
-| `make drc-extra`, `make eco-drc-extra`, `make grade-drc-extra`, `make spare-drc-extra` | DRC with the deck's extra rules, over an hour each |
+| `make grade-layout`, `make grade-signoff`, `make grade-check-cases` | release 1.2 |
+| `make spare-layout`, `make spare-signoff`, `make spare-check`, `make spare-picture` | release 1.3 |
+| `make metal-layout`, `make metal-signoff`, `make metal-own-checks`, `make metal-picture` | release 1.4: the change on 1.3's database, sign-off with hand-off and checks, own checks with bad inputs, picture |
+| `make drc-extra`, `make eco-drc-extra`, `make grade-drc-extra`, `make spare-drc-extra`, `make metal-drc-extra` | DRC with the deck's extra rules, over an hour each |
 
-CI time, alone in a fresh clone with an empty HOME: 1,131 s at commit
-45d00d8, within its aim of 20 minutes, the spare insertion and spare check
-on the grade's placed design included. The function sign-off's mutants set
-the length.
+CI time, alone in a fresh clone with an empty HOME: 1,040 s at commit
+5befce0, within its aim of 20 minutes, release 1.4's patched bench
+included. The function sign-off's mutants set the length.
 
 Folders: `rtl/` design, `tb/` testbench and model, `constraints/` SDC of
 func, shift and the flow, `flow/` flow settings and scripts, `scripts/`
 own checks and the picture, `signoff/` sign-off configuration and locked
 limits, `doc/` specifications, review, integration notes and release
 histories, `runs/` run table and records, `tools/` tool commands and
-notes, `tests/cases/` bad inputs, `eco/` the release 1.1 patch.
+notes, `tests/cases/` bad inputs, `eco/` the patches of releases 1.1 and
+1.4.
