@@ -73,11 +73,15 @@ BITPLANE_FCLK_TRIM    ?=
 BITPLANE_READ_SLACK   ?=
 BITPLANE_TCLK_LEGS    ?=
 BITPLANE_SPARES       ?=
+BITPLANE_SPARE_GATES  ?=
+BITPLANE_POWER_FLOOR  ?=
+BITPLANE_LCLK_MOST    ?=
 FLOW_NAME             ?= $(DESIGN)
 FLOW_VARIANT          ?= base
 
 export BITPLANE_GRADE BITPLANE_PIN_TABLE BITPLANE_CHANNEL_ROWS BITPLANE_CTS_READ_SLACK BITPLANE_LCLK_LEAD \
-       BITPLANE_FCLK_TRIM BITPLANE_READ_SLACK BITPLANE_TCLK_LEGS BITPLANE_SPARES
+       BITPLANE_FCLK_TRIM BITPLANE_READ_SLACK BITPLANE_TCLK_LEGS BITPLANE_SPARES BITPLANE_SPARE_GATES \
+       BITPLANE_POWER_FLOOR BITPLANE_LCLK_MOST
 
 include tools/tools.mk
 
@@ -187,11 +191,11 @@ $(STAMP_DIR)/floorplan.sha: FORCE
 endif
 
 $(STAMP_DIR)/place.sha: $(STAMP_DIR)/floorplan.sha FORCE
-	$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE))
+	$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE) $(BITPLANE_SPARE_GATES))
 
 $(STAMP_DIR)/cts.sha: $(STAMP_DIR)/place.sha FORCE
 	$(call content_stamp,$@,$(STAMP_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CTS_READ_SLACK) $(BITPLANE_LCLK_LEAD) \
-	    $(BITPLANE_FCLK_TRIM) $(BITPLANE_TCLK_LEGS))
+	    $(BITPLANE_FCLK_TRIM) $(BITPLANE_TCLK_LEGS) $(BITPLANE_POWER_FLOOR) $(BITPLANE_LCLK_MOST))
 
 $(STAMP_DIR)/route.sha: $(STAMP_DIR)/cts.sha FORCE
 	$(call content_stamp,$@,$(STAMP_DIR)/cts.sha $(ROUTE_INPUTS),)
@@ -653,6 +657,14 @@ exception-report-case:
 
 include tools/equivalence.mk
 
+# The enable proof of release 1.5 against release 1.4's RTL, both taken from
+# their patched copies
+POWER_PROOF_GOLDEN := build/metal/source
+POWER_PROOF_SOURCE := build/power/source
+POWER_PROOF_FILES  := $(DESIGN_RTL_FILES)
+POWER_PROOF_DIR    := build/power/proof
+include tools/power_proof.mk
+
 # ----------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------
@@ -766,10 +778,14 @@ ci-function:
 # The bench adds the scheduler order check and the run from a random start,
 # which sign-off's bench leaves out. It runs beside the function sign-off,
 # whose mutants take about 18 minutes, instead of after it (8 minutes more).
-# Release 1.4's patched bench follows it there on the patched RTL.
+# Release 1.4's patched bench follows it there on the patched RTL, and
+# release 1.5's bench and enable proof with its bad input after that.
 ci-bench:
 	$(MAKE) bench
 	$(MAKE) metal-bench
+	$(MAKE) power-bench
+	$(MAKE) power-proof
+	$(MAKE) power-proof-case
 
 # What every landing runs. Release 1.1's bench added eight minutes to CI
 # (1,609 s in all), so it runs in make signoff only.
@@ -792,13 +808,13 @@ drc-extra: finish
 # first, one after another and each at the thread count of its release
 # (NUM_CORES), so that every layout repeats exactly. Release 1.0 and its
 # ECO, release 1.1, form a chain, the grade starts from synthesis, and
-# release 1.3 from the grade's floorplan, and release 1.4 from release
-# 1.3's routed database. Then the five levels' checks and
-# sign-off runs go side by side, each run on SIGNOFF_CORES threads, with
+# release 1.3 from the grade's floorplan, release 1.4 from release 1.3's
+# routed database, and release 1.5 from its own synthesis. Then the six
+# levels' checks and sign-off runs go side by side, each run on SIGNOFF_CORES threads, with
 # LAYOUTS_BUILT set so that no level goes back to a layout or a stamp that
 # another level reads. A level whose sign-off fails still writes its
 # hand-off set and lets the others run, and the target fails at its end.
-SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff spare-signoff metal-signoff
+SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff spare-signoff metal-signoff power-signoff
 
 .PHONY: signoff-layouts base-signoff
 
@@ -811,9 +827,10 @@ signoff-layouts:
 	$(MAKE) --no-print-directory grade-pins grade-layout
 	$(MAKE) --no-print-directory spare-layout
 	$(MAKE) --no-print-directory metal-synth metal-layout
+	$(MAKE) --no-print-directory power-synth power-layout
 
 signoff: signoff-layouts
-	$(MAKE) --no-print-directory -k -j 5 --output-sync=recurse LAYOUTS_BUILT=1 SIGNOFF_CORES=3 $(SIGNOFF_LEVELS)
+	$(MAKE) --no-print-directory -k -j 6 --output-sync=recurse LAYOUTS_BUILT=1 SIGNOFF_CORES=3 $(SIGNOFF_LEVELS)
 
 # The steps of one level run one after another (-j 1), since the views
 # are written again before the checks and the hand-off set read them.
@@ -1090,6 +1107,22 @@ spare-check-used-case:
 	    || { echo "FAIL spare_check_tied_used: the check failed without its used message"; exit 1; }
 	echo "PASS spare_check_tied_used: the check failed"
 
+# The gated check of release 1.5 must fail its clock item on a spare flop
+# moved behind a functional gate and on one moved to the fclk mux.
+.PHONY: spare-check-gate-case
+spare-check-gate-case:
+	mkdir -p $(CHECK_DIR)/spare_check_functional_gate
+	SPARE_REPORT=$(CHECK_DIR)/spare_check_functional_gate/spare_check.txt \
+	    SPARE_LIST=$(CHECK_DIR)/spare_check_functional_gate/spare_list.txt \
+	    SPARE_CASE=tests/cases/spare_check_functional_gate.txt $(SPARE_CHECK) \
+	    > $(CHECK_DIR)/spare_check_functional_gate.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL spare_check_functional_gate: the check passed"; exit 1; fi
+	grep -q "^FAIL clock: spare_090_flop is behind the functional gate" $(CHECK_DIR)/spare_check_functional_gate.log \
+	    || { echo "FAIL spare_check_functional_gate: no message for the flop behind a functional gate"; exit 1; }
+	grep -q "^FAIL clock: spare_012_flop is behind no spare gate" $(CHECK_DIR)/spare_check_functional_gate.log \
+	    || { echo "FAIL spare_check_functional_gate: no message for the flop behind no gate"; exit 1; }
+	echo "PASS spare_check_functional_gate: the check failed"
+
 # CI inserts the spares on the grade's placed design and runs the spare
 # check and its case after detailed placement.
 ci-spare: spare-floorplan
@@ -1320,3 +1353,149 @@ metal-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout_135_metal.png) \
 	    LAYOUT_WIDTH=760 LAYOUT_MARK=spare_ LAYOUT_USED=$(METAL_USED) LAYOUT_NETS=$(METAL_RESULTS)/nets_rerouted.txt \
 	    openroad -no_init -threads 4 -exit scripts/layout_picture.tcl > build/picture-metal.log 2>&1
+
+# ----------------------------------------------------------------------
+# Release 1.5: power recovery on the 135 MHz grade
+# ----------------------------------------------------------------------
+
+# The grade's source with the single-pass patches of release 1.4 and the
+# power patch on top. The bench is release 1.4's, unchanged.
+POWER_NAME          := $(DESIGN)_135-power
+POWER_CONFIG        := signoff/$(DESIGN)_135_power.toml
+POWER_DIR           := build/power
+POWER_SOURCE        := $(POWER_DIR)/source
+POWER_PATCH         := eco/power.patch
+POWER_RTL_FILES      = $(addprefix $(POWER_SOURCE)/,$(DESIGN_RTL_FILES))
+POWER_SYNTH_DIR     := $(POWER_DIR)/synth
+POWER_SYNTH_NETLIST := $(POWER_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: power-source power-bench power-synth power-function-signoff
+
+power-source: $(POWER_SOURCE)/patched
+
+$(POWER_DIR)/source.sha: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(ECO_PATCH) \
+	    $(METAL_PATCHES) $(POWER_PATCH),)
+
+$(POWER_SOURCE)/patched: $(POWER_DIR)/source.sha
+	rm -rf $(POWER_SOURCE)
+	mkdir -p $(POWER_SOURCE)/scripts
+	cp -r rtl tb $(POWER_SOURCE)/
+	cp scripts/run_bench.sh $(POWER_SOURCE)/scripts/
+	rm -f $(POWER_DIR)/patch.log
+	for patch in $(ECO_PATCH) $(METAL_PATCHES) $(POWER_PATCH); do \
+	    patch -d $(POWER_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch >> $(POWER_DIR)/patch.log \
+	        || { cat $(POWER_DIR)/patch.log; exit 1; }; \
+	done
+	cat $(POWER_DIR)/patch.log
+	touch $@
+
+power-bench: power-source
+	$(POWER_SOURCE)/scripts/run_bench.sh
+
+power-synth: power-source
+	$(GRADE_MAKE) SYNTH_DIR=$(POWER_SYNTH_DIR) RTL_FILES="$(POWER_RTL_FILES)" synth
+
+power-proof power-proof-case: metal-source power-source
+
+power-function-signoff: power-source
+	signoff run $(POWER_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-power-function
+
+# Release 1.5 is laid out again from its own netlist on the grade's outline,
+# macro places and grid, with release 1.3's spare clusters behind spare
+# clock gates, and power recovery after the last setup repair before
+# routing. Its floorplan stage runs from its own netlist, since the
+# floorplan takes the scan swap of that netlist.
+POWER_RESULTS  := $(abspath build/flow-$(GRADE_NAME))/results/ihp-sg13g2/$(DESIGN)/power
+POWER_FLOOR    := 0.20
+POWER_PATHS    := {FIFO entries} -to u_pixel_fifo.entries* {sequencer block timers} -to u_sequencer.block_timer* \
+                  {bank write data} -to u_bank_arbiter.bank_write_data*
+POWER_SETTINGS  = $(GRADE_SETTINGS) FLOW_VARIANT=power BITPLANE_SPARES=1 BITPLANE_SPARE_GATES=1 \
+                  BITPLANE_POWER_FLOOR=$(POWER_FLOOR) BITPLANE_LCLK_MOST=0.15 SPARE_GATED=1 \
+                  SYNTH_DIR=$(POWER_SYNTH_DIR) RTL_FILES="$(POWER_RTL_FILES)" \
+                  EQUIVALENCE_PLACED_DIR=$(POWER_DIR)/eq-placed EARLY_OUT=build/signoff-early-power \
+                  VIEW_DIR=build/views-power CHECK_DIR=build/checks-power VIEW_CHECK_DIR=build/view-check-power \
+                  EXCEPTION_DIR=build/exceptions-power HANDOFF_DIR=build/handoff-power \
+                  SIGNOFF_CONFIG=$(POWER_CONFIG) SIGNOFF_REPORT=build/signoff/$(POWER_NAME)/report.json \
+                  SIGNOFF_LOG=build/signoff-power-run.log SPARE_RESULTS=$(POWER_RESULTS) \
+                  PATHS_NAMED='$(POWER_PATHS)'
+POWER_MAKE      = $(MAKE) --no-print-directory -j 1 $(POWER_SETTINGS)
+
+.PHONY: power-place power-layout power-views power-checks power-handoff power-signoff power-picture \
+        power-drc-extra power-early-signoff power-report power-report-case
+
+power-place: power-synth
+	$(POWER_MAKE) ci-flow
+
+power-layout: power-synth
+	$(POWER_MAKE) finish
+
+power-early-signoff: power-place
+	$(POWER_MAKE) early-signoff
+
+power-views: power-layout
+	$(POWER_MAKE) views
+
+power-checks: power-layout
+	$(POWER_MAKE) -k checks spare-check spare-check-gate-case floorplan-check
+
+power-handoff: power-layout
+	$(POWER_MAKE) spare-check handoff
+
+# Where the power of a layout goes, by unit and by cause, summed from the
+# tables of its sign-off run. The report judges nothing; the goal is
+# sign-off's.
+POWER_REPORT_LEVEL ?= $(POWER_NAME)
+POWER_REPORT_DIR   ?= build/power-report/$(POWER_REPORT_LEVEL)
+
+POWER_REPORT_LAYOUT ?= $(POWER_RESULTS)/6_final.v
+
+power-report:
+	mkdir -p $(POWER_REPORT_DIR)
+	python3 scripts/power_breakdown.py --signoff build/signoff/$(POWER_REPORT_LEVEL) --layout $(POWER_REPORT_LAYOUT) \
+	    --out $(POWER_REPORT_DIR) > $(POWER_REPORT_DIR)/power_breakdown.log 2>&1; \
+	    status=$$?; tail -n 3 $(POWER_REPORT_DIR)/power_breakdown.log; exit $$status
+
+# A power table with a line that does not parse must stop the report.
+power-report-case:
+	mkdir -p $(POWER_REPORT_DIR)-unparsed
+	python3 scripts/power_breakdown.py --signoff build/signoff/$(POWER_REPORT_LEVEL) --layout $(POWER_REPORT_LAYOUT) \
+	    --instances tests/cases/power_breakdown_unparsed.tsv --out $(POWER_REPORT_DIR)-unparsed \
+	    > $(POWER_REPORT_DIR)-unparsed.log 2>&1 && { echo "FAIL power_breakdown_unparsed: the report passed"; exit 1; }; \
+	    grep -q "unparsed line" $(POWER_REPORT_DIR)-unparsed.log \
+	    || { echo "FAIL power_breakdown_unparsed: the report failed without its message"; exit 1; }
+	echo "PASS power_breakdown_unparsed: the report stopped"
+
+# Release 1.5's layout, its pins against release 1.1, its own sign-off and
+# hand-off set with the spare list, the power report, and then the
+# project's checks on its layout, every one run even where another fails.
+power-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins power-layout)
+	$(POWER_MAKE) views
+	test -f $(RELEASE_1_1_LEF) || { $(MAKE) --no-print-directory eco-views && mkdir -p $(GRADE_DIR) \
+	    && cp build/views-eco/$(DESIGN).lef $(RELEASE_1_1_LEF); }
+	mkdir -p $(POWER_DIR)
+	tclsh scripts/lef_pins.tcl build/views-power/$(DESIGN).lef $(GRADE_PINS)
+	tclsh scripts/pin_placement.tcl $(RELEASE_1_1_DEF) $(POWER_DIR)/release_1_1_pins.txt
+	tclsh scripts/lef_pins.tcl $(RELEASE_1_1_LEF) $(POWER_DIR)/release_1_1_pins.txt
+	{ signoff run $(POWER_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff-power-run.log.status; } 2>&1 \
+	    | tee build/signoff-power-run.log
+	status=$$(cat build/signoff-power-run.log.status); \
+	    $(POWER_MAKE) spare-check handoff || status=1; \
+	    $(MAKE) --no-print-directory power-report power-report-case || status=1; \
+	    $(POWER_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case \
+	        worst-paths-named-case placed-spef-case spare-check-case spare-check-gate-case chain-check-case \
+	        chain-check-spare-case floorplan-check-spare-case || status=1; \
+	    exit $$status
+
+# Release 1.5's picture in doc/, with the spare clusters and the clock
+# gates marked
+power-picture: power-layout
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(POWER_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout_135_power.png) \
+	    LAYOUT_WIDTH=760 LAYOUT_MARK=spare_ openroad -no_init -threads 4 -exit scripts/layout_picture.tcl \
+	    > build/picture-power.log 2>&1
+
+power-drc-extra: power-layout
+	mkdir -p $(DRC_EXTRA_DIR)-power
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(POWER_CONFIG) > $(DRC_EXTRA_DIR)-power/$(DESIGN)_135_power.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)-power/$(DESIGN)_135_power.toml
+	signoff run $(DRC_EXTRA_DIR)-power/$(DESIGN)_135_power.toml --only drc -j 4 --out $(DRC_EXTRA_DIR)-power/out

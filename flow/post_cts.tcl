@@ -68,6 +68,24 @@ for {set trims 0} {$trims < 4} {incr trims} {
   estimate_parasitics -placement
 }
 
+# The gated fclk branches of release 1.5 deepen the fclk tree, so lclk can
+# come far earlier than the lead asks. With BITPLANE_LCLK_MOST set, buffers
+# ahead of the lclk clock mux delay lclk alone until the lead is no more
+# than that, and the sinks under tclk are not moved.
+if {[info exists ::env(BITPLANE_LCLK_MOST)] && $::env(BITPLANE_LCLK_MOST) ne ""} {
+  set most_lead $::env(BITPLANE_LCLK_MOST)
+  for {set trims 0} {$trims < 8} {incr trims} {
+    set lead [expr {[register_mean fclk] - [register_mean lclk]}]
+    puts [format "post_cts: lclk %.3f ns ahead of fclk" $lead]
+    if {$lead <= $most_lead} {
+      break
+    }
+    insert_buffer -buffer_cell $trim_cell -load_pins [get_pins u_clock_mux_lclk.mux/A0] \
+      -buffer_name lclk_delay -net_name lclk_delay_net
+    estimate_parasitics -placement
+  }
+}
+
 # ----------------------------------------------------------------------
 # SRAM clock lead
 # ----------------------------------------------------------------------
@@ -219,7 +237,7 @@ if {[info exists ::env(BITPLANE_TCLK_LEGS)] && $::env(BITPLANE_TCLK_LEGS) eq "ba
 puts "post_cts: $tclk_delays buffers on the tclk legs"
 unset_case_analysis [get_ports scan_mode]
 
-set trim_cells [get_cells -quiet {fclk_delay* sram_clock_delay* capture_delay* tclk_delay*}]
+set trim_cells [get_cells -quiet {fclk_delay* sram_clock_delay* capture_delay* tclk_delay* lclk_delay*}]
 if {[llength $trim_cells]} {
   set_dont_touch $trim_cells
 }
@@ -229,6 +247,19 @@ if {[llength $trim_cells]} {
 # ----------------------------------------------------------------------
 
 repair_timing_helper -setup
+
+# ----------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------
+
+# Release 1.5 gives cells on paths with slack to spare a smaller size.
+# Each path keeps BITPLANE_POWER_FLOOR of setup slack at slow on placement
+# parasitics, the most that routing and extraction took from a path of
+# release 1.3, so that no recovered path fails once routed.
+if {[info exists ::env(BITPLANE_POWER_FLOOR)] && $::env(BITPLANE_POWER_FLOOR) ne ""} {
+  repair_timing -recover_power 100 -setup_margin $::env(BITPLANE_POWER_FLOOR) -verbose
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------
 # SRAM input hold

@@ -21,6 +21,19 @@
 # fclk clock mux, so tclk drives it in shift mode as it drives every flop;
 # its reset is tied inactive and its data, scan data and scan enable low.
 # It is left out of the six chains.
+#
+# With BITPLANE_SPARE_GATES set (release 1.5), nearby clusters are grouped
+# and each group's flops hang on a spare clock gate of their own, whose
+# GATE and SCE are tied low by a tie cell of the gate's. The gate's clock
+# pin is the fclk sink instead, so an unused group stops its flops and its
+# branch. The gate takes about what one flop's clock pin takes, so a group
+# pays only with several clusters. Its branch is kept within the tree
+# builder's reach (40 rows by default) and to at most 8 clusters, the
+# fanout limit. A group must save more in flop clock pins than its gated
+# wire would draw if it ran (0.028 uW/um, the clock wire's 0.145 fF/um at
+# 1.2 V and 135 MHz), and the largest such group is taken first. Pre-CTS
+# moves every sg13g2_slgcp_1 to the median of its registers, so the gate
+# is placed there from the start.
 
 set pitch      [expr {[info exists ::env(BITPLANE_SPARE_PITCH)] ? $::env(BITPLANE_SPARE_PITCH) : 95.0}]
 set reach      [expr {[info exists ::env(BITPLANE_SPARE_REACH)] ? $::env(BITPLANE_SPARE_REACH) : 95.0}]
@@ -28,6 +41,12 @@ set halo       30.0
 set bank_name  RM_IHPSG13_1P_512x64_c2_bm_bist
 set fclk_mux   u_clock_mux_fclk.mux
 set prefix     spare_
+set gated      [expr {[info exists ::env(BITPLANE_SPARE_GATES)] && $::env(BITPLANE_SPARE_GATES) ne ""}]
+set gate_name  sg13g2_slgcp_1
+set gate_tie   sg13g2_tielo
+set group_most 8
+set pin_uw     5.8
+set wire_uw    0.028
 
 if {[info exists ::env(SPARE_LIST)]} {
   set list_file $::env(SPARE_LIST)
@@ -312,6 +331,151 @@ puts [format "spares: %d grid clusters at a pitch of %.0f um (%d grid points dro
         $grid_count $pitch $dropped $added $passed $farthest_reach]
 
 # ----------------------------------------------------------------------
+# Groups behind spare clock gates
+# ----------------------------------------------------------------------
+
+if {$gated} {
+  if {[info exists ::env(BITPLANE_SPARE_GATE_REACH)] && $::env(BITPLANE_SPARE_GATE_REACH) ne ""} {
+    set gate_reach $::env(BITPLANE_SPARE_GATE_REACH)
+  } else {
+    set gate_reach [expr {40 * $row_height}]
+  }
+
+  # Each cluster's flop is the first cell of its lower row.
+  set flops $places
+
+  proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+  }
+
+  # Gate place (the median of the flops, as pre-CTS takes it), farthest
+  # flop and star wire of a group of cluster indices
+  proc group_fit {members} {
+    set xs {}
+    set ys {}
+    foreach index $members {
+      lassign [lindex $::flops $index] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set middle [expr {[llength $members] / 2}]
+    set gate [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
+    set radius 0.0
+    set wire 0.0
+    foreach index $members {
+      set distance [manhattan $gate [lindex $::flops $index]]
+      set radius [expr {max($radius, $distance)}]
+      set wire [expr {$wire + $distance}]
+    }
+    list $gate $radius $wire
+  }
+
+  # Candidate centres: every flop and the midpoint of every pair of flops
+  # that one gate could reach. Each keeps its flops within the reach,
+  # nearest first.
+  set count [llength $flops]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [lindex $flops $i]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[manhattan [lindex $flops $i] [lindex $flops $j]] <= 2 * $gate_reach} {
+        lassign [lindex $flops $i] xi yi
+        lassign [lindex $flops $j] xj yj
+        lappend centres [list [expr {($xi + $xj) / 2}] [expr {($yi + $yj) / 2}]]
+      }
+    }
+  }
+  set candidates {}
+  foreach centre $centres {
+    set near {}
+    for {set i 0} {$i < $count} {incr i} {
+      set distance [manhattan $centre [lindex $flops $i]]
+      if {$distance <= $gate_reach} {
+        lappend near [list $i $distance]
+      }
+    }
+    lappend candidates [lmap entry [lsort -real -index 1 $near] {lindex $entry 0}]
+  }
+
+  # Groups are taken one at a time from the clusters still free: at each
+  # candidate the nearest free flops, at most group_most, less the
+  # farthest until the median gate reaches them all and the group pays
+  # for its wire. The largest group wins, then the one that saves most
+  # per unit of gated wire.
+  set free [lrepeat $count 1]
+  set groups {}
+  while {[llength $groups] < $count} {
+    set best ""
+    set best_rate -1.0
+    foreach near $candidates {
+      set members {}
+      foreach index $near {
+        if {[lindex $free $index]} {
+          lappend members $index
+        }
+      }
+      set members [lrange $members 0 [expr {$group_most - 1}]]
+      while {[llength $members]} {
+        lassign [group_fit $members] gate radius wire
+        if {$radius <= $gate_reach && ([llength $members] == 1 || ([llength $members] - 1) * $pin_uw >= $wire_uw * $wire)} {
+          break
+        }
+        set members [lrange $members 0 end-1]
+      }
+      if {![llength $members]} {
+        continue
+      }
+      set rate [expr {$wire > 0 ? ([llength $members] - 1) * $pin_uw / $wire : 0.0}]
+      if {[llength $members] > [llength $best] || ([llength $members] == [llength $best] && $rate > $best_rate + 1e-9)} {
+        set best $members
+        set best_rate $rate
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    foreach index $best {
+      lset free $index 0
+    }
+    lappend groups [lsort -integer $best]
+  }
+
+  # Gates are numbered by their first cluster.
+  set groups [lsort -command {apply {{a b} {expr {[lindex $a 0] - [lindex $b 0]}}}} $groups]
+  set group_of [lrepeat $count -1]
+  set gate_places {}
+  set gated_wire 0.0
+  set farthest_flop 0.0
+  set sizes {}
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    foreach index [lindex $groups $g] {
+      lset group_of $index $g
+    }
+    lassign [group_fit [lindex $groups $g]] gate radius wire
+    lappend gate_places $gate
+    lappend sizes [llength [lindex $groups $g]]
+    set gated_wire [expr {$gated_wire + $wire}]
+    set farthest_flop [expr {max($farthest_flop, $radius)}]
+  }
+  if {[lsearch -exact $group_of -1] >= 0} {
+    error "spares.tcl: cluster [lsearch -exact $group_of -1] left without a spare gate"
+  }
+  set size_counts [dict create]
+  foreach size [lsort -integer $sizes] {
+    dict incr size_counts $size
+  }
+  set size_summary {}
+  dict for {size groups_of_size} $size_counts {
+    lappend size_summary "$groups_of_size of $size"
+  }
+  set saved [expr {($count - [llength $groups]) * $pin_uw}]
+  puts [format "spares: %d spare gates for %d clusters (%s clusters), reach %.1f um, farthest flop %.1f um" \
+          [llength $groups] $count [join $size_summary {, }] $gate_reach $farthest_flop]
+  puts [format "spares: gated wire %.0f um, %.1f uW of flop clock pins saved, %.3f uW per um of gated wire" \
+          $gated_wire $saved [expr {$gated_wire > 0 ? $saved / $gated_wire : 0.0}]]
+}
+
+# ----------------------------------------------------------------------
 # Cells and ties
 # ----------------------------------------------------------------------
 
@@ -320,6 +484,45 @@ if {$fclk_root eq "NULL" || [$fclk_root getNet] eq "NULL"} {
   error "spares.tcl: no net on $fclk_mux/X"
 }
 set fclk_net [$fclk_root getNet]
+
+# Spare gates with their tie cells and gated clock nets
+if {$gated} {
+  set gate_master [$db findMaster $gate_name]
+  set tie_master  [$db findMaster $gate_tie]
+  set gate_clocks {}
+  set gate_insts  {}
+  set gate_area   0.0
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    set name [format "%sgate_%02d" $prefix $g]
+    lassign [lindex $gate_places $g] x y
+    set x [expr {$core_llx + round(($x - $core_llx) / 0.48) * 0.48}]
+    set y [expr {$core_lly + round(($y - $core_lly) / $row_height) * $row_height}]
+    set gate [odb::dbInst_create $block $gate_master $name]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set tie [odb::dbInst_create $block $tie_master ${name}_tielo]
+    $tie setLocation [expr {round(($x + [um [$gate_master getWidth]]) * $dbu)}] [expr {round($y * $dbu)}]
+    $tie setPlacementStatus PLACED
+
+    set low [odb::dbNet_create $block ${name}_low]
+    [$tie findITerm L_LO] connect $low
+    [$gate findITerm GATE] connect $low
+    [$gate findITerm SCE] connect $low
+    $low setDoNotTouch 1
+    [$gate findITerm CLK] connect $fclk_net
+    set clock [odb::dbNet_create $block ${name}_clock]
+    $clock setSigType CLOCK
+    [$gate findITerm GCLK] connect $clock
+
+    $gate setDoNotTouch 1
+    $tie setDoNotTouch 1
+    lappend gate_clocks $clock
+    lappend gate_insts [list $name $x $y $gate $tie]
+    foreach master [list $gate_master $tie_master] {
+      set gate_area [expr {$gate_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+}
 
 set listing [open $list_file w]
 puts $listing "# Spare cells, written by flow/spares.tcl after global placement"
@@ -360,13 +563,26 @@ foreach place $places {
     }
     $net setDoNotTouch 1
   }
-  [[dict get $insts flop] findITerm CLK] connect $fclk_net
+  if {$gated} {
+    [[dict get $insts flop] findITerm CLK] connect [lindex $gate_clocks [lindex $group_of $number]]
+  } else {
+    [[dict get $insts flop] findITerm CLK] connect $fclk_net
+  }
   dict for {role inst} $insts {
     if {$role ne "flop"} {
       $inst setDoNotTouch 1
     }
   }
   incr number
+}
+if {$gated} {
+  puts $listing "# group x_um y_um instance master clusters"
+  foreach entry $gate_insts group $groups {
+    lassign $entry name x y gate tie
+    set clusters [lmap index $group {format "%s%03d" $prefix $index}]
+    puts $listing [format "%s %.2f %.2f %s %s %s" $name $x $y $name $gate_name [join $clusters]]
+    puts $listing [format "%s %.2f %.2f %s %s" $name $x $y ${name}_tielo $gate_tie]
+  }
 }
 close $listing
 
@@ -376,3 +592,7 @@ dict for {master count} $count_by_type {
 }
 puts [format "spares: %d clusters, %.0f um2, in %s" $number $spare_area $list_file]
 puts "spares: [join $summary {, }]"
+if {$gated} {
+  puts [format "spares: %d %s, each with a %s of its own, %.0f um2 apart from the clusters" \
+          [llength $groups] $gate_name $gate_tie $gate_area]
+}

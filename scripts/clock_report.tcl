@@ -70,6 +70,29 @@ proc port_driver {net} {
     return {}
 }
 
+# The spare gate behind which a clock pin hangs, through the tree's buffers
+# and inverters, or an empty string. Release 1.5 ties the enables of these gates low, so their
+# spare flops see no clock by design.
+proc spare_gate_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    for {set depth 0} {$depth < 8 && [llength $net]} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match spare_gate_* [get_full_name $cell]] && [get_property $driver lib_pin_name] eq "GCLK"} {
+            return [get_full_name $cell]
+        }
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]]
+            && ![string match sg13g2_inv_* [get_property $cell ref_name]]} {
+            return ""
+        }
+        set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+    return ""
+}
+
 if {[info exists ::env(CLOCK_SESSION)]} {
     lassign $::env(CLOCK_SESSION) mode corner
     set database $::env(CLOCK_DATABASE)
@@ -83,7 +106,12 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         set late   [get_property $pin arrival_max_rise]
         set early  [get_property $pin arrival_min_rise]
         if {[llength $clocks] != 1 || ![string is double -strict $late] || abs($late) > 1e6} {
-            puts [list UNCLOCKED [get_full_name $pin]]
+            set gate [spare_gate_of $pin]
+            if {$gate ne "" && [string match spare_*_flop [get_full_name $cell]]} {
+                puts [list HELD [get_full_name $pin] $gate]
+            } else {
+                puts [list UNCLOCKED [get_full_name $pin]]
+            }
             continue
         }
         set kind [expr {[get_property $cell ref_name] in $macros ? "sram" : "register"}]
@@ -203,6 +231,7 @@ set srams    [dict create]
 set captures [dict create]
 set ports    [dict create]
 set misses   {}
+set held_lines {}
 foreach {mode corner} $sessions {
     set ::env(CLOCK_SESSION) "$mode $corner"
     set failed [catch {exec $tool -no_init -exit -threads 4 $script 2>@1} output]
@@ -213,10 +242,14 @@ foreach {mode corner} $sessions {
         give_up "$mode $corner could not be timed"
     }
     set unclocked 0
+    set held      0
     foreach line $lines {
         switch -- [lindex $line 0] {
             UNCLOCKED {
                 incr unclocked
+            }
+            HELD {
+                incr held
             }
             PORT {
                 lassign $line - interface cell arrival early_arrival
@@ -243,6 +276,9 @@ foreach {mode corner} $sessions {
     }
     if {$unclocked} {
         lappend misses "$mode $corner: $unclocked register clock pins see no single propagated clock"
+    }
+    if {$held} {
+        lappend held_lines "PASS held $mode $corner: $held spare flops behind spare clock gates held off"
     }
 }
 unset ::env(CLOCK_SESSION)
@@ -536,7 +572,13 @@ puts [restructured $port_header $port_rows]
 puts ""
 puts [join $figures \n]
 puts [join $results \n]
+if {[llength $held_lines]} {
+    puts [join $held_lines \n]
+}
 if {[llength $misses]} {
+    foreach miss $misses {
+        puts "FAIL $miss"
+    }
     puts "FAIL clock_report: [llength $misses] misses"
     exit 1
 }

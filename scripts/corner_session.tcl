@@ -83,6 +83,47 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # which carry no timing.
 if {$unannotated} {
     set estimated [expr {[info exists ::env(CHECK_ESTIMATED)] && $::env(CHECK_ESTIMATED) eq "1"}]
+
+    # The estimate also leaves out the branches below the spare clock gates
+    # of release 1.5, which their tied enables hold constant: the gate
+    # outputs and the tree's buffers and inverters behind them.
+    set constant_branch [dict create]
+    if {$estimated} {
+        set front {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match spare_gate_* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+                dict set constant_branch "[$inst getName]/GCLK" 1
+                lappend front [[$inst findITerm GCLK] getNet]
+            }
+        }
+        while {[llength $front]} {
+            set net [lindex $front 0]
+            set front [lrange $front 1 end]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[string match sg13g2_buf_* $master]} {
+                    set output_name X
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    set output_name Y
+                } else {
+                    continue
+                }
+                set output [$inst findITerm $output_name]
+                if {$output ne "NULL" && ![dict exists $constant_branch "[$inst getName]/$output_name"]} {
+                    dict set constant_branch "[$inst getName]/$output_name" 1
+                    lappend front [$output getNet]
+                }
+            }
+        }
+    }
+
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set listing [sta::redirect_string_end]
@@ -93,6 +134,9 @@ if {$unannotated} {
             continue
         }
         if {$estimated && ([string match */L_HI $driver] || [string match */L_LO $driver])} {
+            continue
+        }
+        if {[dict exists $constant_branch [string map {\\ {}} $driver]]} {
             continue
         }
         set pin [get_pins -quiet $driver]

@@ -21,9 +21,23 @@
 #   area     the spare area is a share of the standard-cell area within the
 #            specification's range;
 #   keep-out no spare overlaps a macro, a macro halo or a channel mouth.
+# With SPARE_GATED set (release 1.5) the spare flops hang on spare clock
+# gates instead, which the inserted list names with their clusters:
+#   gates    every inserted spare gate and its tie cell are still there,
+#            no other spare_gate_* cell stands in the layout, and every
+#            cluster belongs to exactly one gate; the gates are counted
+#            apart from the cluster mix and the spare area;
+#   clock    each spare flop is clocked, through the tree builder's
+#            buffers, by exactly one gate, the spare gate of its cluster,
+#            and that gate from the fclk clock mux with no other gate on
+#            the way; a functional gate or none fails;
+#   ties     both enables of every spare gate (GATE, SCE) are driven by
+#            its own tie cell, low, or GATE high where the group holds a
+#            used spare, and the gate and tie are dont_touch.
 # A kept bad input (SPARE_CASE) takes clusters out of the layout and of the
-# inserted list before the checks run. Each failed item prints a FAIL line,
-# and the script exits 1 if any did.
+# inserted list, or hangs a spare flop on another clock net, before the
+# checks run. Each failed item prints a FAIL line, and the script exits 1
+# if any did.
 
 foreach name {SPARE_DATABASE SPARE_INSERTED SPARE_REPORT SPARE_LIST} {
   if {![info exists ::env($name)]} {
@@ -46,6 +60,7 @@ set halo       30.0
 set bank_name  RM_IHPSG13_1P_512x64_c2_bm_bist
 set fclk_mux   u_clock_mux_fclk.mux
 set gate_name  sg13g2_slgcp_1
+set gated      [expr {[info exists ::env(SPARE_GATED)] && $::env(SPARE_GATED) ni {"" 0}}]
 
 read_db $::env(SPARE_DATABASE)
 set block [ord::get_db_block]
@@ -67,9 +82,19 @@ proc fail {item message} {
 # ----------------------------------------------------------------------
 
 set inserted [dict create]
+set inserted_gates [dict create]
+set gate_cells [dict create]
 set channel [open $::env(SPARE_INSERTED)]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {$gated && [string match spare_gate_* [lindex $line 3]] && [llength $line] >= 5} {
+    lassign $line group x y instance master
+    dict set gate_cells $instance [list $group $master]
+    if {$master eq $gate_name} {
+      dict set inserted_gates $group [lrange $line 5 end]
+    }
     continue
   }
   if {[llength $line] != 5} {
@@ -82,6 +107,10 @@ foreach line [split [read $channel] \n] {
 close $channel
 if {![dict size $inserted]} {
   puts "FAIL spare_check: $::env(SPARE_INSERTED) lists no spare"
+  exit 1
+}
+if {$gated && ![dict size $inserted_gates]} {
+  puts "FAIL spare_check: $::env(SPARE_INSERTED) lists no spare gate"
   exit 1
 }
 
@@ -143,6 +172,8 @@ proc cluster_centres {spares} {
 
 # drop_nearest FX FY: the cluster nearest the point at fractions FX, FY of
 # the core leaves both the layout's spares and the inserted list.
+# reclock FLOP INSTANCE PIN: the clock pin of FLOP moves, in memory only,
+# to the net on INSTANCE/PIN.
 if {[info exists ::env(SPARE_CASE)]} {
   set channel [open $::env(SPARE_CASE)]
   set case_lines [split [read $channel] \n]
@@ -152,6 +183,22 @@ if {[info exists ::env(SPARE_CASE)]} {
       continue
     }
     lassign $line action fx fy
+    if {$action eq "reclock"} {
+      lassign $line action flop_name driver_name pin_name
+      set flop   [$block findInst $flop_name]
+      set driver [$block findInst $driver_name]
+      if {$flop eq "NULL" || $driver eq "NULL" || [$driver findITerm $pin_name] eq "NULL"
+          || [[$driver findITerm $pin_name] getNet] eq "NULL"} {
+        puts "FAIL spare_check: case line names no such flop or driver: $line"
+        exit 1
+      }
+      $flop setDoNotTouch 0
+      set clock_pin [$flop findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [[$driver findITerm $pin_name] getNet]
+      puts "case: $flop_name clocked from $driver_name/$pin_name"
+      continue
+    }
     if {$action ne "drop_nearest"} {
       puts "FAIL spare_check: unknown case action $action"
       exit 1
@@ -405,8 +452,182 @@ dict for {name entry} $spares {
     continue
   }
   set root [clock_root $net]
+  if {$gated} {
+    if {$root eq "mux"} {
+      fail clock "$name is behind no spare gate, straight from $fclk_mux"
+      continue
+    }
+    if {![regexp {^gate (.*)$} $root -> gate]} {
+      fail clock "$name is clocked from $root, not from a spare gate"
+      continue
+    }
+    if {![dict exists $inserted_gates $gate]} {
+      fail clock "$name is behind the functional gate $gate"
+      continue
+    }
+    if {$cluster ni [dict get $inserted_gates $gate]} {
+      fail clock "$name is behind $gate, which its cluster $cluster is not listed under"
+    }
+    set gate_root [clock_root [[[$block findInst $gate] findITerm CLK] getNet]]
+    if {$gate_root ne "mux"} {
+      fail clock "$gate, the spare gate of $name, is clocked from $gate_root, not from $fclk_mux without a gate"
+    }
+    continue
+  }
   if {$root ne "mux"} {
     fail clock "$name is clocked from $root, not from $fclk_mux without a gate"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Spare gates
+# ----------------------------------------------------------------------
+
+# Forward from a gate's output through the tree builder's buffers: the
+# sinks reached, the buffers and their depth.
+proc gated_branch {net} {
+  set sinks {}
+  set buffers 0
+  set depth 0
+  set level [list $net]
+  while {[llength $level] && $depth < 64} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set out ""
+        foreach candidate [$inst getITerms] {
+          if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+            set out [$candidate getNet]
+          }
+        }
+        if {[[$iterm getMTerm] getName] eq "A" && $out ne ""} {
+          incr buffers
+          lappend next $out
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr depth
+    }
+    set level $next
+  }
+  list $sinks $buffers $depth
+}
+
+set gate_lines {}
+set gate_area 0.0
+set gated_buffers 0
+set gated_depth 0
+set gated_farthest 0.0
+if {$gated} {
+  set owner [dict create]
+  dict for {gate clusters} $inserted_gates {
+    foreach cluster $clusters {
+      if {[dict exists $owner $cluster]} {
+        fail gates "$cluster is listed under $gate and [dict get $owner $cluster]"
+      }
+      dict set owner $cluster $gate
+    }
+  }
+  dict for {name entry} $inserted {
+    set cluster [lindex $entry 0]
+    if {![dict exists $owner $cluster]} {
+      fail gates "$cluster is listed under no spare gate"
+      dict set owner $cluster ""
+    }
+  }
+  dict for {name entry} $gate_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail gates "$name ([lindex $entry 1]) was inserted and is gone"
+    } elseif {[[$inst getMaster] getName] ne [lindex $entry 1]} {
+      fail gates "$name is [[$inst getMaster] getName], inserted as [lindex $entry 1]"
+    } elseif {![$inst isDoNotTouch]} {
+      fail touch "$name is not dont_touch"
+    }
+  }
+  set found_gates 0
+  set found_ties 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_gate_* [$inst getName]]} {
+      continue
+    }
+    if {![dict exists $gate_cells [$inst getName]]} {
+      fail gates "[$inst getName] stands in the layout but was not inserted"
+    }
+    set master [$inst getMaster]
+    set gate_area [expr {$gate_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] eq $gate_name} {
+      incr found_gates
+    } else {
+      incr found_ties
+    }
+  }
+  set used_gates [dict create]
+  dict for {name role} $used {
+    if {[dict exists $spares $name] && [dict exists $owner [lindex [dict get $spares $name] 0]]
+        && [dict get $owner [lindex [dict get $spares $name] 0]] ne ""} {
+      dict set used_gates [dict get $owner [lindex [dict get $spares $name] 0]] 1
+    }
+  }
+
+  dict for {gate clusters} $inserted_gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach pin {GATE SCE} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+      set want [expr {$pin eq "GATE" && [dict exists $used_gates $gate] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      if {$driver eq ""} {
+        fail ties "$gate/$pin is not tied"
+      } elseif {$want eq "sg13g2_tielo" && [[$driver getInst] getName] ne "${gate}_tielo"} {
+        fail ties "$gate/$pin is driven by [[$driver getInst] getName], not by its own tie ${gate}_tielo"
+      } elseif {[[[$driver getInst] getMaster] getName] ne $want} {
+        fail ties "$gate/$pin is driven by a [[[$driver getInst] getMaster] getName], not a $want"
+      }
+    }
+    set tie [$block findInst ${gate}_tielo]
+    if {$tie ne "NULL" && [[lindex [signal_iterms $tie] 0] getNet] ne "NULL"} {
+      set loads 0
+      foreach load [[[lindex [signal_iterms $tie] 0] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      lappend tie_loads $loads
+      if {$loads > $tie_most} {
+        fail ties "${gate}_tielo drives $loads inputs, more than $tie_most"
+      }
+    }
+
+    lassign [gated_branch [[$inst findITerm GCLK] getNet]] sinks buffers depth
+    set gated_buffers [expr {$gated_buffers + $buffers}]
+    set gated_depth [expr {max($gated_depth, $depth)}]
+    lassign [$inst getLocation] gx gy
+    set farthest_here 0.0
+    set flops_here 0
+    foreach sink $sinks {
+      set load [$sink getInst]
+      if {![regexp {^(spare_[0-9]+)_flop$} [$load getName] -> cluster] || [[$sink getMTerm] getName] ne "CLK"} {
+        fail clock "$gate clocks [$load getName]/[[$sink getMTerm] getName], which is no spare flop"
+        continue
+      }
+      incr flops_here
+      lassign [$load getLocation] fx fy
+      set farthest_here [expr {max($farthest_here, [um [expr {abs($fx - $gx) + abs($fy - $gy)}]])}]
+    }
+    set gated_farthest [expr {max($gated_farthest, $farthest_here)}]
+    lappend gate_lines [format "  %-14s %2d clusters %2d flops %3d buffers %2d levels %6.1f um  %s" \
+                          $gate [llength $clusters] $flops_here $buffers $depth $farthest_here \
+                          [expr {[dict exists $used_gates $gate] ? "enabled" : "tied low"}]]
   }
 }
 
@@ -545,9 +766,20 @@ puts $report [format "tie loads                at most %d of %d allowed" \
 if {$used_file ne ""} {
   puts $report [format "used spares              %d, listed in %s" [dict size $used] $used_file]
 }
+if {$gated} {
+  puts $report [format "spare gates              %d %s and %d tie cells of %d inserted, %.0f um2 apart from the spare area" \
+                  $found_gates $gate_name $found_ties [dict size $inserted_gates] $gate_area]
+  puts $report [format "gated branches           %d buffers, at most %d levels, farthest flop %.1f um from its gate" \
+                  $gated_buffers $gated_depth $gated_farthest]
+}
 puts $report ""
 puts $report "count by type"
 puts $report [join $type_lines \n]
+if {$gated} {
+  puts $report ""
+  puts $report "spare gates"
+  puts $report [join $gate_lines \n]
+}
 if {[llength $used_lines]} {
   puts $report ""
   puts $report "used spares"
@@ -590,6 +822,9 @@ puts "FIGURE spare_cells [dict size $spares]"
 puts [format "FIGURE spare_area_pct %.2f" $area_pct]
 puts [format "FIGURE spare_reach_max_um %.1f" $farthest]
 puts "FIGURE spare_used [dict size $used]"
+if {$gated} {
+  puts "FIGURE spare_gates $found_gates"
+}
 if {$failures} {
   puts "FAIL spare_check: $failures items failed"
   exit 1
