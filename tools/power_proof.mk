@@ -15,8 +15,6 @@ POWER_PROOF_DIR     ?= build/power/proof
 POWER_PROOF_THREADS := 4
 POWER_PROOF_BUDGET  := 300
 
-POWER_PROOF_CASE_DIR    := $(POWER_PROOF_DIR)-case
-POWER_PROOF_CASE_SCRIPT := tests/cases/power_proof_dropped_term.sed
 
 # The macro-pin registers that release 1.5 lets hold in idle cycles differ
 # from release 1.4 there, so no cycle-by-cycle proof covers them. The
@@ -99,24 +97,42 @@ power-proof:
 	grep -q '"verdict":"EQUIVALENT"' $(POWER_PROOF_DIR)/report.json
 
 # ----------------------------------------------------------------------
-# Dropped term
+# Bad inputs
 # ----------------------------------------------------------------------
 
-# The script is applied to every file of a copy of the candidate and must
-# change at least one. Passes only on exit status 1 with NOT-EQUIVALENT,
-# since status 2 (no answer) shows no fault.
-power-proof-case:
+# Each script is applied to every file of a copy of the candidate and must
+# change at least one. A case passes only on exit status 1 with
+# NOT-EQUIVALENT, since status 2 (no answer) shows no fault. The dropped
+# term is the kept bad input of the proof; the other two take the form of
+# the mutants that survived the testbench in the gated logic. The sent_block
+# form ended INCONCLUSIVE, register by register (the differing register's
+# data found, with the golden's gates unpaired) and from reset (the wall
+# budget spent), so it stays out of CI as a listed miss.
+# $(1) case name
+define power_proof_case
 	@test -d $(POWER_PROOF_SOURCE)/rtl || { echo "no $(POWER_PROOF_SOURCE)/rtl"; exit 1; }
-	rm -rf $(POWER_PROOF_CASE_DIR)
+	rm -rf $(POWER_PROOF_DIR)-$(1)
 	changed=0; \
 	for file in $(POWER_PROOF_FILES); do \
-	    mkdir -p $(POWER_PROOF_CASE_DIR)/source/$$(dirname $$file); \
-	    sed -f $(POWER_PROOF_CASE_SCRIPT) $(POWER_PROOF_SOURCE)/$$file > $(POWER_PROOF_CASE_DIR)/source/$$file; \
-	    cmp -s $(POWER_PROOF_SOURCE)/$$file $(POWER_PROOF_CASE_DIR)/source/$$file || changed=1; \
+	    mkdir -p $(POWER_PROOF_DIR)-$(1)/source/$$(dirname $$file); \
+	    sed -f tests/cases/power_proof_$(1).sed $(POWER_PROOF_SOURCE)/$$file > $(POWER_PROOF_DIR)-$(1)/source/$$file; \
+	    cmp -s $(POWER_PROOF_SOURCE)/$$file $(POWER_PROOF_DIR)-$(1)/source/$$file || changed=1; \
 	done; \
-	test $$changed -eq 1 || { echo "FAIL power_proof_dropped_term: no enable was changed"; exit 1; }
-	$(call power_proof_inputs,$(POWER_PROOF_CASE_DIR),$(POWER_PROOF_GOLDEN),$(POWER_PROOF_CASE_DIR)/source)
-	$(call power_proof_job,$(POWER_PROOF_CASE_DIR))
-	$(call eqcheck_run,$(POWER_PROOF_CASE_DIR),1)
-	grep -q '"verdict":"NOT-EQUIVALENT"' $(POWER_PROOF_CASE_DIR)/report.json
-	echo "PASS power_proof_dropped_term: the proof found the dropped term"
+	test $$changed -eq 1 || { echo "FAIL power_proof_$(1): the script changed nothing"; exit 1; }
+	$(call power_proof_inputs,$(POWER_PROOF_DIR)-$(1),$(POWER_PROOF_GOLDEN),$(POWER_PROOF_DIR)-$(1)/source)
+	$(call power_proof_job,$(POWER_PROOF_DIR)-$(1))
+	$(call eqcheck_run,$(POWER_PROOF_DIR)-$(1),1)
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(POWER_PROOF_DIR)-$(1)/report.json
+	echo "PASS power_proof_$(1): the proof found the fault"
+endef
+
+.PHONY: power-proof-mutants power-proof-sent-block
+
+power-proof-case:
+	$(call power_proof_case,dropped_term)
+
+power-proof-mutants:
+	$(call power_proof_case,group_select)
+
+power-proof-sent-block:
+	$(call power_proof_case,sent_block)
