@@ -734,7 +734,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
 .PHONY: tile-width-check floorplan-check floorplan-check-case bench bench-case function-signoff early-signoff \
-        ci-function ci-bench ci-layout ci signoff drc-extra
+        ci-function ci-bench ci-proof ci-layout ci signoff drc-extra
 
 bench:
 	scripts/run_bench.sh
@@ -779,17 +779,22 @@ ci-function:
 # which sign-off's bench leaves out. It runs beside the function sign-off,
 # whose mutants take about 18 minutes, instead of after it (8 minutes more).
 # Release 1.4's patched bench follows it there on the patched RTL, and
-# release 1.5's bench and enable proof with its bad input after that.
+# release 1.5's after that.
 ci-bench:
 	$(MAKE) bench
 	$(MAKE) metal-bench
 	$(MAKE) power-bench
+
+# Release 1.5's enable proof, its kept bad input and the form of the FIFO
+# mutant that survived the testbench
+ci-proof:
 	$(MAKE) power-proof
 	$(MAKE) power-proof-case
+	$(MAKE) power-proof-mutants
 
 # What every landing runs. Release 1.1's bench added eight minutes to CI
 # (1,609 s in all), so it runs in make signoff only.
-ci: ci-function ci-bench ci-layout ci-grade
+ci: ci-function ci-bench ci-layout ci-grade ci-proof
 
 # The whole runs leave out the deck's extra rules, as a release over 10,000
 # cells does. They take over an hour on one core each, so they run apart, on
@@ -1396,7 +1401,7 @@ power-bench: power-source
 power-synth: power-source
 	$(GRADE_MAKE) SYNTH_DIR=$(POWER_SYNTH_DIR) RTL_FILES="$(POWER_RTL_FILES)" synth
 
-power-proof power-proof-case: metal-source power-source
+power-proof power-proof-case power-proof-mutants power-proof-sent-block: metal-source power-source
 
 power-function-signoff: power-source
 	signoff run $(POWER_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-power-function
@@ -1408,10 +1413,18 @@ power-function-signoff: power-source
 # floorplan takes the scan swap of that netlist.
 POWER_RESULTS  := $(abspath build/flow-$(GRADE_NAME))/results/ihp-sg13g2/$(DESIGN)/power
 POWER_FLOOR    := 0.20
+
+# The steps after the capture delays (power recovery, hold repair and
+# legalization) took up to 0.056 ns from a bank read before routing, so
+# the capture groups are delayed until the read keeps 0.07 ns at the tree,
+# not the grade's 0.02 ns. The ECO stage brings each group to the kept
+# read slack on extracted parasitics, either way.
+POWER_CTS_READ_SLACK := 0.07
 POWER_PATHS    := {FIFO entries} -to u_pixel_fifo.entries* {sequencer block timers} -to u_sequencer.block_timer* \
                   {bank write data} -to u_bank_arbiter.bank_write_data*
 POWER_SETTINGS  = $(GRADE_SETTINGS) FLOW_VARIANT=power BITPLANE_SPARES=1 BITPLANE_SPARE_GATES=1 \
                   BITPLANE_POWER_FLOOR=$(POWER_FLOOR) BITPLANE_LCLK_MOST=0.15 SPARE_GATED=1 \
+                  BITPLANE_CTS_READ_SLACK=$(POWER_CTS_READ_SLACK) \
                   SYNTH_DIR=$(POWER_SYNTH_DIR) RTL_FILES="$(POWER_RTL_FILES)" \
                   EQUIVALENCE_PLACED_DIR=$(POWER_DIR)/eq-placed EARLY_OUT=build/signoff-early-power \
                   VIEW_DIR=build/views-power CHECK_DIR=build/checks-power VIEW_CHECK_DIR=build/view-check-power \
@@ -1450,10 +1463,14 @@ POWER_REPORT_DIR   ?= build/power-report/$(POWER_REPORT_LEVEL)
 
 POWER_REPORT_LAYOUT ?= $(POWER_RESULTS)/6_final.v
 
+# Release 1.5's spare flops see no clock, so the clock-pin energy measured on
+# release 1.4's idle spare flops is given.
+POWER_REPORT_FLAGS ?= --clock-pin-fj 21.52
+
 power-report:
 	mkdir -p $(POWER_REPORT_DIR)
 	python3 scripts/power_breakdown.py --signoff build/signoff/$(POWER_REPORT_LEVEL) --layout $(POWER_REPORT_LAYOUT) \
-	    --out $(POWER_REPORT_DIR) > $(POWER_REPORT_DIR)/power_breakdown.log 2>&1; \
+	    $(POWER_REPORT_FLAGS) --out $(POWER_REPORT_DIR) > $(POWER_REPORT_DIR)/power_breakdown.log 2>&1; \
 	    status=$$?; tail -n 3 $(POWER_REPORT_DIR)/power_breakdown.log; exit $$status
 
 # A power table with a line that does not parse must stop the report.
@@ -1491,7 +1508,7 @@ power-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins power-layout)
 # gates marked
 power-picture: power-layout
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(POWER_RESULTS)/6_final.def LAYOUT_PNG=$(abspath doc/layout_135_power.png) \
-	    LAYOUT_WIDTH=760 LAYOUT_MARK=spare_ openroad -no_init -threads 4 -exit scripts/layout_picture.tcl \
+	    LAYOUT_WIDTH=760 LAYOUT_MARK=spare_ LAYOUT_GATES=1 openroad -no_init -threads 4 -exit scripts/layout_picture.tcl \
 	    > build/picture-power.log 2>&1
 
 power-drc-extra: power-layout

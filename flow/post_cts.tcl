@@ -8,6 +8,19 @@
 set ::clock_tree_built 1
 read_sdc $::env(BITPLANE_SDC)
 
+# With spare gates (release 1.5) the capture delays and hold cells of this
+# step crowd the rows beside the channel mouths, and legalization pushed
+# spare cells into a mouth. The spare cells other than the gates are held
+# firm through this step and placed cells again at its end.
+set spares_held [expr {[info exists ::env(BITPLANE_SPARE_GATES)] && $::env(BITPLANE_SPARE_GATES) ne ""}]
+if {$spares_held} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match spare_gate_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
@@ -376,6 +389,15 @@ puts "post_cts: $removed unloaded cells removed"
 
 detailed_placement
 check_placement -verbose
+
+# Spare cells held firm above are placed cells again.
+if {$spares_held} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 # The tree and the repairs have added cells since the grid was connected.
 global_connect

@@ -104,6 +104,26 @@ if {[info exists ::env(LAYOUT_USED)] && $::env(LAYOUT_USED) ne ""} {
     lappend marked TopVia2
 }
 
+# Clock gates (LAYOUT_GATES, release 1.5): a square on TopVia2 around each
+# sg13g2_slgcp_1, functional and spare alike
+if {[info exists ::env(LAYOUT_GATES)] && $::env(LAYOUT_GATES) ne ""} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer TopVia2]
+    set half  [expr {10 * [$block getDbUnitsPerMicron]}]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $half}] [expr {[$box yMin] - $half}] \
+            [expr {[$box xMax] + $half}] [expr {[$box yMax] + $half}]
+        incr gates
+    }
+    puts "layout_picture: $gates clock gates marked"
+    lappend marked TopVia2
+}
+
 # Macros, signal wiring and the TopMetal1 straps, without rails and vias,
 # so the floorplan and the bank hub read at a small size
 set hidden {}

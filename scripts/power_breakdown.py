@@ -587,6 +587,7 @@ def main():
         "POWER_LIBERTY", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                       "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")))
     parser.add_argument("--instances", help="power table in place of the sign-off folder's")
+    parser.add_argument("--clock-pin-fj", type=float, help="flop clock-pin energy a clock edge, in fJ")
     arguments = parser.parse_args()
     for key in ("signoff", "layout", "out"):
         if not getattr(arguments, key):
@@ -676,15 +677,21 @@ def run(arguments):
         "(instances grouped by the clock trace of the netlist).", header, total_rows))
 
     # Clock pin of a flop
+    # Spare flops behind spare clock gates (release 1.5) see no clock and
+    # cannot be measured; the energy is then given on the command line.
     spare_flops = [n for n in power if n.startswith("spare_") and n.endswith("_flop")
                    and n in instances and activity.get(f"{n}.Q", (1, 1))[0] == 0.0
+                   and activity.get(f"{n}.CLK", (0, 0))[0] > 0.0
                    and design.cell(n) == FLOP_CELL]
     with open(arguments.liberty) as handle:
         liberty_text = handle.read()
     slew_ns = figures.get("clock_slew_ps", 60.0) / 1000.0
     liberty_energy = {cell: clock_pin_energy_pj(liberty_text, cell, slew_ns) * 1e-12
                       for cell in (FLOP_CELL, "sg13g2_sdfrbpq_2")}
-    if spare_flops:
+    if arguments.clock_pin_fj is not None:
+        pin_energy = arguments.clock_pin_fj * 1e-15
+        pin_source = f"given as {arguments.clock_pin_fj} fJ"
+    elif spare_flops:
         measured = [parts(n)[0] / activity[f"{n}.CLK"][0] for n in spare_flops]
         pin_energy = sum(measured) / len(measured)
         pin_source = f"measured on {len(spare_flops)} idle spare flops"

@@ -815,6 +815,22 @@ if {$used_file ne ""} {
     puts $listing [list_line $name]
   }
 }
+
+# Spare gates, each with the clusters whose flops it clocks
+if {$gated} {
+  puts $listing "# spare gates: instance master x_um y_um orientation group clusters"
+  foreach instance [lsort [dict keys $gate_cells]] {
+    lassign [dict get $gate_cells $instance] group master
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set served [expr {[dict exists $inserted_gates $group] ? [dict get $inserted_gates $group] : {}}]
+    puts $listing [format "%s %s %.2f %.2f %s %s %s" $instance $master [um $x] [um $y] [$inst getOrient] \
+                     $group [join $served ,]]
+  }
+}
 close $listing
 
 puts "FIGURE spare_clusters $clusters"
