@@ -490,3 +490,82 @@ through and found sound.
        buffer.
      - mapping study in the specification's metal-only section, sign-off's
        electrical and frozen checks of release 1.4
+
+5 Release 1.5: Power Recovery
+=============================
+
+The findings below were worked on the plan of release 1.5, which lays out
+release 1.4's function again at 135 MHz with at least 8% less power
+(specification, section 18). P1 to P5 are faults of the plan. Each is
+covered by the test or run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan's measure of SRAM chip enables asserted only on access saves
+       nothing: bank_enable is set only by a granted request, the degamma
+       tables only on a pixel or a register access, and the sequence table
+       only on an entry read or a register access. A changed enable would
+       also fail the enable proof, which compares the macros at their pins.
+     - serious
+     - The measure and its assertion are dropped. The analysis still gives
+       each SRAM's enabled cycles.
+     - power analysis of release 1.4 (specification, section 18.2): duty
+       0.368 per bank, 0.218 per degamma table, about 0 for the sequence
+       table
+   * - P2
+     - The 10% target (4.8 mW) rested on units with nothing to gate. The
+       memory port's slices load whenever empty (about 98% of cycles) and
+       the reset scheduler's five flops every cycle. The ceilings of the
+       rest came to about 5 mW before the gates' own cost, with no margin
+       on 4.8 mW.
+     - serious
+     - Target 43.6 mW (8%). The macro-pin registers that load every cycle
+       are a further reserve, and the analysis nets each saving of its
+       gates' power.
+     - sign-off's power_mw goal of bitplane_formatter_135-power, and the
+       power report before and after (sections 18.2 and 18.9)
+   * - P3
+     - Spare flops behind clock gates fail the spare check, which traces
+       every spare flop's clock to the fclk mux and fails on a gate on the
+       way, and they reverse the rule of ungated spare sinks
+       (specification, section 16.6). One gate per cluster saves almost
+       nothing.
+     - serious
+     - Spare gates for groups of up to eight clusters, sized from the
+       saving per unit of gated wire, enable and test enable tied low. The
+       specification, the insertion and the spare check change together for
+       release 1.5, with the shift-mode exception stated. Releases 1.3 and
+       1.4 keep their check.
+     - the release 1.5 spare check on the routed layout and its kept bad
+       input tests/cases/spare_check_functional_gate.txt
+       (``make spare-check-gate-case``)
+   * - P4
+     - The assertion that no register takes SRAM read data of a cycle with
+       no enabled read fails on release 1.4's own RTL: entry_word loads the
+       macro's output every fclk and captured_word every cycle, by design.
+     - minor
+     - Dropped with P1. Each macro-pin or read-data register made to hold
+       keeps a simulation-only copy of release 1.4's always-loading register
+       beside it, and an assertion that the two agree in every cycle in
+       which the value is used.
+     - the testbench's whole workload on the release 1.5 RTL with the four
+       assertions of section 18.5, and a deliberate fault (write-data
+       enable cut to staging writes) that made bank_write_data_held fail
+   * - P5
+     - The enable proof, run as the project runs equivalence today, fails or
+       proves nothing: with scan_en free a gated register loads where
+       release 1.4's mux holds, and a changed gate from a free state ended
+       undecided, which fails without showing the fault.
+     - minor
+     - scan_en held at 0, registers paired by name, only "equivalent"
+       passes, and the kept bad input is run so that it ends in "not
+       equivalent". A measure whose proof stays undecided is not made.
+     - ``make power-proof`` and ``make power-proof-case`` in CI

@@ -932,14 +932,121 @@ build/handoff-metal/, with the files of section 2, the spare list with the
 used spares marked, the changed-mask list and a manifest that names the
 sign-off run, its verdict and the commit it was built from.
 
-16 Sources
+16 Release 1.5: Power Recovery
+==============================
+
+16.1 What the Chip Sees
+-----------------------
+
+Release 1.5 is release 1.4's function laid out again at 135 MHz with clock
+gates (specification, section 18). Sign-off holds ports, pins, pin order and
+outline frozen against the release 1.1 DEF, as for the grade, and the
+supply straps and spare clusters are those of release 1.3. Nothing changes
+at the pins or in the register map, so release 1.5 replaces release 1.4 in
+the chip without a change there. The budgets of section 13.1, the memory
+controller's rule of 256 fclk cycles and the host rules of section 15.1 for
+SINGLE_PASS are unchanged.
+
+Power and drop, from the sign-off of each release on the testbench's
+workload at the typical corner, are listed below.
+
+==================================  =============  =============
+Figure                              Release 1.4    Release 1.5
+==================================  =============  =============
+Power (mW)                          47.4           37.2
+Clock power (mW)                    9.8            6.8
+Sequential power (mW)               20.7           13.8
+Combinational power (mW)            2.2            2.1
+SRAM power (mW)                     14.8           14.5
+Static IR drop, VDD (% of supply)   0.122          0.087
+Static IR drop, VSS (% of supply)   0.073          0.047
+==================================  =============  =============
+
+The power of release 1.5 by unit and cause is given in the specification,
+section 18.9. A workload with more pixel traffic, more register accesses or
+more bank writes than the testbench's opens the gates more often, so its
+power lies nearer release 1.4's.
+
+16.2 Clock Insertion and Port Registers
+---------------------------------------
+
+The gates add a stage to most fclk branches, so the fclk tree is about
+0.06 ns deeper on average at slow than release 1.4's. lclk is delayed ahead
+of its clock mux to keep its lead within the grade's aim. The figures below
+are from the clock report of the layout (run 022), beside those of release
+1.4 (run 020).
+
+=====================  ======  ===================  ===================
+Figure                 Corner  Release 1.4 (ns)     Release 1.5 (ns)
+=====================  ======  ===================  ===================
+fclk insertion (max)   slow    1.951                2.055
+tclk insertion (max)   slow    1.932                2.075
+fclk skew, early-late  slow    0.385                0.466
+memory port registers  slow    1.763 to 1.870       1.818 to 1.975
+memory port registers  typ     1.122 to 1.194       1.174 to 1.270
+memory port registers  fast    0.764 to 0.815       0.808 to 0.878
+load bus registers     slow    1.579 to 1.664       1.731 to 1.759
+load bus registers     typ     1.023 to 1.074       1.121 to 1.141
+load bus registers     fast    0.708 to 0.741       0.777 to 0.792
+pixel input registers  slow    1.033 to 1.043       1.133 to 1.146
+pixel input registers  typ     0.658 to 0.667       0.718 to 0.729
+pixel input registers  fast    0.446 to 0.455       0.485 to 0.494
+register port          slow    0.829 to 0.864       0.816 to 0.831
+register port          typ     0.523 to 0.544       0.508 to 0.524
+register port          fast    0.351 to 0.364       0.335 to 0.351
+lclk lead              slow    0.214                0.162
+lclk lead              typ     0.120                0.093
+lclk lead              fast    0.066                0.060
+=====================  ======  ===================  ===================
+
+The port budgets refer to the mean clock arrival of the layout, which the
+delivered constraints carry, so a top that takes the views of release 1.5
+needs no change of its own constraints. A top balanced by hand to release
+1.4's windows must move its memory and load bus launch by the shift above,
+up to 0.15 ns at slow. The pixel input window now counts the FIFO's 23
+input registers, whose clock sits behind no gate, where release 1.4's
+report counted 7.
+
+16.3 What Differs Inside
+------------------------
+
+The 168 spare clusters are those of release 1.3 and none is used. Their
+flops now hang on 56 spare clock gates (spare_gate_00 to spare_gate_55),
+each with its GATE and SCE tied low by its own tie cell
+(spare_gate_NN_tielo), so an unused spare flop sees no clock in either mode.
+The spare list of the hand-off set names the gate of each cluster. A later
+metal-only change that uses a spare flop must therefore, beside its own
+connections:
+
+1. disconnect GATE of the cluster's spare gate from spare_gate_NN_tielo and
+   tie it high from the tie-high of a cluster of the same group, in Metal1,
+2. leave SCE low, so that the flop stays out of the chains and shift mode
+   does not clock it, or tie SCE to scan_en if the flop joins a chain,
+3. expect the other spare flops of the group to be clocked from then on,
+   at their balanced arrival, with their D tied low.
+
+The branch below each spare gate was balanced by the tree builder with the
+rest of fclk, so an enabled group arrives within the skew of the tree.
+
+The scan chains are six of 1,161 flops, as in release 1.4, and the
+single_pass flop is an ordinary chain flop again. Test patterns of release
+1.4 do not fit release 1.5, whose chain order comes from its own placement,
+and must be generated from its scan_chains.txt.
+
+``make power-signoff`` writes the hand-off set of release 1.5 into
+build/handoff-power/, with the files of section 2, the spare list with the
+spare gates and a manifest that names the sign-off run, its verdict and the
+commit it was built from.
+
+17 Sources
 ==========
 
 Sections 1 to 11 give the figures of release 1.0's layout (Run 010),
 section 12 those of release 1.1 (Run 011), section 13 those of release
 1.2 beside release 1.1's (Run 016 and Run 011), section 14 those of
-release 1.3 beside release 1.2's (Run 018 and Run 016) and section 15 those
-of release 1.4 beside release 1.3's (Run 020 and Run 018).
+release 1.3 beside release 1.2's (Run 018 and Run 016), section 15 those
+of release 1.4 beside release 1.3's (Run 020 and Run 018) and section 16
+those of release 1.5 beside release 1.4's (Run 022 and Run 020).
 
 ==================================  =====================================================
 Figures                             Source

@@ -578,3 +578,26 @@ Four kinds of bank access in one       Priority: load read, corner-turn write,
 cycle (internal)                       corner-turn read, staging write. Not visible at the
                                        ports except through the rates in sections 5 and 7.
 =====================================  ===================================================
+
+9 Releases
+==========
+
+The releases below share this interface. Each later release is a drop-in for
+the one before it, with the same ports, pin shapes, outline and supplies.
+
+=======  =========  ===================================================================
+Release  fclk       Change at the interface
+=======  =========  ===================================================================
+1.0      117.5 MHz  first release
+1.1      117.5 MHz  STATUS.LOAD_LATE (section 7.7)
+1.2      135 MHz    none: release 1.1 at 135 MHz, with the figures of section 5.4
+1.3      135 MHz    none: spare cells added
+1.4      135 MHz    CONTROL.SINGLE_PASS (section 7.8), made in metal on release 1.3
+1.5      135 MHz    none: release 1.4's function with less power
+=======  =========  ===================================================================
+
+Release 1.5 adds clock gates inside the block and holds some registers in
+cycles in which their value is not used. Every port, register, reset value,
+latency and rate of this document is that of release 1.4, and the scan
+chains still shift every register. The power at the typical corner is given
+in the integration notes.

@@ -52,7 +52,7 @@ both with the release bars:
     SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Since the testbench took the core-reset repair (section 5), the patch
+Since the testbench took the core-reset repair (section 7), the patch
 applies with ``--fuzz=0`` as before, but its six hunks after
 test_core_reset land 18 lines later (patch log of ``make eco-source``).
 
@@ -180,7 +180,34 @@ Release 1.4 is the metal variant's layout of commit 7ab4b48, judged with
 the release bars by run 020. Its figures stand in the README's table and in
 record 020.
 
-6 The Core-Reset Test and the Lock
+6 Release 1.5: Power Recovery
+=============================
+
+Release 1.5 is release 1.4's function laid out again at 135 MHz with at
+least 8% less power, to replace release 1.4 in the chip. The analysis
+of release 1.4's sign-off tables found the power in clock pins that toggle
+while their flops hold, so the release gates them: clock gates in the RTL
+on low-duty register groups, held macro-pin registers checked against
+simulation-only copies, spare flops behind spare gates tied low, and
+downsizing with a slack floor (specification, section 18; integration
+notes, section 16). Pins, outline, straps, timing targets and spare
+clusters are those of release 1.4, and nothing changes at the interface.
+
+==========  =========================================================================
+Run         What it decided
+==========  =========================================================================
+021         the power analysis of release 1.4, the gates and their enable proof,
+            eight FIFO gates of four entries each in place of 32 for the
+            testbench's time, the spare gates, the lclk trim, the slack floor,
+            the skew bound kept at the grade's
+022         release run of release 1.5, with releases 1.0 to 1.4 beside it
+==========  =========================================================================
+
+Release 1.5 is the power variant's layout of commit 528a9f3, judged with
+the release bars by run 022. Its figures stand in the README's table and in
+record 022.
+
+7 The Core-Reset Test and the Lock
 ==================================
 
 The core-reset run of the testbench as first locked waited, after video
@@ -208,7 +235,7 @@ line "write held N fclk cycles after the hold began" prints the bound of
 40,000 after the error instead of a held write. This is a weakness of the
 locked test's message and is listed, not changed.
 
-7 Weak Points of Releases 1.0 and 1.1
+8 Weak Points of Releases 1.0 and 1.1
 =====================================
 
 * The whole sign-off runs leave out the deck's extra DRC rules, as a

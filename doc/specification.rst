@@ -1943,3 +1943,445 @@ mask list              only Metal1 to Metal5 and Via1 to Via4 differ    tests/ca
 The floorplan check now also runs on a routed database. Repair had put an
 inverter pair on scan_mode, so it traces the scan-out gating and the scan
 enable back through buffers and inverter pairs to their ports.
+
+18 Release 1.5: Power Recovery
+==============================
+
+18.1 Level and Source
+---------------------
+
+Release 1.5 is release 1.4's function laid out again at 135 MHz with less
+power. It keeps the pins, outline, supply straps, timing targets and spare
+cells of releases 1.3 and 1.4, so it replaces release 1.4 in the chip, and
+nothing seen at the ports or registers changes (interface document, section
+9). The bar is 43.6 mW at the typical corner on the testbench's workload, 8%
+below release 1.4's 47.4 mW.
+
+The RTL is the grade's source with the patches of releases 1.1 and 1.4 and
+eco/power.patch on top, applied without fuzz in build/power/source. The
+testbench is the locked one with the release 1.4 bench patch, unchanged, so
+the power is measured on release 1.4's workload. SINGLE_PASS is ordinary RTL
+here, so its flop is a chain flop and every spare cluster is unused again.
+
+The level is bitplane_formatter_135-power, configured in
+signoff/bitplane_formatter_135_power.toml. It includes the grade's locked
+limits unchanged and adds the goal power_mw at most 43.6. Its frozen table
+holds ports, pins, pin order and outline against the release 1.1 DEF, as for
+the grade, and equivalence compares the final netlist with its own
+synthesized patched RTL (build/power/synth). The layout is the flow variant
+power in the grade's flow folder. It starts from its own synthesis, since
+the floorplan stage swaps the scan flops of that netlist, and the frozen
+outline, macro places and grid of the grade come out as before. The release
+is built and checked by the targets below.
+
+============================  =====================================================
+Target                        Action
+============================  =====================================================
+``make power-source``         the patched copy of the source in build/power/source
+``make power-bench``          the release 1.4 testbench on the release 1.5 RTL
+``make power-proof``          the enable proof of section 18.6
+``make power-proof-case``     the proof on its kept bad input
+``make power-synth``          the patched RTL with the grade's settings
+``make power-layout``         the layout, to GDS
+``make power-signoff``        sign-off of the level, the hand-off set, the power
+                              report and the project's checks on the layout
+``make power-report``         the power by unit and by cause (section 18.2)
+``make power-picture``        the layout picture with the clock gates marked
+``make power-drc-extra``      the deck's extra rules on the GDS, outside CI
+============================  =====================================================
+
+18.2 Power of Release 1.4
+-------------------------
+
+Before any change, sign-off's power figures of release 1.4 (run 020) and its
+table of every instance were summed by scripts/power_breakdown.py, a report
+of the project's own that judges nothing. It reads the level's sign-off
+folder and the final netlist, traces each clock from its clock mux through
+the tree and the clock gates, and finds the load enable of each ungated flop
+as the select of the mux or AOI term that feeds its output back. It stops
+on a line it cannot parse, a missing file or a total that differs from
+sign-off's power_mw by more than 0.01 mW, and its kept bad input is
+tests/cases/power_breakdown_unparsed.tsv. The sums by unit are given below.
+The clock network holds the tree buffers, clock muxes and clock gates.
+
+======================  =========  ======  ======  ======  ======
+Unit                    Clock net  Flops   Logic   SRAM    Total
+                        (mW)       (mW)    (mW)    (mW)    (mW)
+======================  =========  ======  ======  ======  ======
+u_bank_arbiter          0.018      2.648   0.783   13.386  16.837
+clock tree              9.737      .       .       .       9.738
+u_memory_port           .          4.537   0.226   .       4.764
+u_load_formatter        0.025      2.357   0.438   .       2.821
+u_sequencer             .          2.635   0.038   0.044   2.718
+u_pixel_fifo            .          2.475   0.162   .       2.638
+u_corner_turn           0.024      2.236   0.357   .       2.620
+u_degamma               .          0.622   0.069   1.359   2.050
+u_dither                .          1.262   0.062   .       1.325
+spare cells             .          0.976   0.001   .       0.977
+u_register_file         .          0.829   0.005   .       0.835
+others                  .          0.076   0.036   .       0.116
+total                   9.805      20.652  2.177   14.790  47.439
+======================  =========  ======  ======  ======  ======
+
+Of the 20.65 mW in flops, about 17.1 mW is their clock pins, and of the
+14.79 mW in SRAMs, about 13.9 mW is their clock. Leakage is 0.015 mW. A
+flop's clock pin was taken as 21.5 fJ a clock edge, measured on the 168
+spare flops whose D is tied and Q idle (5.8 uW at 135 MHz). The kit's
+Typical Liberty gives 10.7 fJ for its functional states, so the clock pins
+cost about twice what the Liberty tables alone suggest. The SRAM clock share
+comes from the macro Liberty's state-dependent clock energies. The clock
+network of each clock is given below.
+
+=====  ==========  ========  ======  ========  =========  ========  =======
+Clock  Tree cells  Tree      Gates   Flops     Flop pins  SRAM clk  Total
+                   (mW)              on clock  (mW)       (mW)      (mW)
+=====  ==========  ========  ======  ========  =========  ========  =======
+fclk   975         8.155     20      5,944     14.560     13.937    36.722
+lclk   40          0.288     1       147       0.281      .         0.573
+pclk   137         1.222     0       911       2.125      .         3.347
+rclk   28          0.072     0       131       0.134      .         0.207
+=====  ==========  ========  ======  ========  =========  ========  =======
+
+Each SRAM's enable duty is the static probability of A_MEN, which changes
+only at fclk edges and so equals the share of cycles with the macro enabled.
+Each bank takes 3.31 to 3.38 mW at a duty of 0.368 (writes 0.192 of those
+cycles), each degamma table 0.45 mW at 0.218, and the sequence table
+0.044 mW at about 0. The enables are set only by a granted request, a looked
+up pixel or a read entry, so none is left to cut (finding P1).
+
+The 21 clock gates of release 1.4 had enable duties of 0.003 (the eight
+plane-column gates of 256 flops each) to 0.65 (the lclk output gate), and
+each drew 2.1 to 6.5 uW. A gate costs about 2.0 uW plus 11.3 uW times its
+duty at fclk, from a line fitted to these.
+
+The ungated groups of more than about 30 flops are listed below. The use
+duty is the share of cycles in which the value is read, worked out from the
+RTL.
+
+==============================  =====  =====  ======  =====  =====
+Register                        Clock  Flops  Power   Load   Use
+                                              (mW)    duty   duty
+==============================  =====  =====  ======  =====  =====
+u_pixel_fifo.entries            pclk   832    1.921   0.014  0.014
+u_bank_arbiter.bank_write_data  fclk   251    1.625   1      0.192
+u_sequencer.block_timer         fclk   252    1.172   0.071  1
+spare flops                     fclk   168    0.976   0      0
+u_memory_port slices (5)        fclk   640    3.941   0.98   0.98
+u_degamma.captured_word         fclk   41     0.254   1      0.218
+u_dither.product                fclk   44     0.250   1      0.44
+u_bank_arbiter.bank_address     fclk   36     0.240   1      0.368
+u_dither.operand                fclk   36     0.210   1      0.44
+u_register_file.read_data       fclk   32     0.189   0.000  0.000
+u_sequencer.memory_write_data   fclk   32     0.177   0.000  0.000
+u_sequencer.entry_word          fclk   32     0.173   1      0.000
+==============================  =====  =====  ======  =====  =====
+
+The memory port's slices load whenever they are empty and the reset
+scheduler's five flops every cycle, so neither has anything to gate
+(finding P2). The dither's operand and product registers follow its pixel
+pipeline at a duty of 0.44 and are left as they are. The spare cells take
+1.104 mW, the flops 0.976 mW and the ten tree cells that serve spare flops
+alone 0.127 mW.
+
+18.3 Measures
+-------------
+
+The measures below follow from section 18.2, ranked by their saving net of
+the new gates' own power, as expected before the layout. The area is that of
+the gates, 30.84 um2 each.
+
+==========================================  =====  =====  ======  ========  ====================================
+Measure                                     Flops  Gates  Net     Area      Cost in timing
+                                                          (mW)    (um2)
+==========================================  =====  =====  ======  ========  ====================================
+pixel FIFO entries, per group of 4 entries  832    8      1.68    247       one stage on each pclk branch
+sequencer block timers and held registers   455    7      1.88    216       enable settles before the edge
+macro-pin registers held while unused       372    7      1.70    216       later launch into the SRAM pins,
+                                                                            easier hold there
+spare flops behind spare clock gates        166    53     0.66    1,635     none on timed paths
+register file and pixel FIFO read side      247    10     0.82    308       one stage on each branch
+downsizing after the last setup repair      .      .      small   negative  paths kept at the floor of section 18.8
+==========================================  =====  =====  ======  ========  ====================================
+
+Every measure saves more than it costs, so all are made. Their sum, about
+6.7 mW before the tree below the gates is counted, is well beyond the 3.8 mW
+needed. The SRAM enables are left as they are (finding P1), and the memory
+port and the reset scheduler keep their registers (finding P2).
+
+18.4 Clock Gates
+----------------
+
+Every new gate is a clock_gate wrapper around sg13g2_slgcp_1 with scan_en on
+its test enable, so every gated register still shifts. Its enable is exactly
+the load condition of the registers behind it in release 1.4, a synchronous
+reset included (enable = reset or load). Where several registers share a
+gate, each keeps its own condition inside, so that it loads exactly when it
+did. Register names, widths and reset values are those of release 1.4. The
+gates are listed below.
+
+================================================  ======  =====  ====================================================
+Gate                                              Clock   Flops  Enable
+================================================  ======  =====  ====================================================
+u_pixel_fifo.g_entry[0..7].u_entry_gate           pclk    104    write_enable and write_pointer[4:2] = group
+u_pixel_fifo.u_position_gate                      pclk    21     accept
+u_pixel_fifo.u_read_gate                          fclk    26     not empty
+u_pixel_fifo.u_read_pointer_gate                  fclk    12     read_reset or not empty
+u_register_file.u_hold_gate                       rclk    45     start
+u_register_file.u_reply_gate                      rclk    32     reg_reset or reply
+u_register_file.u_access_gate                     fclk    45     start_access
+u_register_file.u_planes_gate                     fclk    9      core_reset or a write of PLANES
+u_register_file.u_sequence_start_gate             fclk    9      core_reset or a write of SEQUENCE_START
+u_register_file.u_frame_count_gate                fclk    16     core_reset or frame_done
+u_register_file.u_read_gate                       fclk    32     finish and not access_write
+u_sequencer.u_timer_gate                          fclk    256    reset, row_tick or reset_issue
+u_sequencer.u_send_gate                           fclk    69     reset or send_accepted
+u_sequencer.u_memory_input_gate                   fclk    41     entry_read or register_access
+u_sequencer.u_block_gate                          fclk    32     reset, a block's first send, completion or issue
+u_sequencer.u_decode_gate                         fclk    32     entry_read_pipe[2] or a row taken
+u_sequencer.u_pass_gate                           fclk    15     reset, sequence_begin or entry_finished
+u_sequencer.u_sent_gate                           fclk    10     reset or row_sent
+u_sequencer.u_entry_word_gate                     fclk    32     held: entry_read_pipe[1] or register_pipe[1]
+u_bank_arbiter.g_write_data[0..3].u_write_data    fclk    64     held: a staging write or a corner-turn write of
+_gate                                                            the bank requested
+u_bank_arbiter.u_address_gate                     fclk    36     held: any bank request
+u_degamma.u_capture_gate                          fclk    48     held: read_valid or read_access
+================================================  ======  =====  ====================================================
+
+The pixel FIFO gates serve four entries each. One gate for each entry saves
+about 0.05 mW more, but its 32 gates made the testbench's runs take 39.5 s
+in place of 26.4 s at 8.51 ns, against sign-off's aim of 40 s for all runs
+together. The bank enables are taken from the requests before arbitration,
+so that they stay shallow. The address gate is shared by the four banks,
+because release 1.4's netlist merges address bits that are equal in every
+bank and separate gates would keep them apart.
+
+18.5 Held Macro-Pin Registers
+-----------------------------
+
+Four groups marked held above feed macro pins or take read data, and loaded
+every cycle in release 1.4. They now hold in cycles in which the macro is not
+enabled or the value is not used, so their value differs in idle cycles.
+Each keeps beside it, in simulation only (outside SYNTHESIS), a copy of
+release 1.4's always-loading register, and an assertion that the two agree
+in every cycle in which the value is used. Synthesis drops the copies, which
+drive nothing else. The assertions are listed below.
+
+=====================================  =============================================  ====================================
+Assertion                              Used when                                      Register and copy
+=====================================  =============================================  ====================================
+g_held[bank].bank_address_held         bank_enable[bank]                              bank_address, reference_address
+g_held[bank].bank_write_data_held      bank_enable[bank] and bank_write[bank]         bank_write_data, reference_write_data
+captured_word_held                     linear_valid or table_done                     captured_word, reference_word
+entry_word_held                        entry_read_pipe[2] or register_pipe[2]         entry_word, reference_entry_word
+=====================================  =============================================  ====================================
+
+The testbench runs them through the whole workload. A deliberate fault that
+cut the write-data enable to the staging writes alone made
+bank_write_data_held fail in the workload run (at 405,370 ns, bank 1).
+
+18.6 Enable Proof
+-----------------
+
+The equivalence checker shows the release 1.5 RTL equal to release 1.4's,
+register by register, with each clock gate standing for the enable of its
+flops and scan_en held at 0 (tools/power_proof.mk). With scan_en free, an
+open test enable loads where release 1.4 holds, and the proof fails
+(finding P5). scan_mode stays free: it selects tclk and holds the
+synchronized resets inactive alike in both designs. The held registers of
+section 18.5 cannot be covered by such a proof, so the candidate is read
+with POWER_PROOF defined, under which their gates' enables are tied high.
+Only the verdict "equivalent" passes. The kept bad input,
+tests/cases/power_proof_dropped_term.sed, drops write_enable from the FIFO
+entry gates, and the proof must end in "not equivalent", not in an
+undecided result. A dropped term in the sequencer's timer gate ended
+undecided, since the first difference lies too deep, which is why the kept
+case is the FIFO's.
+
+18.7 Spare Clock Gates
+----------------------
+
+For release 1.5 the spare flops hang on spare clock gates, which reverses
+the rule of section 16.6 that they are ungated fclk sinks. With
+BITPLANE_SPARE_GATES set, the insertion groups nearby clusters and gives each
+group one sg13g2_slgcp_1 (spare_gate_NN) on the fclk clock net behind
+u_clock_mux_fclk.mux, with GATE and SCE tied low by a tie cell of its own
+(spare_gate_NN_tielo). A group holds at most eight clusters within 151.2 um
+(40 rows) of its gate, which stands at the median of its flops, and must
+save more in flop clock pins (5.8 uW each) than its gated wire would draw if
+it ran (0.028 uW a micron). The largest group is taken first. The tree
+builder balances the branch below each gate since the build, so a later
+change finds it ready.
+
+A metal change that uses a spare flop must also tie its group's GATE high
+in Metal1, from the tie-high of a cluster of the group, and leave SCE low,
+and the spare list names the group of every cluster. In shift mode tclk
+reaches a spare flop only when its group is enabled. This is an exception
+beside that of section 16.6: the spare flops stay out of the chains, so no
+scan bit is lost. The cluster mix, reach and area are release 1.3's, and the
+gates are counted apart.
+
+The spare check (section 16.8) changes with them when SPARE_GATED is set.
+Its clock item traces each spare flop through buffers to exactly one spare
+gate, the one listed for its cluster, and from the gate to the fclk mux with
+no other gate on the way, and fails on a spare flop behind a functional gate
+or behind none. A new gates item counts the gates and their ties apart from
+the cluster mix, and the ties item checks that GATE and SCE come low from
+the gate's own tie. Its kept bad input,
+tests/cases/spare_check_functional_gate.txt, moves one spare flop to the
+output of u_corner_turn's pending gate and another to the fclk mux, and the
+check must fail on both (``make spare-check-gate-case``). Releases 1.3 and
+1.4 keep their check.
+
+18.8 Power Recovery
+-------------------
+
+After the last setup repair of the tree stage and before routing,
+repair_timing gives cells on paths with slack to spare a smaller size, while
+every path keeps BITPLANE_POWER_FLOOR of setup slack at slow on placement
+parasitics. The floor comes from release 1.3's layout, measured by
+scripts/slack_shift.tcl on every endpoint at slow in the functional mode:
+of the 448 endpoints with less than 1 ns of slack after the tree, the worst
+lost 0.138 ns to routing, extraction and the ECO stage (the 99th percentile
+0.039 ns). The larger losses, up to 1.56 ns, fell on paths with more than
+2 ns, where hold cells went in, and hold repair adds cells only where setup
+slack allows. The floor is therefore 0.20 ns, the worst loss with 0.06 ns
+more.
+
+Two steps of the tree stage differ from the grade's in the power variant.
+The capture groups are delayed until each bank and sequence-table read keeps
+0.07 ns at the tree, not 0.02 ns, because the repairs after the capture
+delays and the estimate against the check's extraction took up to 0.056 ns
+from a read before routing, and the check of the tree then found the read
+of bank 3 at -0.032 ns. The ECO stage still brings each group to the kept
+read slack on extracted parasitics. The spare cells other than the gates
+are held firm while the tree stage's hook legalizes the capture delays and
+hold cells, which had pushed two spare cells into a channel mouth.
+
+18.9 Results
+------------
+
+The power of the release 1.5 layout, from its whole sign-off (runs 021 and
+022), is given below by sign-off's groups beside release 1.4's (run 020).
+
+=====================  ===========  ===========  ===========
+Group (typ, workload)  Release 1.4  Release 1.5  Change
+                       (mW)         (mW)         (mW)
+=====================  ===========  ===========  ===========
+clock                  9.806        6.757        -3.049
+sequential             20.657       13.806       -6.851
+combinational          2.184        2.082        -0.102
+macro                  14.792       14.533       -0.259
+leakage                0.015        0.015        0.000
+total                  47.439       37.178       -10.261
+=====================  ===========  ===========  ===========
+
+The bar of 43.6 mW is met with 6.4 mW to spare, and the power is 21.6%
+below release 1.4's. The sum by unit, from the power report on both
+sign-offs (the clock-pin energy of release 1.4's spare flops given for
+release 1.5, whose spare flops see no clock), is given below.
+
+======================  ===========  ===========  ===========
+Unit                    Release 1.4  Release 1.5  Change
+                        (mW)         (mW)         (mW)
+======================  ===========  ===========  ===========
+u_bank_arbiter          16.837       15.425       -1.412
+clock tree              9.738        6.614        -3.124
+u_memory_port           4.764        4.758        -0.006
+u_load_formatter        2.821        2.782        -0.039
+u_sequencer             2.718        0.483        -2.235
+u_pixel_fifo            2.638        0.919        -1.719
+u_corner_turn           2.620        2.585        -0.035
+u_degamma               2.050        1.899        -0.151
+u_dither                1.325        1.321        -0.004
+spare cells             0.977        0.114        -0.863
+u_register_file         0.835        0.160        -0.675
+others                  0.117        0.118        +0.001
+total                   47.439       37.178       -10.261
+======================  ===========  ===========  ===========
+
+The tree's share fell most, by 3.1 mW, since the branches below the gates
+and the spare gates stand still in most cycles. The fclk tree keeps 1,347
+cells against 975, many of them small ones below the new gates, and draws
+6.07 mW against 8.16 mW. The SRAMs' own clock is unchanged (13.94 mW), and
+the 0.26 mW less in macros comes from the held address and write-data
+pins. The downsizing changed no cell in the release layout, where the worst
+path stood at 0.125 ns on placement parasitics, below the floor, when it
+ran. In layout 2 of run 021 it removed 102 buffers and resized 166 cells,
+125 of them down. Its share of the saving is therefore nil.
+
+Timing against release 1.4 is given below. Every target of the grade holds
+at every corner in both modes.
+
+=====================================  ================  ================
+Figure                                 Release 1.4       Release 1.5
+=====================================  ================  ================
+setup, func, slow / typ / fast (ns)    +0.072 / +1.418   +0.087 / +1.488
+                                       / +1.972          / +1.995
+setup, shift, slow (ns)                +3.198            +3.194
+hold, func, slow / typ / fast (ns)     +0.228 / +0.135   +0.262 / +0.165
+                                       / +0.083          / +0.070
+hold, shift, slow / typ / fast (ns)    +0.187 / +0.114   +0.223 / +0.132
+                                       / +0.051          / +0.076
+fclk insertion, slow (ns)              1.951             2.055
+fclk skew, early to late, slow (ns)    0.385             0.466
+lclk lead, slow / typ / fast (ns)      0.214 / 0.120     0.162 / 0.093
+                                       / 0.066           / 0.060
+SRAM clock lead, slow (ns)             0.084             0.137
+hold cells (share of cell area)        1.755%            1.740%
+spare reach, spare area                98.6 um, 5.05%    99.9 um, 5.08%
+=====================================  ================  ================
+
+The fclk skew rose by 0.081 ns, above release 1.4's 0.385 ns though within
+sign-off's 0.6 ns. The gated branches deepened the fclk tree by about
+0.07 ns on average, and the tree builder placed the bank capture groups
+0.10 to 0.15 ns before their SRAM clocks, where release 1.3's tree placed
+them up to 0.16 ns after. The tree step therefore delayed each capture
+group by a buffer to keep the read, and those groups set the latest
+arrival. A tighter skew bound for the tree builder (0.08 ns) gave 0.496 ns
+and was dropped. The skew figure stays open. The bank reads keep +0.087 ns
+at slow, 0.015 ns more than in release 1.4, from the read aim of section
+18.8. Functional hold at fast lost 0.013 ns: the worst path is now the
+write data of bank 1 into its SRAM, whose registers now hang on a branch
+of their own behind their new gate, and it keeps +0.070 ns, above the
+ECO's margin of 0.03 ns. Shift hold at fast gained 0.025 ns.
+
+18.10 Checks
+------------
+
+The project's checks ran on release 1.5 as on release 1.3, and each changed
+check was seen to fail on a kept bad input. They are listed below.
+
+====================  ==============================================  ==============================================
+Check                 Rule for release 1.5                            Kept bad input
+====================  ==============================================  ==============================================
+spare check           each spare flop behind exactly one spare gate   tests/cases/spare_check_functional_gate.txt
+                      with both enables tied low, traced on to the
+                      fclk mux, gates counted apart
+enable proof          release 1.5 RTL equal to release 1.4's with     tests/cases/power_proof_dropped_term.sed,
+                      the gates as enables and scan_en at 0           power_proof_group_select.sed
+power report          sums sign-off's tables, stops on an unparsed    tests/cases/power_breakdown_unparsed.tsv
+                      line or a total that differs
+clock report          spare flops behind spare gates counted as held  (none of its own, see below)
+                      off, any other unclocked register fails
+====================  ==============================================  ==============================================
+
+Two mutants of sign-off's selection survived the testbench in the gated
+logic. Mutant 93 lets the gate of the last FIFO group open on any write, so
+a write also fills the entry of the same place in that group. The FIFO
+never holds four entries at the block's clock ratio, since fclk reads twice
+as fast as pclk writes, so no run of the testbench can show it. Mutant 95
+inverts bit 1 of the sequencer's sent_block, a register behind a new gate,
+and no run of the testbench detected it. The enable proof is the better
+test for the first: the mutant's form in the RTL,
+tests/cases/power_proof_group_select.sed, makes it end in "not equivalent"
+(``make power-proof-mutants``, in CI). For the second it is not yet: the
+form in tests/cases/power_proof_sent_block.sed ended undecided, register
+by register with the differing register found, and from reset when its
+wall budget ran out (``make power-proof-sent-block``). It stays a listed
+miss outside CI. The other four survivors, in the reset scheduler, the
+corner turn and the dither, are those of release 1.4.
+
+The clock report and the corner sessions of the checks let the constant
+branches below the spare gates pass, and count the spare flops behind them
+apart. These allowances have no kept bad input of their own. Their existing
+cases (a layout without a tree, a stale parasitics file) still fail.
