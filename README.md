@@ -7,50 +7,49 @@ controller: a flat hard block in IHP SG13G2 with eight SRAMs. It takes
 bit-planes, turns 256-pixel tiles into 128-bit plane words in frame
 memory, and loads the planes back into a 1024 x 768 mirror array, one
 1,024-bit row per 8 lclk cycles, under a sequence table with per-block
-resets. Releases 1.2 to 1.4 run fclk at 135 MHz, releases 1.0 and 1.1 at
-117.5 MHz. Release 1.3 carries 168 clusters of spare cells, and release
-1.4 uses ten of them to add CONTROL.SINGLE_PASS in Metal1 to Metal5 and
-their vias alone.
+resets. Releases 1.2 to 1.5 run fclk at 135 MHz, releases 1.0 and 1.1 at
+117.5 MHz. Release 1.3 carries 168 clusters of spare cells, release 1.4
+uses ten of them to add CONTROL.SINGLE_PASS in metal alone, and release
+1.5 is release 1.4's function laid out again with clock gates, for 22%
+less power.
 
-![Routed layout of release 1.4: spare clusters as squares, used spares and rerouted nets in dark outline](doc/layout_135_metal.png)
+![Routed layout of release 1.5: spare clusters as grey squares, clock gates as dark squares](doc/layout_135_power.png)
 
 ## Targets and results
 
-Release 1.4 against the specification's targets, with release 1.3 beside
-it. Release 1.4's figures come from run 020 (`make signoff
-SIGNOFF_FLAGS=--release` at commit 5befce0 on the layout of commit
-7ab4b48): slacks, power, IR drop, DRC and LVS from sign-off, clock figures
+Release 1.5 against the specification's targets, with release 1.4 beside
+it. Release 1.5's figures come from run 021 (the whole sign-off with
+`--record` of the layout of commit 528a9f3, the layout that run 022
+rebuilt byte for byte): slacks, power, IR drop, DRC and LVS from sign-off, clock figures
 from the clock report, hold cells from the hold report, spares from the
-spare check. Release 1.3's come from run 018. Slow, typ and fast are
+spare check. Release 1.4's come from run 020. Slow, typ and fast are
 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C.
 
-| Target | Limit | Release 1.4 | Release 1.3 |
+| Target | Limit | Release 1.5 | Release 1.4 |
 |---|---|---|---|
 | fclk, lclk | 135 and 67.5 MHz | 7.407, 14.814 ns | same |
-| Setup, func, slow / typ / fast | >= 0 ns | +0.072 / +1.418 / +1.972 | same |
-| Setup, shift, slow / typ / fast | >= 0 ns | +3.198 / +3.505 / +3.681 | same |
-| Hold, func, slow / typ / fast | >= 0 ns | +0.228 / +0.135 / +0.083 | same |
-| Hold, shift, slow / typ / fast | >= 0 ns | +0.187 / +0.114 / +0.051 | same |
-| New paths, setup slow / hold fast | >= 0 ns | +3.146 / +0.289 or more | - |
-| Insertion, func clocks / tclk | <= 2.7 / 3.5 ns | 1.951 / 1.932 ns (slow) | same |
-| Skew, earliest early to latest late | <= 0.6 ns | 0.385 fclk, 0.406 tclk (slow) | same |
-| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.214 / 0.120 / 0.066 ns | same |
-| SRAM clock lead on fclk registers | <= 0.15 ns | 0.084 ns | same |
-| Hold cells | < 8% of cell area | 1.755% (1,004 cells) | same |
-| Cells added, removed, moved | 0 (metal only) | 0, 0, 0 | - |
-| Spares used, nets rerouted | - | 10 of 3,192; 26 nets | - |
-| Masks changed | Metal1 to 5, Via1 to 4 | Metal1 to 5, Via1 to 4 | - |
-| Spare reach, area | about 100 um; 3.5 to 6% | 98.6 um, 5.05% | same |
+| Power, bench workload, typ | <= 43.6 mW | 37.2 mW | 47.4 mW |
+| Clock / sequential power | - | 6.8 / 13.8 mW | 9.8 / 20.7 mW |
+| Setup, func, slow / typ / fast | >= 0 ns | +0.087 / +1.488 / +1.995 | +0.072 / +1.418 / +1.972 |
+| Setup, shift, slow / typ / fast | >= 0 ns | +3.194 / +3.503 / +3.679 | +3.198 / +3.505 / +3.681 |
+| Hold, func, slow / typ / fast | >= 0 ns | +0.262 / +0.165 / +0.070 | +0.228 / +0.135 / +0.083 |
+| Hold, shift, slow / typ / fast | >= 0 ns | +0.223 / +0.132 / +0.076 | +0.187 / +0.114 / +0.051 |
+| Clock gates, enable proof | proved equal to 1.4 | 53 and 56 spare; equivalent | 21 |
+| Insertion, func clocks / tclk | <= 2.7 / 3.5 ns | 2.055 / 2.075 ns (slow) | 1.951 / 1.932 ns |
+| Skew, earliest early to latest late | <= 0.6 ns; 1.4's 0.385 | 0.466 fclk, 0.479 tclk (open) | 0.385, 0.406 |
+| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.162 / 0.093 / 0.060 ns | 0.214 / 0.120 / 0.066 ns |
+| SRAM clock lead on fclk registers | <= 0.15 ns | 0.137 ns | 0.084 ns |
+| Hold cells | < 8% of cell area | 1.740% (999 cells) | 1.755% (1,004 cells) |
+| Scan chains | within one flop | six of 1,161 | same |
+| Spare reach, area | about 100 um; 3.5 to 6% | 99.9 um, 5.08% | 98.6 um, 5.05% |
 | Outline | <= 2,918,648 um2, 1.4:1 | 2,021.28 x 1,443.96 um | same |
-| Utilization, routed | 52% at the start | 54.1% | same |
-| Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.073% | same |
-| Power, bench workload, typ | - | 47.4 mW | 47.4 mW |
+| Static IR drop, VDD / VSS | <= 3% | 0.087% / 0.047% | 0.122% / 0.073% |
 | Plane load | <= 6,144 lclk | 6,144 | 6,144 |
 | DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
 
-Clock tables, port-register windows and the host's new bit are in
-[doc/integration.rst](doc/integration.rst), section 15; the mapping onto
-the spares in the specification, section 17.
+Power by unit and cause, clock tables, port-register windows and the metal
+step for a gated spare flop are in [doc/integration.rst](doc/integration.rst),
+section 16, and the specification, section 18.
 
 ## Releases
 
@@ -61,58 +60,58 @@ the spares in the specification, section 17.
 | 1.2, the 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | f70fda9 | runs/016-release-1-2.rst | `SIGNOFF PASS bitplane_formatter_135`, release bars |
 | 1.3, release 1.2 with spare cells | 135 MHz | bef7827 | 3977ec4 | runs/018-release-1-3.rst | `SIGNOFF PASS bitplane_formatter_135-spare`, release bars |
 | 1.4, SINGLE_PASS in metal on 1.3 | 135 MHz | 7ab4b48 | 5befce0 | runs/020-release-1-4.rst | `SIGNOFF PASS bitplane_formatter_135-metal`, release bars |
+| 1.5, 1.4 with clock gates, -22% power | 135 MHz | 528a9f3 | 5b9bd60 | runs/022-release-1-5.rst | `SIGNOFF PASS bitplane_formatter_135-power`, release bars |
 
-`make signoff` in a clean checkout rebuilds and judges all five, each
-with its hand-off set in `build/handoff*/` (release 1.4's with the used
-spares marked and the changed-mask list). Histories are in
+`make signoff` in a clean checkout rebuilds and judges all six, each
+with its hand-off set in `build/handoff*/` (release 1.5's with the spare
+gates in its spare list). Histories are in
 [doc/releases.rst](doc/releases.rst).
 
-Run 020, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
-commit 5befce0 with an empty build folder:
-
-    SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS bitplane_formatter_135: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS bitplane_formatter_135-spare: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS bitplane_formatter_135-metal: 31 passed; not applicable: rebuilt, levels, faults
-
-It took 6,384 s, the five sign-offs side by side; release 1.4's manifest
-names commit 5befce0, a clean work tree and the PASS verdict. DEFs
-(SHA-256): releases 1.0 67696a4b...4597d, 1.1 7901609d...1fe2, 1.2
-0b21e031...2879d and 1.3 3a40abf8...cdf63, byte for byte; release 1.4
-12ad5d14...d053, as in run 019.
+Run 022, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit 5b9bd60 with an empty build folder, rebuilt all six layouts, the
+DEFs of releases 1.0 67696a4b...4597d, 1.1 7901609d...1fe2, 1.2
+0b21e031...2879d, 1.3 3a40abf8...cdf63 and 1.4 12ad5d14...d053 byte for
+byte, and release 1.5's 98df2f5f...30aa as in run 021. The kernel killed
+the sign-offs of releases 1.2 and 1.4 for memory (six sign-offs and the
+extra DRC of release 1.5 side by side), so those two levels are judged
+again in the same build; record 022 gives the verdict lines.
 
 ## Closed and open
 
-Closed at commit 5befce0 (run 020): all five sign-offs with the release
-bars, release 1.4's frozen check of base layers, pins, outline and clock
-tree against release 1.3 with no cell added, removed or moved; the DEFs
-of releases 1.0 to 1.3 rebuilt byte for byte; every own check (clock and
-hold reports, worst paths with the new paths named, exceptions, scan shift
-through six chains of 1,161 flops, four-state reset, floorplan, spare check
-with the used spares, changed-mask list, view check, LEF pins), each also
-seen to fail on its kept bad input in tests/cases/. The deck's extra DRC
-rules gave no marker on releases 1.3 and 1.4 (run 019). No sign-off item is
-open, so there is no signoff/pending.
+Closed for release 1.5 (run 021, commit 528a9f3): its sign-off, with
+release 1.5's power goal (37.2 mW against at most 43.6 mW, 21.6% below
+release 1.4) with its frozen check of pins and outline against release
+1.1; the DEFs of releases 1.0 to 1.4 rebuilt byte for byte (run 022); release 1.5's
+enable proof ("equivalent", its bad inputs "not equivalent"); every own
+check (clock and hold reports, worst paths, exceptions, scan shift through
+six chains of 1,161 flops, four-state reset, floorplan, spare check with
+the spare gates, view check, LEF pins, power report), each also seen to fail
+on its kept bad input in tests/cases/. The deck's extra DRC rules gave
+no marker on release 1.5 (862 rules, run 021). No sign-off item is open,
+so there is no signoff/pending.
 
-Open or weak (figures of run 020 unless named):
+Open or weak (figures of run 021 unless named):
 
-* The reset scheduler's compare keeps +0.42 ns at slow in releases 1.3
-  and 1.4 (+0.68 ns in release 1.2), not the 1.8 to 2.2 ns of the plan:
-  the clusters among its timers lengthened the worst path to 32 stages
-  (record 017).
-* The bank reads' setup slack is small by design (+0.072 ns at slow):
-  every 0.01 ns kept there costs fclk's and tclk's skew as much.
-* Shift hold is +0.051 ns at fast at the pixel inputs.
+* Run 022 is not one clean pass: the sign-offs of releases 1.2 and 1.4
+  were killed for memory and judged again in the same build (record 022).
+  `make signoff` needs the machine to itself.
+* fclk skew at slow is 0.466 ns in release 1.5, within sign-off's 0.6 ns
+  but above release 1.4's 0.385 ns that the plan keeps: the tree put the
+  bank capture groups ahead of their SRAM clocks, and their delays set the
+  latest arrival (record 021).
+* Mutant 95 (sent_block[1] inverted) survives the bench, and its form ends
+  the enable proof undecided (`make power-proof-sent-block`, not in CI).
+* The bank reads' setup slack is small by design (+0.087 ns at slow).
+* The reset scheduler's compare keeps about +0.42 ns at slow since release
+  1.3, not the 1.8 to 2.2 ns of the plan (record 017).
+* Test patterns must be generated for each release's own chain order.
 * A sequence with no END entry never ends a single pass; the bench does
-  not run one, since such a pass takes all 512 entries.
-* Test patterns of release 1.3 no longer fit scan chain 4, which gained
-  the single_pass flop.
+  not run one.
 * The core-reset test's failure message misprints its bound (locked test).
-* The deck's extra DRC rules run apart (`make spare-drc-extra`, `make
-  metal-drc-extra`); CI and the whole runs leave them out.
+* The deck's extra DRC rules run apart (`make power-drc-extra` and the
+  others); CI and the whole runs leave them out.
 * The weak points of releases 1.0 and 1.1 that still hold are in
-  doc/releases.rst, section 7.
+  doc/releases.rst, section 8.
 
 ## Building and sign-off
 
@@ -126,24 +125,26 @@ content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make -k -j 4 ci` | the test command (`.ci/run`): function sign-off with coverage and mutants and the bench of release 1.0, the patched bench of release 1.4; beside it the flow through global placement with equivalence, early sign-off and floorplan check, for release 1.0 and for the grade, the grade's LEF pins against release 1.1's, and the spares inserted on the grade's placed design with the spare check and its bad input |
-| `make signoff` | everything from a clean checkout: the five layouts one after another, then the five levels side by side, each built, judged and handed off with the own checks and their bad-input cases; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make -k -j 4 ci` | the test command (`.ci/run`): function sign-off with coverage and mutants and the bench of release 1.0, the patched benches of releases 1.4 and 1.5, release 1.5's enable proof with its bad inputs; beside it the flow through global placement with equivalence, early sign-off and floorplan check, for release 1.0 and for the grade, the grade's LEF pins against release 1.1's, and the spares inserted on the grade's placed design with the spare check and its bad input |
+| `make signoff` | everything from a clean checkout: the six layouts one after another, then the six levels side by side, each built, judged and handed off with the own checks and their bad-input cases; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make bench`, `make bench-case` | the sign-off bench runs, a random start, the scheduler order check; its bad input |
 | `make synth`, `make finish`, `make views`, `make checks`, `make handoff` | release 1.0: synthesis, layout to GDS, views, own checks, hand-off set |
 | `make eco-layout`, `make eco-checks`, `make eco-handoff` | release 1.1 |
 | `make grade-layout`, `make grade-signoff`, `make grade-check-cases` | release 1.2 |
 | `make spare-layout`, `make spare-signoff`, `make spare-check`, `make spare-picture` | release 1.3 |
 | `make metal-layout`, `make metal-signoff`, `make metal-own-checks`, `make metal-picture` | release 1.4: the change on 1.3's database, sign-off with hand-off and checks, own checks with bad inputs, picture |
-| `make drc-extra`, `make eco-drc-extra`, `make grade-drc-extra`, `make spare-drc-extra`, `make metal-drc-extra` | DRC with the deck's extra rules, over an hour each |
+| `make power-layout`, `make power-signoff`, `make power-proof`, `make power-report`, `make power-picture` | release 1.5: layout, sign-off with hand-off and checks, enable proof, power by unit and cause, picture |
+| `make drc-extra`, `make eco-drc-extra`, `make grade-drc-extra`, `make spare-drc-extra`, `make metal-drc-extra`, `make power-drc-extra` | DRC with the deck's extra rules, over an hour each |
 
-CI time, alone in a fresh clone with an empty HOME: 1,040 s at commit
-5befce0, within its aim of 20 minutes, release 1.4's patched bench
-included. The function sign-off's mutants set the length.
+CI time, in a fresh clone with an empty HOME at commit 528a9f3: 2,303 s,
+passed, but beside a whole sign-off and the extra DRC, so over its aim of
+20 minutes; release 1.4's CI took 1,040 s alone. Release 1.5 adds its
+patched bench and the enable proof with two bad inputs.
 
 Folders: `rtl/` design, `tb/` testbench and model, `constraints/` SDC of
 func, shift and the flow, `flow/` flow settings and scripts, `scripts/`
 own checks and the picture, `signoff/` sign-off configuration and locked
 limits, `doc/` specifications, review, integration notes and release
 histories, `runs/` run table and records, `tools/` tool commands and
-notes, `tests/cases/` bad inputs, `eco/` the patches of releases 1.1 and
-1.4.
+notes, `tests/cases/` bad inputs, `eco/` the patches of releases 1.1, 1.4
+and 1.5.
