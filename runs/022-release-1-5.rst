@@ -1,0 +1,83 @@
+..  ---------------------------------------------------------------------------
+..  022-release-1-5.rst
+..  Release run of release 1.5
+..  ---------------------------------------------------------------------------
+
+===============================
+Run 022: Release 1.5 Signed Off
+===============================
+
+1 Run
+=====
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a clean checkout of
+commit 5b9bd60 with an empty build folder. It synthesized the five
+netlists, built the six layouts one after another (release 1.0, its ECO
+release 1.1, the grade release 1.2, the spare variant release 1.3, the
+metal-only change release 1.4 and the power variant release 1.5), each at
+eight threads as its release was built, and then ran the six levels side
+by side: views, own checks and bad-input cases, the whole sign-off with the
+release bars on three threads each, the power report and the hand-off set.
+The layouts took 19 minutes. For its first 4,700 s the extra DRC of
+release 1.5 (run 021) was still running beside it on four threads, and CI
+for its first 300 s. With six sign-offs and the extra DRC side by side the
+machine ran out of memory about 40 minutes into the sign-offs, and the
+kernel killed the sign-offs of releases 1.2 and 1.4 (exit 137). Their
+levels then failed their view checks for want of a report. The other four
+levels ran to their end. The two killed levels were judged again with the
+release bars in the same build, once the others' sign-offs had ended or
+nearly so (``make grade-signoff`` and ``make metal-signoff`` with
+LAYOUTS_BUILT=1 and SIGNOFF_FLAGS=--release). The patches applied with
+``--fuzz=0``.
+
+The verdict lines:
+
+::
+
+    SIGNOFF PASS bitplane_formatter: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter_135-spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter_135-power: 31 passed; not applicable: rebuilt, levels, faults
+
+The sign-offs of bitplane_formatter_135 and bitplane_formatter_135-metal
+were killed in this run; their verdicts from the second judging in the
+same build are these:
+
+@VERDICTS2@
+
+2 Layouts
+=========
+
+Releases 1.0 to 1.4 rebuilt byte for byte, and release 1.5 equals layout 6
+of run 021. The SHA-256 of each DEF:
+
+=======  ================================================================
+Release  6_final.def
+=======  ================================================================
+1.0      67696a4b450b93f21fe8151524062f70e8d8033fa630e0b3638c10214974597d
+1.1      7901609d1d5145b6fbc763075d73d293d8bf21d156c59809ebf6db39374f1fe2
+1.2      0b21e031f74e4463fd6b24a48851dd2c79978ba5301809d7bdfd9772f942879d
+1.3      3a40abf8a3e5ab4b1506c165bd48f11cab31980221c6ea7e6dacd428458cdf63
+1.4      12ad5d14b41a68be27288531e0b98743911fb3d33690645a9508abdd1f29d053
+1.5      98df2f5fdadab9c53d682c63e0437d25afb8a2582ae6a07f38e30cf5cc2b30aa
+=======  ================================================================
+
+The GDS of release 1.5 is @GDS15@. The merge writes its date into the GDS,
+so every merge has a new hash.
+
+3 Checks
+========
+
+@CHECKS@
+
+4 Release 1.5 Against Release 1.4
+=================================
+
+Both columns come from this run.
+
+@TABLE@
+
+5 Not Checked or Open
+=====================
+
+@OPEN@
