@@ -999,6 +999,12 @@ lclk lead              typ     0.120                0.093
 lclk lead              fast    0.066                0.060
 =====================  ======  ===================  ===================
 
+The Liberty models of release 1.5 read the hold requirement of
+mem_wr_ready 23, 14 and 11 ps looser at slow, typ and fast than flat timing
+of the layout does, beyond the view check's 10 ps (run 022), so a top that
+times the block by its models must keep 25 ps more hold margin at that
+input or time it flat. Every other arc agrees within 10 ps.
+
 The port budgets refer to the mean clock arrival of the layout, which the
 delivered constraints carry, so a top that takes the views of release 1.5
 needs no change of its own constraints. A top balanced by hand to release

@@ -2381,6 +2381,13 @@ wall budget ran out (``make power-proof-sent-block``). It stays a listed
 miss outside CI. The other four survivors, in the reset scheduler, the
 corner turn and the dither, are those of release 1.4.
 
+The view check failed on release 1.5's views in run 022: the models read
+the hold requirement of mem_wr_ready 23.3, 14.2 and 11.1 ps looser at slow,
+typ and fast than flat timing, beyond its 10 ps. The same check passed on
+layout 2 of run 021, where the worst input hold arc differed by 7.9 ps.
+The miss is listed, and release 1.5's hand-off set, which the view check
+guards, was not written by run 022.
+
 The clock report and the corner sessions of the checks let the constant
 branches below the spare gates pass, and count the spare flops behind them
 apart. These allowances have no kept bad input of their own. Their existing

@@ -62,22 +62,65 @@ Release  6_final.def
 1.5      98df2f5fdadab9c53d682c63e0437d25afb8a2582ae6a07f38e30cf5cc2b30aa
 =======  ================================================================
 
-The GDS of release 1.5 is @GDS15@. The merge writes its date into the GDS,
+The GDS of release 1.5 is 8cd4aef2...f2ad. The merge writes its date into the GDS,
 so every merge has a new hash.
 
 3 Checks
 ========
 
-@CHECKS@
+Every own check of releases 1.0, 1.1, 1.3 and 1.5 passed and every kept
+bad input failed its check, with one exception: the view check of release
+1.5 failed. Its Liberty models read the hold requirement of mem_wr_ready
+23.3, 14.2 and 11.1 ps looser at slow, typ and fast than flat timing,
+beyond the check's 10 ps; every other arc agreed within it. On layout 2 of
+run 021 the check had passed, with 7.9 ps at worst. The hand-off target
+stops on the view check, so release 1.5's hand-off set was not written in
+this run, and the failure stays a listed miss. Release 1.5's level ran the
+clock report with the 168 spare flops held off, the hold report, the worst
+paths with the FIFO entries, block timers and bank write data named, the
+exceptions, scan shift through six chains of 1,161 flops, the four-state
+reset run, the floorplan and chain checks, the spare check in its gated
+form, the power report (37.178 mW over 303,018 instances) and the bad
+inputs spare_check_north_band, spare_check_functional_gate,
+chain_check_unchained_flop, chain_check_spare_in_chain,
+check_floorplan_spare_in_chain, clock_report_capture_lag,
+worst_paths_untimed_set, placed_spef_no_capacitance_unit and
+power_breakdown_unparsed.
 
 4 Release 1.5 Against Release 1.4
 =================================
 
 Both columns come from this run.
 
-@TABLE@
+=====================================  =================  =================
+Figure                                 Release 1.4        Release 1.5
+=====================================  =================  =================
+power, workload, typ                   47.439 mW          37.178 mW
+setup, func, slow                      +0.072 ns          +0.087 ns
+hold, shift, fast                      +0.051 ns          +0.076 ns
+hold, func, fast                       +0.083 ns          +0.070 ns
+skew, fclk, slow                       0.385 ns           0.466 ns
+insertion, fclk / tclk, slow           1.951 / 1.932 ns   2.055 / 2.075 ns
+lclk lead, slow / typ / fast           0.214 / 0.120 /    0.162 / 0.093 /
+                                       0.066 ns           0.060 ns
+hold cells, as built                   1.755%             1.740%
+=====================================  =================  =================
+
+Release 1.5's sign-off figures equal those of run 021, the record run on
+the same DEF, and the record check compared them.
 
 5 Not Checked or Open
 =====================
 
-@OPEN@
+* The run is not one clean pass: the sign-offs of releases 1.2 and 1.4
+  were killed for memory and judged again in the same build. `make
+  signoff` needs the machine to itself, and its six levels side by side
+  nearly fill its 47 GB.
+* Release 1.5's view check failed at mem_wr_ready (section 3), and its
+  hand-off set was not written.
+* fclk skew at slow is 0.466 ns against release 1.4's 0.385 ns (record
+  021).
+* Mutant 95 has no better test (record 021).
+* The deck's extra DRC rules ran on release 1.5 apart, beside this run's
+  start: 862 rules, no marker, in 7,001 s.
+* Test patterns for release 1.5's own chain order were not generated.

@@ -85,8 +85,8 @@ release 1.4) with its frozen check of pins and outline against release
 enable proof ("equivalent", its bad inputs "not equivalent"); every own
 check (clock and hold reports, worst paths, exceptions, scan shift through
 six chains of 1,161 flops, four-state reset, floorplan, spare check with
-the spare gates, view check, LEF pins, power report), each also seen to fail
-on its kept bad input in tests/cases/. The deck's extra DRC rules gave
+the spare gates, LEF pins, power report), each also seen to fail on its
+kept bad input in tests/cases/. The deck's extra DRC rules gave
 no marker on release 1.5 (862 rules, run 021). No sign-off item is open,
 so there is no signoff/pending.
 
@@ -95,6 +95,9 @@ Open or weak (figures of run 021 unless named):
 * Run 022 is not one clean pass: the sign-offs of releases 1.2 and 1.4
   were killed for memory and judged again in the same build (record 022).
   `make signoff` needs the machine to itself.
+* Release 1.5's view check fails: its Liberty models read the hold
+  requirement of mem_wr_ready up to 23 ps looser than flat timing (limit
+  10 ps), so run 022 wrote no hand-off set for it (record 022).
 * fclk skew at slow is 0.466 ns in release 1.5, within sign-off's 0.6 ns
   but above release 1.4's 0.385 ns that the plan keeps: the tree put the
   bank capture groups ahead of their SRAM clocks, and their delays set the
