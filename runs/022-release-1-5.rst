@@ -43,7 +43,13 @@ The sign-offs of bitplane_formatter_135 and bitplane_formatter_135-metal
 were killed in this run; their verdicts from the second judging in the
 same build are these:
 
-@VERDICTS2@
+    SIGNOFF PASS bitplane_formatter_135: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bitplane_formatter_135-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The second judging took 4,827 s for release 1.2 and 5,893 s for release 1.4,
+side by side and partly beside the end of the first run. Its targets
+ended with exit status 0 and 0, the own checks and hand-off sets of
+both levels included.
 
 2 Layouts
 =========

@@ -73,8 +73,8 @@ DEFs of releases 1.0 67696a4b...4597d, 1.1 7901609d...1fe2, 1.2
 0b21e031...2879d, 1.3 3a40abf8...cdf63 and 1.4 12ad5d14...d053 byte for
 byte, and release 1.5's 98df2f5f...30aa as in run 021. The kernel killed
 the sign-offs of releases 1.2 and 1.4 for memory (six sign-offs and the
-extra DRC of release 1.5 side by side), so those two levels are judged
-again in the same build; record 022 gives the verdict lines.
+extra DRC of release 1.5 side by side); judged again in the same build,
+they ended `SIGNOFF PASS bitplane_formatter_135` and `SIGNOFF PASS bitplane_formatter_135-metal` (record 022).
 
 ## Closed and open
 
