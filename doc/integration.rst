@@ -224,8 +224,8 @@ rules.
   figure of its grade, and the chip must confirm it.
 * While requests are outstanding and mem_rd_ready is 1, no gap between beats
   reaches 256 fclk cycles.
-* While video runs, mem_wr_ready stays low for no more than 128 fclk cycles in
-  every period of 128 pixels.
+* While VIDEO_ENABLE is 1, mem_wr_ready stays low for no more than 128 fclk
+  cycles in any 128 consecutive pclk cycles, vertical blanking included.
 
 The block has at most 96 read requests outstanding, each for eight beats at an
 address that is a multiple of 8, and mem_rd_ready can fall at any time. A
@@ -265,7 +265,7 @@ output delay. The host must meet the following rules.
 * It reads reg_rdata while reg_ack is 1.
 * It keeps reg_req low while rst_reg_n is asserted.
 
-An access takes about 10 rclk cycles when the table it needs is free.
+The access latency is given in the interface specification, section 8.1.
 
 8 Pins
 ======
@@ -856,9 +856,10 @@ there. The budgets of section 13.1 and the memory controller's rule of 256
 fclk cycles (1.90 us) are unchanged. The hand-off set lists the changed
 masks (bitplane_formatter_masks.txt): Metal1 to Metal5 and Via1 to Via4.
 
-The host gains one bit. With SINGLE_PASS = 1 every write of
-SEQUENCE_ENABLE = 1 starts one pass, which ends at the next entry with
-END = 1, and SEQUENCE_ENABLE reads 0 once the pass has ended. Bit 1 of
+The host gains one bit. With SINGLE_PASS = 1 a write of SEQUENCE_ENABLE = 1
+while the sequencer is idle starts one pass, which ends at the next entry with
+END = 1. SEQUENCE_ENABLE reads 0 from early in the END entry, and the host
+writes the next start once SEQUENCE_STATUS[16] reads 0. Bit 1 of
 CONTROL is then a start command: a write that is not meant to start a pass
 (one that only changes VIDEO_ENABLE, say) must carry SEQUENCE_ENABLE = 0,
 and CONTROL must not be read, modified and written back, since a value read

@@ -39,8 +39,9 @@ rclk      40.000        register port, asynchronous to every other clock
 tclk      50.000        scan shift only
 ========  ============  ==========================================================
 
-Every lclk rising edge coincides with an fclk rising edge. All ports are
-sampled and driven on the rising edge of their clock.
+Every lclk rising edge coincides with an fclk rising edge. pclk and rclk may
+run slower than listed. All ports are sampled and driven on the rising edge of
+their clock.
 
 2.2 Resets
 ----------
@@ -49,7 +50,8 @@ There are three reset inputs, all active low and asynchronous at the port.
 Each is synchronised into every clock that must observe it, and all internal
 state is then reset synchronously, so no flop is cleared between clock edges.
 The minimum length of each reset is four periods of the slowest clock that
-observes it. The table below lists the observers and the minimum lengths.
+observes it. The table below lists the observers and the minimum lengths at
+the periods of section 2.1.
 
 ============  ====================  =====================  ===============
 Reset         Own clocks            Observed also in       Minimum (ns)
@@ -80,12 +82,14 @@ rst_core_n alone
   on the register port is completed after the reset ends. An access that had
   already been acknowledged is completed normally on the port, and may be
   performed a second time after the reset, which is harmless because no
-  register write has a side effect beyond its stored value.
+  register write has a side effect beyond its stored value. A register write
+  acknowledged while rst_core_n is asserted may be cleared by the reset.
 
 rst_pix_n alone
   The pixel input logic is reset and discards pixels until the next frame
-  start after the reset ends. The core observes the reset, drops the frame in
-  progress (it is never made complete) and clears its side of the pixel FIFO.
+  start after the reset ends. The core observes the reset, drops the frame
+  whose last beat has not been accepted when the reset reaches it, and clears
+  its side of the pixel FIFO.
   Table contents, configuration and the load bus are not affected.
 
 rst_reg_n alone
@@ -109,7 +113,7 @@ shift       1           1          tclk clocks every flop, scan chains shift
 
 In shift mode the SRAMs are disabled and their contents are kept. Six scan
 chains run from scan_in[i] to scan_out[i]. In func mode scan_in is ignored
-and scan_out is 0 or the last flop of its chain.
+and scan_out is 0.
 
 3 Ports
 =======
@@ -188,7 +192,8 @@ following cases, and the cases marked E set STATUS.MARKER_ERROR.
 
 After a marker error or a FIFO overflow every pixel up to the next frame
 start is discarded. A frame with a marker error, an overflow (section 6.4) or
-a reset is never made complete.
+a reset is never made complete. A marker error found after a frame's last
+pixel may leave that frame complete.
 
 4.3 Pixel FIFO
 --------------
@@ -269,9 +274,10 @@ Grade                               fclk (ns)  Bound (cycles)  Bound (us)
 5.5 Write back-pressure
 -----------------------
 
-mem_wr_ready may stay low for up to 128 fclk cycles in every period of 128
-pixels while video runs, without loss. A longer stall can cost a tile, which
-sets STATUS.OVERFLOW and abandons the frame (section 6.4).
+mem_wr_ready may stay low for up to 128 fclk cycles in any 128 consecutive
+pclk cycles while VIDEO_ENABLE is 1, vertical blanking included, without loss.
+A longer stall can cost a tile, which sets STATUS.OVERFLOW and abandons the
+frame (section 6.4).
 
 6 Frame capture
 ===============
@@ -309,7 +315,8 @@ columns x from 0.
     63 31 55 23 61 29 53 21
 
 Each frame the matrix is rotated by 90 degrees: B_{r+1}(y, x) = B_r(7 - x, y).
-q lies between 0 and 2^N - 1, L = 4095 gives 2^N - 1 and L = 0 gives 0.
+q lies between 0 and 2^N - 1. L = 0 gives 0, and L = 4095 gives 2^N - 1, or
+2^N - 2 where 64 B_r + 32 < 2^N - 1.
 
 6.3 Frame buffers
 -----------------
@@ -364,6 +371,10 @@ SEQUENCE_ENABLE is 1 and SINGLE_PASS is 0 in that cycle. Otherwise the
 sequencer stops after the block resets of the last entry and is idle again,
 and a later write of SEQUENCE_ENABLE = 1 starts a new pass from idle.
 
+When a CONTROL write starts a pass from idle after the drain of section 5.4,
+mem_rd_req_valid rises at the end of the sixth fclk cycle after the one in
+which the write is performed (section 8.1).
+
 7.3 Loading
 -----------
 
@@ -371,7 +382,7 @@ Blocks b = 0 to 15 hold rows 48b to 48b + 47. For each entry, the sequencer
 loads block 0, then block 1 and so on, and within a block the rows in
 ascending order. Row y of entry (COLOR c, PLANE p) is read from beats 0 to 7
 at buffer address {f, c, p, y, 3'b000} and sent on the load bus. Loading of
-block b for an entry does not start before block b has been reset for the
+block b for an entry starts in a later lclk cycle than block b's reset for the
 previous entry of the same pass or of the previous pass. When the sequencer
 starts from idle, its first row is sent once 16 rows are staged, which covers
 the longest read latency of section 5.4 at the load rate. Apart from these
@@ -391,9 +402,13 @@ k-th of these cycles load_data carries beat k, mirror columns 128k to
 all eight cycles. Rows may follow each other in consecutive cycles. While
 load_strobe is 0, load_data and load_row carry no meaning.
 
-When no other row is under way, the first beat of a staged row leaves within
-10 fclk cycles of the sequencer's load request for it. At full rate a plane
-of 768 rows takes 6,144 lclk cycles.
+Beat 0 of a row that waited for its data (section 7.7) is on the load bus at
+most 11 fclk cycles after the fclk edge at which the row's eighth beat is
+transferred on the read channel, or in the lclk cycle after the previous row's
+last beat if that is later. Every fclk cycle in which a corner-turn access
+takes the banks ahead of the row's staging writes can add one cycle. The first
+row after a start from idle follows the transfer of the 16th row's eighth beat
+by the same bound. At full rate a plane of 768 rows takes 6,144 lclk cycles.
 
 7.5 Block resets
 ----------------
@@ -411,9 +426,13 @@ reset for entry e when
   sequencer was idle, all 16 blocks have been loaded.
 
 Among the eligible blocks the one with the lowest timer wins, and among equal
-timers the lowest block number. The winner is reset within 8 fclk cycles of
-becoming the winner, and its timer is set to the entry's DURATION. At most
-one block reset is issued per lclk cycle. When a block's last row is loaded
+timers the lowest block number. The winner's timer is set to the entry's
+DURATION as its reset is issued. At most one block reset is issued per lclk
+cycle. The reset of block b appears on load_reset_strobe 6 fclk cycles after
+the lclk edge that puts the last beat of block b on the load bus (of block 15
+for the first entry above), or 4 to 5 fclk cycles after the row tick at which
+its timer reaches 0 (section 7.6), whichever is later, and 2 fclk cycles later
+for each block reset issued ahead of it. When a block's last row is loaded
 after its timer has already fallen below 0, STATUS.LATE_RESET is set, except
 for the first entry after the sequencer starts.
 
@@ -421,8 +440,8 @@ for the first entry after the sequencer starts.
 --------------------
 
 The row-time tick is a free-running count of 16 fclk cycles from the end of
-rst_core_n. A block shown for entry e therefore stays between DURATION and
-DURATION + 1 row times, plus the time it waits for its next load, before it
+rst_core_n. A block shown for entry e therefore stays between DURATION - 1
+and DURATION row times, plus the time it waits for its next load, before it
 is eligible again.
 
 7.7 Late rows
@@ -456,10 +475,11 @@ it is idle. From the second of those cycles on, CONTROL reads
 SEQUENCE_ENABLE = 0. In the entries before the END entry the bit keeps the
 value that the host wrote.
 
-The host starts each pass by writing CONTROL with SEQUENCE_ENABLE = 1. A
-register write is performed in one fclk cycle (section 8.1), and the outcome
-of a write of SEQUENCE_ENABLE = 1 with SINGLE_PASS = 1 that meets the clear is
-fixed by that cycle, as the table below gives.
+The host starts each pass by writing CONTROL with SEQUENCE_ENABLE = 1, and
+writes the next start once SEQUENCE_STATUS[16] reads 0. A register write is
+performed in one fclk cycle (section 8.1), and the outcome of a write of
+SEQUENCE_ENABLE = 1 with SINGLE_PASS = 1 that meets the clear is fixed by that
+cycle, as the table below gives.
 
 =============================================  ==========================================
 Write performed                                Outcome
@@ -498,12 +518,15 @@ reg_addr, reg_write and reg_wdata and then, in the same or a later cycle,
 raises reg_req. It holds all four unchanged until it sees reg_ack = 1. The
 block performs the access and raises reg_ack, with the read data on
 reg_rdata. The host then lowers reg_req, and the block lowers reg_ack. A new
-request may start once reg_ack is 0. An access takes about 10 rclk cycles
-when the table it needs is free.
+request may start once reg_ack is 0. When the table it needs is free, reg_ack
+rises at most 5 rclk cycles after the rclk edge that samples reg_req = 1, or 6
+for a table entry (0x100 to 0x5FF), and never before 4. The bounds include the
+uncertainty of the two clock crossings.
 
 A write to a register (addresses 0x000 to 0x007) is performed in one fclk
 cycle, the one that ends at the fourth fclk rising edge after the second rclk
-rising edge at which reg_req is 1. The new value holds from the next cycle.
+rising edge at which reg_req is 1, or at the fifth by the uncertainty of the
+crossing. The new value holds from the next cycle.
 
 8.2 Register map
 ----------------
@@ -522,9 +545,12 @@ Address        Name              Access  Reset       Contents
 0x005          STATUS            RW1C    0x0         [0] OVERFLOW, [1] MARKER_ERROR, [2] LATE_RESET,
                                                      [3] LOAD_LATE (release 1.1)
 0x006          FRAME_STATUS      RO      0x0         [1:0] newest complete buffer, [2] a frame is
-                                                     complete, [5:4] buffer being written, [9:8]
+                                                     complete, [5:4] buffer being written, or the
+                                                     last one chosen (0 after rst_core_n), [9:8]
                                                      buffer being loaded, [31:16] frames completed
-0x007          SEQUENCE_STATUS   RO      0x0         [8:0] entry being fetched, [16] sequencer running
+0x007          SEQUENCE_STATUS   RO      0x0         [8:0] entry being fetched, or while idle the
+                                                     END entry of the last pass (0 after
+                                                     rst_core_n), [16] sequencer running
 0x100-0x1FF    DEGAMMA_RED       RW      none        [15:0] table entry 0 to 255
 0x200-0x2FF    DEGAMMA_GREEN     RW      none        [15:0] table entry 0 to 255
 0x300-0x3FF    DEGAMMA_BLUE      RW      none        [15:0] table entry 0 to 255
@@ -551,9 +577,15 @@ while pixels are looked up             takes the next cycle without a lookup of 
 Register access to the sequence table  The sequencer's read goes first. The register
 while the sequencer reads it           access takes the next free cycle. A written entry
                                        takes effect the next time the sequencer reads it.
+                                       The sequencer reads an entry in the cycle after the
+                                       hand-over of the last row of the entry before it,
+                                       or, at a start from idle, in the first cycle in
+                                       which SEQUENCE_STATUS[16] is 1.
 Write to PLANES or FRAME_BASE during   Takes effect at the next frame start (capture) and
 a frame or a pass                      at the next pass (FRAME_BASE for loading).
 Clearing VIDEO_ENABLE during a frame   The frame is abandoned and never made complete.
+                                       A clear after the frame's last pixel may leave the
+                                       frame complete.
 Load request for a row not yet staged  Not made: the sequencer waits until the row is
                                        staged, and the row goes out late. Each fclk
                                        cycle of the wait sets STATUS.LOAD_LATE (section

@@ -332,7 +332,7 @@ pulses, and SEQUENCE_STATUS from current_entry and sequencer_running.
 3 Sizing parameter
 ==================
 
-TILE_WIDTH (W) is 64, 128 or 256 and defaults to 128. Elaboration stops on any
+TILE_WIDTH (W) is 64, 128 or 256 and defaults to 256. Elaboration stops on any
 other value. A tile is W consecutive pixels of one line, and the corner turn
 works on buffer halves of H = max(W, 128) pixels. At W = 64 a half holds two
 tiles, so a plane register is always at least one 128-bit beat wide and a
