@@ -658,8 +658,9 @@ exception-report-case:
 include tools/equivalence.mk
 
 # The enable proof of release 1.5 against release 1.4's RTL, both taken from
-# their patched copies
-POWER_PROOF_GOLDEN := build/metal/source
+# their patched copies. The golden takes release 1.5's frame buffer mend,
+# so that both sides choose and complete frames alike.
+POWER_PROOF_GOLDEN := build/power/golden
 POWER_PROOF_SOURCE := build/power/source
 POWER_PROOF_FILES  := $(DESIGN_RTL_FILES)
 POWER_PROOF_DIR    := build/power/proof
@@ -1370,6 +1371,10 @@ POWER_CONFIG        := signoff/$(DESIGN)_135_power.toml
 POWER_DIR           := build/power
 POWER_SOURCE        := $(POWER_DIR)/source
 POWER_PATCH         := eco/power.patch
+FRAME_PATCH         := eco/frame_buffer.patch
+FRAME_BENCH_PATCH   := eco/frame_buffer_bench.patch
+POWER_PATCHES       := $(ECO_PATCH) $(METAL_PATCHES) $(POWER_PATCH) $(FRAME_PATCH) $(FRAME_BENCH_PATCH)
+POWER_GOLDEN        := $(POWER_DIR)/golden
 POWER_RTL_FILES      = $(addprefix $(POWER_SOURCE)/,$(DESIGN_RTL_FILES))
 POWER_SYNTH_DIR     := $(POWER_DIR)/synth
 POWER_SYNTH_NETLIST := $(POWER_SYNTH_DIR)/$(DESIGN).v
@@ -1379,8 +1384,7 @@ POWER_SYNTH_NETLIST := $(POWER_SYNTH_DIR)/$(DESIGN).v
 power-source: $(POWER_SOURCE)/patched
 
 $(POWER_DIR)/source.sha: FORCE
-	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(ECO_PATCH) \
-	    $(METAL_PATCHES) $(POWER_PATCH),)
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(POWER_PATCHES),)
 
 $(POWER_SOURCE)/patched: $(POWER_DIR)/source.sha
 	rm -rf $(POWER_SOURCE)
@@ -1388,20 +1392,85 @@ $(POWER_SOURCE)/patched: $(POWER_DIR)/source.sha
 	cp -r rtl tb $(POWER_SOURCE)/
 	cp scripts/run_bench.sh $(POWER_SOURCE)/scripts/
 	rm -f $(POWER_DIR)/patch.log
-	for patch in $(ECO_PATCH) $(METAL_PATCHES) $(POWER_PATCH); do \
+	for patch in $(POWER_PATCHES); do \
 	    patch -d $(POWER_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch >> $(POWER_DIR)/patch.log \
 	        || { cat $(POWER_DIR)/patch.log; exit 1; }; \
 	done
 	cat $(POWER_DIR)/patch.log
 	touch $@
 
+# Release 1.4's RTL with the frame buffer mend, the golden of the enable proof
+.PHONY: power-golden
+
+power-golden: $(POWER_GOLDEN)/patched
+
+$(POWER_DIR)/golden.sha: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(ECO_PATCH) \
+	    $(METAL_PATCHES) $(FRAME_PATCH),)
+
+$(POWER_GOLDEN)/patched: $(POWER_DIR)/golden.sha
+	rm -rf $(POWER_GOLDEN)
+	mkdir -p $(POWER_GOLDEN)/scripts
+	cp -r rtl tb $(POWER_GOLDEN)/
+	cp scripts/run_bench.sh $(POWER_GOLDEN)/scripts/
+	rm -f $(POWER_DIR)/golden.log
+	for patch in $(ECO_PATCH) $(METAL_PATCHES) $(FRAME_PATCH); do \
+	    patch -d $(POWER_GOLDEN) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch >> $(POWER_DIR)/golden.log \
+	        || { cat $(POWER_DIR)/golden.log; exit 1; }; \
+	done
+	touch $@
+
 power-bench: power-source
 	$(POWER_SOURCE)/scripts/run_bench.sh
+
+# The stall across a frame's end at the narrowest tile
+.PHONY: power-bench-frame-w64 power-bench-frame-case power-frame-checks
+
+power-bench-frame-w64: $(if $(LAYOUTS_BUILT),,power-source)
+	TILE_WIDTH=64 $(POWER_SOURCE)/scripts/run_bench.sh frame_stall "frame_stall +seed=2"
+
+# The kept bad input of frame_stall is release 1.5 without the frame buffer
+# mend, with the mend's bench. It must fail on the newest complete buffer
+# being the one written.
+FRAME_CASE_DIR    := $(POWER_DIR)/frame-case
+FRAME_CASE_SOURCE := $(FRAME_CASE_DIR)/source
+FRAME_CASE_LOG    := $(FRAME_CASE_SOURCE)/build/tb/verilator/frame_stall.log
+
+$(FRAME_CASE_DIR)/source.sha: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(ECO_PATCH) \
+	    $(METAL_PATCHES) $(POWER_PATCH) $(FRAME_BENCH_PATCH),)
+
+$(FRAME_CASE_SOURCE)/patched: $(FRAME_CASE_DIR)/source.sha
+	rm -rf $(FRAME_CASE_SOURCE)
+	mkdir -p $(FRAME_CASE_SOURCE)/scripts
+	cp -r rtl tb $(FRAME_CASE_SOURCE)/
+	cp scripts/run_bench.sh $(FRAME_CASE_SOURCE)/scripts/
+	for patch in $(ECO_PATCH) $(METAL_PATCHES) $(POWER_PATCH) $(FRAME_BENCH_PATCH); do \
+	    patch -d $(FRAME_CASE_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch > /dev/null || exit 1; \
+	done
+	touch $@
+
+power-bench-frame-case: $(FRAME_CASE_SOURCE)/patched
+	$(FRAME_CASE_SOURCE)/scripts/run_bench.sh frame_stall > $(FRAME_CASE_DIR)/frame_stall.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL frame_stall_unmended: frame_stall passed"; exit 1; fi
+	grep -q "^BENCH FAIL" $(FRAME_CASE_LOG) \
+	    || { echo "FAIL frame_stall_unmended: frame_stall gave no verdict"; exit 1; }
+	grep -Eq "newest_not_written: newest complete buffer|frame_status_newest_written: FRAME_STATUS" $(FRAME_CASE_LOG) \
+	    || { echo "FAIL frame_stall_unmended: frame_stall failed without the frame buffer checks"; exit 1; }
+	echo "PASS frame_stall_unmended: frame_stall failed on the newest complete buffer being written"
+
+# Both run in make signoff beside the levels, since each builds a bench
+# of its own (about 13 minutes).
+power-frame-checks:
+	status=0; \
+	    $(MAKE) --no-print-directory power-bench-frame-w64 || status=1; \
+	    $(MAKE) --no-print-directory power-bench-frame-case || status=1; \
+	    exit $$status
 
 power-synth: power-source
 	$(GRADE_MAKE) SYNTH_DIR=$(POWER_SYNTH_DIR) RTL_FILES="$(POWER_RTL_FILES)" synth
 
-power-proof power-proof-case power-proof-mutants power-proof-sent-block: metal-source power-source
+power-proof power-proof-case power-proof-mutants power-proof-sent-block: power-golden power-source
 
 power-function-signoff: power-source
 	signoff run $(POWER_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-power-function

@@ -162,8 +162,15 @@ project's own checks, and numbered runs are the records in runs/.
        that the sequencer is loading.
      - serious
      - Three buffers, with the write buffer chosen by the rule of the interface
-       specification, section 6.3.
-     - ``bench test=capture`` (buffer choice and FRAME_STATUS checked)
+       specification, section 6.3. From release 1.5, a frame whose last plane
+       words are still on their way at the next frame start is abandoned
+       with STATUS.OVERFLOW (section 6.4), since the new frame may have
+       chosen its buffer.
+     - ``bench test=capture`` (buffer choice and FRAME_STATUS checked);
+       ``make power-bench`` run ``frame_stall`` at TILE_WIDTH 256 and 64 (a
+       write stall across the frame end, newest complete buffer never the
+       one being written), which fails on release 1.4's corner turn
+       (``make power-bench-frame-case``)
    * - DR-18
      - rst_reg_n during a register write could hand the core a cleared address
        or data while the access is under way, so a wrong table entry is

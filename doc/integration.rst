@@ -948,6 +948,13 @@ the chip without a change there. The budgets of section 13.1, the memory
 controller's rule of 256 fclk cycles and the host rules of section 15.1 for
 SINGLE_PASS are unchanged.
 
+One behaviour differs from release 1.4. A frame whose last plane words are
+still held by mem_wr_ready when the next frame starts is abandoned with
+STATUS.OVERFLOW, where release 1.4 makes it complete in a buffer that the new
+frame may be writing (interface specification, section 6.4). Within the
+back-pressure rule of section 5 and the vertical blanking of 256 pclk cycles
+this never happens.
+
 Power and drop, from the sign-off of each release on the testbench's
 workload at the typical corner, are listed below.
 

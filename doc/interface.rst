@@ -88,7 +88,7 @@ rst_core_n alone
 rst_pix_n alone
   The pixel input logic is reset and discards pixels until the next frame
   start after the reset ends. The core observes the reset, drops the frame
-  whose last beat has not been accepted when the reset reaches it, and clears
+  whose last beat has not been taken when the reset reaches it, and clears
   its side of the pixel FIFO.
   Table contents, configuration and the load bus are not affected.
 
@@ -276,7 +276,8 @@ Grade                               fclk (ns)  Bound (cycles)  Bound (us)
 
 mem_wr_ready may stay low for up to 128 fclk cycles in any 128 consecutive
 pclk cycles while VIDEO_ENABLE is 1, vertical blanking included, without loss.
-A longer stall can cost a tile, which sets STATUS.OVERFLOW and abandons the
+A longer stall can cost a tile, or keep a frame's last plane words back
+until the next frame start. Either sets STATUS.OVERFLOW and abandons the
 frame (section 6.4).
 
 6 Frame capture
@@ -324,8 +325,11 @@ q lies between 0 and 2^N - 1. L = 0 gives 0, and L = 4095 gives 2^N - 1, or
 At each frame start the core chooses the buffer to write: the lowest-numbered
 buffer that is neither the one the sequencer is loading from nor the newest
 complete frame. A frame becomes complete, and the newest complete frame, when
-its last beat has been accepted on the write channel. The plane counts N_c
+its last beat has been taken into the write channel's registers, which hold
+at most two beats ahead of their transfer on mem_wr. The plane counts N_c
 and FRAME_BASE are taken at the frame start and hold for the whole frame.
+The newest complete frame is never the buffer that a frame is being written
+to.
 
 6.4 Overflow
 ------------
@@ -333,6 +337,15 @@ and FRAME_BASE are taken at the frame start and hold for the whole frame.
 If the write channel stalls for too long (section 5.5), the core abandons the
 frame: it sets STATUS.OVERFLOW, discards the rest of the frame's pixels, and
 resumes at the next frame start. The abandoned frame is never made complete.
+
+A frame whose last beat has not been taken when the next frame starts is
+abandoned in the same way, in the cycle of that frame start, because the new
+frame may have chosen its buffer. STATUS.OVERFLOW is set, the frame's
+remaining beats are still written, and it is never made complete. This can
+only follow a stall beyond section 5.5 or a vertical blanking shorter than
+that of section 4.1. Releases 1.0 to 1.4 instead make such a frame complete
+when its last beat is taken, so the newest complete frame can then be the
+buffer being written.
 
 7 Sequencer and load bus
 ========================
@@ -625,11 +638,12 @@ Release  fclk       Change at the interface
 1.2      135 MHz    none: release 1.1 at 135 MHz, with the figures of section 5.4
 1.3      135 MHz    none: spare cells added
 1.4      135 MHz    CONTROL.SINGLE_PASS (section 7.8), made in metal on release 1.3
-1.5      135 MHz    none: release 1.4's function with less power
+1.5      135 MHz    a frame not complete at the next frame start is abandoned (6.4)
 =======  =========  ===================================================================
 
 Release 1.5 adds clock gates inside the block and holds some registers in
-cycles in which their value is not used. Every port, register, reset value,
-latency and rate of this document is that of release 1.4, and the scan
-chains still shift every register. The power at the typical corner is given
-in the integration notes.
+cycles in which their value is not used. Apart from the frame of section
+6.4 that is still being written at the next frame start, every port,
+register, reset value, latency and rate of this document is that of release
+1.4, and the scan chains still shift every register. The power at the
+typical corner is given in the integration notes.

@@ -284,3 +284,18 @@ locked test's message and is listed, not changed.
   shift hold of reg_rdata at fast 5 ps below sign-off's in release 1.1
   (+0.070 against +0.075 ns). The view check times in sign-off's timer and
   agrees within 1.9 ps.
+
+9 Frame Buffer Fault of Releases 1.0 to 1.4
+===========================================
+
+Releases 1.0 to 1.4 choose the buffer of a new frame without regard to a
+frame whose last plane words are still waiting on the write channel. When
+mem_wr_ready stays low across the end of a frame and into the next one, the
+next frame can take the waiting frame's buffer, and the waiting frame is then
+made complete in it. FRAME_STATUS shows the buffer being written as the
+newest complete frame, STATUS.OVERFLOW stays 0, and a pass started then loads
+a torn picture. It takes a stall beyond the interface's back-pressure limit
+or a vertical blanking shorter than 256 pclk cycles. Release 1.5 abandons
+such a frame at the next frame start with STATUS.OVERFLOW (interface
+specification, section 6.4); the bench run ``frame_stall`` fails on release
+1.4's corner turn and passes on release 1.5's.

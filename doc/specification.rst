@@ -205,9 +205,20 @@ is reused. If a group must be written into a half that is not yet free, the
 unit pulses overflow, drops pixels up to the next frame start and abandons the
 read-back, so the frame is never complete. When the last beat of line 767 of
 an intact frame has been accepted by plane_ready, frame_done pulses,
-newest_buffer takes write_buffer and newest_valid is set. The unit must take
-one pixel per fclk within a line while load reads take their share of the
-banks (section 4.4).
+newest_buffer takes the buffer of that frame and newest_valid is set. The
+unit must take one pixel per fclk within a line while load reads take their
+share of the banks (section 4.4).
+
+The buffer of a frame whose last half is still being read back is not
+excluded from the choice at the next frame start, so the new frame can
+take it. From release 1.5 (eco/frame_buffer.patch), a frame that is not
+complete by the next frame start is given up in that cycle: closing_intact
+is cleared, overflow pulses, and no frame_done follows, also where the last
+beat is accepted in the frame start's own cycle. Its remaining beats are
+still written. The vertical blanking of 256 pclk cycles leaves time for the
+last beats under the back-pressure that the interface allows, so only a
+longer stall gives a frame up. The RTL assertion complete_before_next_frame
+checks that no frame completes while another is being captured.
 
 2.5 Bank arbiter
 ----------------
