@@ -191,7 +191,8 @@ $(STAMP_DIR)/floorplan.sha: FORCE
 endif
 
 $(STAMP_DIR)/place.sha: $(STAMP_DIR)/floorplan.sha FORCE
-	$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE) $(BITPLANE_SPARE_GATES))
+	$(call content_stamp,$@,$(STAMP_DIR)/floorplan.sha $(PLACE_INPUTS),$(BITPLANE_PIN_TABLE) $(BITPLANE_SPARE_GATES) \
+	    $(BITPLANE_SPARE_PULL))
 
 $(STAMP_DIR)/cts.sha: $(STAMP_DIR)/place.sha FORCE
 	$(call content_stamp,$@,$(STAMP_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CTS_READ_SLACK) $(BITPLANE_LCLK_LEAD) \
@@ -1489,9 +1490,17 @@ POWER_FLOOR    := 0.20
 # not the grade's 0.02 ns. The ECO stage brings each group to the kept
 # read slack on extracted parasitics, either way.
 POWER_CTS_READ_SLACK := 0.07
+
+# Detailed placement and the legalization after the tree moved the farthest
+# register of release 1.5 by 5.2 um after the insertion (94.9 to 100.1 um),
+# more than the 5 um that release 1.3 keeps. A reach of 92 um took 227
+# clusters (7.3% of the cell area), so registers beyond 90 um are pulled
+# toward their nearest cluster instead.
+POWER_SPARE_PULL := 90
 POWER_PATHS    := {FIFO entries} -to u_pixel_fifo.entries* {sequencer block timers} -to u_sequencer.block_timer* \
                   {bank write data} -to u_bank_arbiter.bank_write_data*
 POWER_SETTINGS  = $(GRADE_SETTINGS) FLOW_VARIANT=power BITPLANE_SPARES=1 BITPLANE_SPARE_GATES=1 \
+                  BITPLANE_SPARE_PULL=$(POWER_SPARE_PULL) \
                   BITPLANE_POWER_FLOOR=$(POWER_FLOOR) BITPLANE_LCLK_MOST=0.15 SPARE_GATED=1 \
                   BITPLANE_CTS_READ_SLACK=$(POWER_CTS_READ_SLACK) \
                   SYNTH_DIR=$(POWER_SYNTH_DIR) RTL_FILES="$(POWER_RTL_FILES)" \
@@ -1518,7 +1527,7 @@ power-early-signoff: power-place
 power-views: power-layout
 	$(POWER_MAKE) views
 
-power-checks: power-layout
+power-checks: $(if $(LAYOUTS_BUILT),,power-layout)
 	$(POWER_MAKE) -k checks spare-check spare-check-gate-case floorplan-check
 
 power-handoff: power-layout

@@ -2231,6 +2231,17 @@ beside that of section 16.6: the spare flops stay out of the chains, so no
 scan bit is lost. The cluster mix, reach and area are release 1.3's, and the
 gates are counted apart.
 
+In release 1.5 detailed placement and the legalization after the tree moved
+the farthest register by 5.2 um after the insertion (94.9 to 100.1 um), more
+than the 5 um that section 16.3 keeps. Inserting for a reach of 92 um
+instead took 227 clusters (7.3% of the cell area), because the grid's own
+farthest points lie at 95 um. With BITPLANE_SPARE_PULL = 90 the insertion
+therefore moves every register that lies beyond 90 um from all clusters
+toward its nearest cluster until it lies at 90 um, before detailed
+placement. In the release layout this moved 360 registers by at most
+4.9 um, and the farthest register ends at 99.1 um, a flop of the memory
+port in the channel, where legalization moves cells furthest.
+
 The spare check (section 16.8) changes with them when SPARE_GATED is set.
 Its clock item traces each spare flop through buffers to exactly one spare
 gate, the one listed for its cluster, and from the gate to the fclk mux with

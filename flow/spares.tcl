@@ -274,7 +274,8 @@ for {set line 0} {$line < $lines} {incr line} {
 set grid_count [llength $places]
 
 # Registers: every flop and latch, by their clock pin
-set registers {}
+set registers      {}
+set register_insts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ([$master findMTerm CLK] eq "NULL" && [$master findMTerm GATE_N] eq "NULL")} {
@@ -282,6 +283,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend registers [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  lappend register_insts $inst
 }
 
 proc distance_to {place rx ry} {
@@ -329,6 +331,44 @@ for {set round 0} {$round < 200} {incr round} {
 set farthest_reach [tcl::mathfunc::max {*}$reaches]
 puts [format "spares: %d grid clusters at a pitch of %.0f um (%d grid points dropped), %d added for the reach, %d registers passed over, farthest other register %.1f um" \
         $grid_count $pitch $dropped $added $passed $farthest_reach]
+
+# With BITPLANE_SPARE_PULL set, a register farther than that from every
+# cluster is moved toward its nearest cluster until it lies at that
+# distance, before detailed placement legalizes it. This keeps a margin for
+# legalization without adding clusters, which a smaller reach does all over
+# the grid.
+if {[info exists ::env(BITPLANE_SPARE_PULL)] && $::env(BITPLANE_SPARE_PULL) ne ""} {
+  set pull   $::env(BITPLANE_SPARE_PULL)
+  set pulled 0
+  set moved  0.0
+  foreach inst $register_insts register $registers best $reaches {
+    if {$best <= $pull} {
+      continue
+    }
+    lassign $register rx ry
+    set nearest ""
+    set nearest_distance 1e9
+    foreach place $places {
+      set distance [distance_to $place $rx $ry]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $place
+      }
+    }
+    set cx [expr {[lindex $nearest 0] + $cluster_width / 2}]
+    set cy [expr {[lindex $nearest 1] + $cluster_height / 2}]
+    set scale [expr {$pull / $nearest_distance}]
+    set nx [expr {$cx + ($rx - $cx) * $scale}]
+    set ny [expr {$cy + ($ry - $cy) * $scale}]
+    set box [$inst getBBox]
+    set x [expr {[um [$box xMin]] + $nx - $rx}]
+    set y [expr {[um [$box yMin]] + $ny - $ry}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set moved [expr {max($moved, $nearest_distance - $pull)}]
+    incr pulled
+  }
+  puts [format "spares: %d registers pulled to %.1f um of their nearest cluster, by at most %.1f um" $pulled $pull $moved]
+}
 
 # ----------------------------------------------------------------------
 # Groups behind spare clock gates
