@@ -736,7 +736,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  := 8
 
 .PHONY: tile-width-check floorplan-check floorplan-check-case bench bench-case function-signoff early-signoff \
-        ci-function ci-bench ci-proof ci-layout ci signoff drc-extra
+        ci-function ci-bench ci-proof ci-layout ci-levels ci signoff drc-extra
 
 bench:
 	scripts/run_bench.sh
@@ -794,9 +794,25 @@ ci-proof:
 	$(MAKE) power-proof-case
 	$(MAKE) power-proof-mutants
 
-# What every landing runs. Release 1.1's bench added eight minutes to CI
+# Release 1.5's flow through global placement with its floorplan check and
+# the equivalence of its placed netlist, and the early sign-off of the
+# levels that the other halves do not place: release 1.5 on its placed
+# design, releases 1.1 and 1.4 on their synthesized netlists.
+ci-levels:
+	$(MAKE) power-place
+	$(POWER_MAKE) floorplan-check
+	$(POWER_MAKE) equivalence-placed
+	status=0; \
+	    $(MAKE) power-early-signoff || status=1; \
+	    $(MAKE) eco-early-signoff || status=1; \
+	    $(MAKE) metal-early-signoff || status=1; \
+	    exit $$status
+
+# What every landing runs: early sign-off on all six levels, with the flow
+# through global placement and the placed netlist's equivalence for
+# releases 1.0, 1.2 and 1.5. Release 1.1's bench added eight minutes to CI
 # (1,609 s in all), so it runs in make signoff only.
-ci: ci-function ci-bench ci-layout ci-grade ci-proof
+ci: ci-function ci-bench ci-layout ci-grade ci-proof ci-levels
 
 # The whole runs leave out the deck's extra rules, as a release over 10,000
 # cells does. They take over an hour on one core each, so they run apart, on
@@ -877,6 +893,12 @@ eco-handoff:
 
 eco-function-signoff: eco-source
 	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-eco-ci
+
+# Release 1.1 is an ECO on a routed database, so CI holds its constraints
+# to its limits on its synthesized netlist.
+.PHONY: eco-early-signoff
+eco-early-signoff: eco-synth
+	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff-early-eco
 
 # The patched synthesis, the ECO on the release 1.0 layout, its checks and
 # bench, its own sign-off, and its hand-off set
@@ -972,7 +994,9 @@ grade-function-signoff: eco-source
 	signoff run $(GRADE_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-135-ci
 
 # The grade's flow through global placement, its floorplan check, the
-# early sign-off, the equivalence of the placed netlist and the pins
+# early sign-off, the equivalence of the placed netlist and the pins, then
+# release 1.3's spares on the grade's floorplan, placed globally for its
+# early sign-off and then in detail for the spare check
 ci-grade:
 	$(MAKE) grade-place
 	$(GRADE_MAKE) floorplan-check
@@ -981,6 +1005,7 @@ ci-grade:
 	    $(MAKE) grade-early-signoff || status=1; \
 	    $(MAKE) grade-lef-pins || status=1; \
 	    $(MAKE) grade-lef-pins-case || status=1; \
+	    $(MAKE) spare-early-signoff || status=1; \
 	    $(MAKE) ci-spare || status=1; \
 	    exit $$status
 
@@ -1221,6 +1246,12 @@ metal-synth: metal-source
 
 metal-function-signoff: metal-source
 	signoff run $(METAL_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff-metal-function
+
+# Release 1.4 is a metal-only change on a routed database, so CI holds its
+# constraints to its limits on its synthesized netlist.
+.PHONY: metal-early-signoff
+metal-early-signoff: metal-synth
+	signoff run $(METAL_CONFIG) --early $(METAL_SYNTH_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff-early-metal
 
 # The metal-only change runs on release 1.3's routed database in a flow
 # variant of its own, and writes the filled database of that variant. The

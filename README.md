@@ -128,7 +128,7 @@ content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make -k -j 4 ci` | the test command (`.ci/run`): function sign-off with coverage and mutants and the bench of release 1.0, the patched benches of releases 1.4 and 1.5, release 1.5's enable proof with its bad inputs; beside it the flow through global placement with equivalence, early sign-off and floorplan check, for release 1.0 and for the grade, the grade's LEF pins against release 1.1's, and the spares inserted on the grade's placed design with the spare check and its bad input |
+| `make -k -j 4 ci` | the test command (`.ci/run`): function sign-off with coverage and mutants and the bench of release 1.0, the patched benches of releases 1.4 and 1.5, release 1.5's enable proof with its bad inputs; beside it the flow through global placement with equivalence of the placed netlist and floorplan check for releases 1.0, 1.2 and 1.5, early sign-off of all six levels (1.0, 1.2, 1.3 and 1.5 on their placed designs, 1.1 and 1.4 on their synthesized netlists), the grade's LEF pins against release 1.1's, and the spares inserted on the grade's placed design with the spare check and its bad input |
 | `make signoff` | everything from a clean checkout: the six layouts one after another, then the six levels side by side, each built, judged and handed off with the own checks and their bad-input cases; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make bench`, `make bench-case` | the sign-off bench runs, a random start, the scheduler order check; its bad input |
 | `make synth`, `make finish`, `make views`, `make checks`, `make handoff` | release 1.0: synthesis, layout to GDS, views, own checks, hand-off set |
