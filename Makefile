@@ -804,6 +804,7 @@ ci-levels:
 	$(POWER_MAKE) equivalence-placed
 	status=0; \
 	    $(MAKE) power-early-signoff || status=1; \
+	    $(MAKE) check-placed-gated-case || status=1; \
 	    $(MAKE) eco-early-signoff || status=1; \
 	    $(MAKE) metal-early-signoff || status=1; \
 	    exit $$status
@@ -1554,6 +1555,20 @@ power-layout: power-synth
 
 power-early-signoff: power-place
 	$(POWER_MAKE) early-signoff
+
+# The placed check leaves out a spare flop whose clock comes from a spare
+# gate tied low. Its kept bad input holds a functional gate off the same
+# way, and the check must count that gate's 192 flops as unclocked.
+.PHONY: check-placed-gated-case
+check-placed-gated-case:
+	mkdir -p $(POWER_DIR)
+	BITPLANE_GRADE=135 SPARE_GATED=1 CHECK_MODE=func CHECK_SDC=tests/cases/check_placed_gated_functional.sdc \
+	    CHECK_DATABASE=$(POWER_RESULTS)/3_3_place_gp.odb CHECK_DEF=$(POWER_DIR)/check_placed_case.def \
+	    CHECK_LIBERTY="$(CHECK_LIBERTY)" $(LAYOUT_RUN) scripts/check_placed.tcl > $(POWER_DIR)/check_placed_case.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL check_placed_gated_functional: the check passed"; exit 1; fi
+	grep -q "^FAIL: func: check_setup finds 192 unclocked register/latch pins" $(POWER_DIR)/check_placed_case.log \
+	    || { echo "FAIL check_placed_gated_functional: no count of the gate's flops"; exit 1; }
+	echo "PASS check_placed_gated_functional: the check failed"
 
 power-views: power-layout
 	$(POWER_MAKE) views

@@ -9,3 +9,8 @@
 # procedures find its settings.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 uplevel #0 [list source [file join [file dirname [info script]] spares.tcl]]
+
+# The new cells join the supply nets at once, so that the placed database
+# has no open supply pin; the flow would otherwise connect them only at the
+# clock tree.
+global_connect

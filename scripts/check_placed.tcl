@@ -63,11 +63,60 @@ foreach query $unmatched {
 with_output_to_variable setup_report { check_setup -verbose }
 puts $setup_report
 
+# With SPARE_GATED set (release 1.5), a spare flop behind its spare clock
+# gate, whose enables are tied low, has no clock by design. It is left out
+# of the unclocked count only when its clock pin's net is driven by that
+# gate's output.
+proc held_spare_flop {pin_name} {
+    if {![regexp {^(spare_\d+_flop)/CLK$} $pin_name -> inst_name]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match "spare_gate_*" [[$driver getInst] getName]]
+            && [[$driver getMTerm] getName] eq "GCLK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set spare_gated [expr {[info exists ::env(SPARE_GATED)] && $::env(SPARE_GATED) ne ""}]
+set problem ""
+set held 0
 foreach line [split $setup_report \n] {
-    if {![regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count problem]} continue
-    if {[string match "*missing set_*_delay*" $problem]} continue
-    if {[string match "*multiple clocks*" $problem] && $mode eq "flow"} continue
-    fail "$mode: check_setup finds $count $problem"
+    if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count problem]} {
+        set held 0
+        if {[string match "*missing set_*_delay*" $problem]} {
+            set problem ""
+        } elseif {[string match "*multiple clocks*" $problem] && $mode eq "flow"} {
+            set problem ""
+        } else {
+            set reported($problem) $count
+        }
+        continue
+    }
+    if {$spare_gated && [string match "*unclocked register/latch pins*" $problem]
+        && [held_spare_flop [string trim $line]]} {
+        incr reported($problem) -1
+        incr held
+        set held_count $held
+    }
+}
+foreach problem [array names reported] {
+    if {$reported($problem) > 0} {
+        fail "$mode: check_setup finds $reported($problem) $problem"
+    }
+}
+if {[info exists held_count]} {
+    puts "held spare flops: $held_count, behind spare clock gates tied low"
 }
 
 # ----------------------------------------------------------------------
