@@ -834,11 +834,13 @@ drc-extra: finish
 # ECO, release 1.1, form a chain, the grade starts from synthesis, and
 # release 1.3 from the grade's floorplan, release 1.4 from release 1.3's
 # routed database, and release 1.5 from its own synthesis. Then the six
-# levels' checks and sign-off runs go side by side, each run on SIGNOFF_CORES threads, with
-# LAYOUTS_BUILT set so that no level goes back to a layout or a stamp that
-# another level reads. A level whose sign-off fails still writes its
-# hand-off set and lets the others run, and the target fails at its end.
-SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff spare-signoff metal-signoff power-signoff
+# levels' checks and sign-off runs go side by side, SIGNOFF_JOBS at a time
+# on SIGNOFF_LEVEL_CORES threads each, with LAYOUTS_BUILT set so that no
+# level goes back to a layout or a stamp that another level reads. A level
+# whose sign-off fails still writes its hand-off set and lets the others
+# run, and the target fails at its end. Release 1.5's frame checks run as
+# one more job.
+SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff spare-signoff metal-signoff power-signoff power-frame-checks
 
 .PHONY: signoff-layouts base-signoff
 
@@ -853,8 +855,14 @@ signoff-layouts:
 	$(MAKE) --no-print-directory metal-synth metal-layout
 	$(MAKE) --no-print-directory power-synth power-layout
 
+# Six levels side by side on three threads each ran out of 47 GB, so three
+# go at a time on four threads each.
+SIGNOFF_JOBS        := 3
+SIGNOFF_LEVEL_CORES := 4
+
 signoff: signoff-layouts
-	$(MAKE) --no-print-directory -k -j 6 --output-sync=recurse LAYOUTS_BUILT=1 SIGNOFF_CORES=3 $(SIGNOFF_LEVELS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=recurse LAYOUTS_BUILT=1 \
+	    SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) $(SIGNOFF_LEVELS)
 
 # The steps of one level run one after another (-j 1), since the views
 # are written again before the checks and the hand-off set read them.
