@@ -942,9 +942,9 @@ sign-off run, its verdict and the commit it was built from.
 Release 1.5 is release 1.4's function laid out again at 135 MHz with clock
 gates (specification, section 18). Sign-off holds ports, pins, pin order and
 outline frozen against the release 1.1 DEF, as for the grade, and the
-supply straps and spare clusters are those of release 1.3. Nothing changes
-at the pins or in the register map, so release 1.5 replaces release 1.4 in
-the chip without a change there. The budgets of section 13.1, the memory
+supply straps and the rule of the spare clusters are those of release 1.3.
+Nothing changes at the pins or in the register map, so release 1.5 replaces
+release 1.4 in the chip without a change there. The budgets of section 13.1, the memory
 controller's rule of 256 fclk cycles and the host rules of section 15.1 for
 SINGLE_PASS are unchanged.
 
@@ -961,13 +961,13 @@ workload at the typical corner, are listed below.
 ==================================  =============  =============
 Figure                              Release 1.4    Release 1.5
 ==================================  =============  =============
-Power (mW)                          47.4           37.2
-Clock power (mW)                    9.8            6.8
+Power (mW)                          47.4           36.9
+Clock power (mW)                    9.8            6.5
 Sequential power (mW)               20.7           13.8
 Combinational power (mW)            2.2            2.1
 SRAM power (mW)                     14.8           14.5
-Static IR drop, VDD (% of supply)   0.122          0.087
-Static IR drop, VSS (% of supply)   0.073          0.047
+Static IR drop, VDD (% of supply)   0.122          0.063
+Static IR drop, VSS (% of supply)   0.073          0.043
 ==================================  =============  =============
 
 The power of release 1.5 by unit and cause is given in the specification,
@@ -978,54 +978,52 @@ power lies nearer release 1.4's.
 16.2 Clock Insertion and Port Registers
 ---------------------------------------
 
-The gates add a stage to most fclk branches, so the fclk tree is about
-0.06 ns deeper on average at slow than release 1.4's. lclk is delayed ahead
-of its clock mux to keep its lead within the grade's aim. The figures below
-are from the clock report of the layout (run 022), beside those of release
-1.4 (run 020).
+The gates add a stage to most fclk branches. lclk is delayed ahead of its
+clock mux to keep its lead within the grade's aim. The figures below are
+from the clock report of the layout (run 023), beside those of release 1.4
+(run 020).
 
 =====================  ======  ===================  ===================
 Figure                 Corner  Release 1.4 (ns)     Release 1.5 (ns)
 =====================  ======  ===================  ===================
-fclk insertion (max)   slow    1.951                2.055
-tclk insertion (max)   slow    1.932                2.075
-fclk skew, early-late  slow    0.385                0.466
-memory port registers  slow    1.763 to 1.870       1.818 to 1.975
-memory port registers  typ     1.122 to 1.194       1.174 to 1.270
-memory port registers  fast    0.764 to 0.815       0.808 to 0.878
-load bus registers     slow    1.579 to 1.664       1.731 to 1.759
-load bus registers     typ     1.023 to 1.074       1.121 to 1.141
-load bus registers     fast    0.708 to 0.741       0.777 to 0.792
-pixel input registers  slow    1.033 to 1.043       1.133 to 1.146
-pixel input registers  typ     0.658 to 0.667       0.718 to 0.729
-pixel input registers  fast    0.446 to 0.455       0.485 to 0.494
-register port          slow    0.829 to 0.864       0.816 to 0.831
-register port          typ     0.523 to 0.544       0.508 to 0.524
-register port          fast    0.351 to 0.364       0.335 to 0.351
-lclk lead              slow    0.214                0.162
-lclk lead              typ     0.120                0.093
-lclk lead              fast    0.066                0.060
+fclk insertion (max)   slow    1.951                1.881
+tclk insertion (max)   slow    1.932                1.895
+fclk skew, early-late  slow    0.385                0.422
+memory port registers  slow    1.763 to 1.870       1.632 to 1.719
+memory port registers  typ     1.122 to 1.194       1.049 to 1.104
+memory port registers  fast    0.764 to 0.815       0.720 to 0.761
+load bus registers     slow    1.579 to 1.664       1.531 to 1.598
+load bus registers     typ     1.023 to 1.074       0.999 to 1.031
+load bus registers     fast    0.708 to 0.741       0.692 to 0.707
+pixel input registers  slow    1.033 to 1.043       1.102 to 1.106
+pixel input registers  typ     0.658 to 0.667       0.702 to 0.707
+pixel input registers  fast    0.446 to 0.455       0.477 to 0.483
+register port          slow    0.829 to 0.864       0.808 to 0.822
+register port          typ     0.523 to 0.544       0.512 to 0.522
+register port          fast    0.351 to 0.364       0.345 to 0.355
+lclk lead              slow    0.214                0.129
+lclk lead              typ     0.120                0.084
+lclk lead              fast    0.066                0.065
 =====================  ======  ===================  ===================
 
-The Liberty models of release 1.5 read the hold requirement of
-mem_wr_ready 23, 14 and 11 ps looser at slow, typ and fast than flat timing
-of the layout does, beyond the view check's 10 ps (run 022), so a top that
-times the block by its models must keep 25 ps more hold margin at that
-input or time it flat. Every other arc agrees within 10 ps.
+Every arc of the Liberty models of release 1.5 agrees with flat timing of
+the layout within the view check's 10 ps, the input hold arcs within
+7.5 ps at slow (run 023).
 
 The port budgets refer to the mean clock arrival of the layout, which the
 delivered constraints carry, so a top that takes the views of release 1.5
 needs no change of its own constraints. A top balanced by hand to release
-1.4's windows must move its memory and load bus launch by the shift above,
-up to 0.15 ns at slow. The pixel input window now counts the FIFO's 23
+1.4's windows must move its launch by the shift above, up to 0.15 ns at
+slow for the memory port. The pixel input window now counts the FIFO's
 input registers, whose clock sits behind no gate, where release 1.4's
 report counted 7.
 
 16.3 What Differs Inside
 ------------------------
 
-The 168 spare clusters are those of release 1.3 and none is used. Their
-flops now hang on 56 spare clock gates (spare_gate_00 to spare_gate_55),
+The 166 spare clusters are placed by release 1.3's rule on release 1.5's
+own placement, and none is used. Their flops hang on 57 spare clock gates
+(spare_gate_00 to spare_gate_56),
 each with its GATE and SCE tied low by its own tie cell
 (spare_gate_NN_tielo), so an unused spare flop sees no clock in either mode.
 The spare list of the hand-off set names the gate of each cluster. A later

@@ -190,8 +190,9 @@ while their flops hold, so the release gates them: clock gates in the RTL
 on low-duty register groups, held macro-pin registers checked against
 simulation-only copies, spare flops behind spare gates tied low, and
 downsizing with a slack floor (specification, section 18; integration
-notes, section 16). Pins, outline, straps, timing targets and spare
-clusters are those of release 1.4, and nothing changes at the interface.
+notes, section 16). Pins, outline, straps, timing targets and the rule of
+the spare clusters are those of release 1.4. At the interface only the
+frame buffer mend of section 9 differs.
 
 ==========  =========================================================================
 Run         What it decided
@@ -201,11 +202,18 @@ Run         What it decided
             testbench's time, the spare gates, the lclk trim, the slack floor,
             the skew bound kept at the grade's
 022         release run of release 1.5, with releases 1.0 to 1.4 beside it
+023         the frame buffer mend (section 9) laid out again, registers pulled
+            toward their spare cluster before legalization, spares joined to the
+            supplies at insertion
+024         release run of release 1.5 with the mend, with releases 1.0 to 1.4
+            beside it
 ==========  =========================================================================
 
-Release 1.5 is the power variant's layout of commit 528a9f3, judged with
-the release bars by run 022. Its figures stand in the README's table and in
-record 022.
+Release 1.5 is the power variant's layout of commit 013f5b8 (layout D of run
+023), with the frame buffer mend, judged with the release bars by run 024.
+Its figures stand in the README's table and in records 023 and 024. The
+layout of commit 528a9f3 (runs 021 and 022) lacks the mend and is
+replaced.
 
 7 The Core-Reset Test and the Lock
 ==================================

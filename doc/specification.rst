@@ -2282,22 +2282,23 @@ hold cells, which had pushed two spare cells into a channel mouth.
 18.9 Results
 ------------
 
-The power of the release 1.5 layout, from its whole sign-off (runs 021 and
-022), is given below by sign-off's groups beside release 1.4's (run 020).
+The power of the release 1.5 layout with the frame buffer mend, from its
+whole sign-off (run 023), is given below by sign-off's groups beside
+release 1.4's (run 020).
 
 =====================  ===========  ===========  ===========
 Group (typ, workload)  Release 1.4  Release 1.5  Change
                        (mW)         (mW)         (mW)
 =====================  ===========  ===========  ===========
-clock                  9.806        6.757        -3.049
-sequential             20.657       13.806       -6.851
-combinational          2.184        2.082        -0.102
-macro                  14.792       14.533       -0.259
+clock                  9.806        6.486        -3.320
+sequential             20.657       13.796       -6.861
+combinational          2.184        2.084        -0.100
+macro                  14.792       14.535       -0.257
 leakage                0.015        0.015        0.000
-total                  47.439       37.178       -10.261
+total                  47.439       36.902       -10.537
 =====================  ===========  ===========  ===========
 
-The bar of 43.6 mW is met with 6.4 mW to spare, and the power is 21.6%
+The bar of 43.6 mW is met with 6.7 mW to spare, and the power is 22.2%
 below release 1.4's. The sum by unit, from the power report on both
 sign-offs (the clock-pin energy of release 1.4's spare flops given for
 release 1.5, whose spare flops see no clock), is given below.
@@ -2306,30 +2307,27 @@ release 1.5, whose spare flops see no clock), is given below.
 Unit                    Release 1.4  Release 1.5  Change
                         (mW)         (mW)         (mW)
 ======================  ===========  ===========  ===========
-u_bank_arbiter          16.837       15.425       -1.412
-clock tree              9.738        6.614        -3.124
-u_memory_port           4.764        4.758        -0.006
-u_load_formatter        2.821        2.782        -0.039
-u_sequencer             2.718        0.483        -2.235
-u_pixel_fifo            2.638        0.919        -1.719
-u_corner_turn           2.620        2.585        -0.035
-u_degamma               2.050        1.899        -0.151
-u_dither                1.325        1.321        -0.004
-spare cells             0.977        0.114        -0.863
+u_bank_arbiter          16.837       15.404       -1.433
+clock tree              9.738        6.343        -3.395
+u_memory_port           4.764        4.751        -0.013
+u_load_formatter        2.821        2.785        -0.036
+u_sequencer             2.718        0.486        -2.232
+u_pixel_fifo            2.638        0.920        -1.718
+u_corner_turn           2.620        2.599        -0.021
+u_degamma               2.050        1.895        -0.155
+u_dither                1.325        1.330        +0.005
+spare cells             0.977        0.115        -0.862
 u_register_file         0.835        0.160        -0.675
-others                  0.117        0.118        +0.001
-total                   47.439       37.178       -10.261
+others                  0.117        0.114        -0.003
+total                   47.439       36.902       -10.537
 ======================  ===========  ===========  ===========
 
-The tree's share fell most, by 3.1 mW, since the branches below the gates
-and the spare gates stand still in most cycles. The fclk tree keeps 1,347
+The tree's share fell most, by 3.4 mW, since the branches below the gates
+and the spare gates stand still in most cycles. The fclk tree keeps 1,261
 cells against 975, many of them small ones below the new gates, and draws
-6.07 mW against 8.16 mW. The SRAMs' own clock is unchanged (13.94 mW), and
+5.76 mW against 8.16 mW. The SRAMs' own clock is unchanged (13.94 mW), and
 the 0.26 mW less in macros comes from the held address and write-data
-pins. The downsizing changed no cell in the release layout, where the worst
-path stood at 0.125 ns on placement parasitics, below the floor, when it
-ran. In layout 2 of run 021 it removed 102 buffers and resized 166 cells,
-125 of them down. Its share of the saving is therefore nil.
+pins. The share of the downsizing was not measured apart on this layout.
 
 Timing against release 1.4 is given below. Every target of the grade holds
 at every corner in both modes.
@@ -2337,35 +2335,32 @@ at every corner in both modes.
 =====================================  ================  ================
 Figure                                 Release 1.4       Release 1.5
 =====================================  ================  ================
-setup, func, slow / typ / fast (ns)    +0.072 / +1.418   +0.087 / +1.488
-                                       / +1.972          / +1.995
-setup, shift, slow (ns)                +3.198            +3.194
-hold, func, slow / typ / fast (ns)     +0.228 / +0.135   +0.262 / +0.165
-                                       / +0.083          / +0.070
-hold, shift, slow / typ / fast (ns)    +0.187 / +0.114   +0.223 / +0.132
-                                       / +0.051          / +0.076
-fclk insertion, slow (ns)              1.951             2.055
-fclk skew, early to late, slow (ns)    0.385             0.466
-lclk lead, slow / typ / fast (ns)      0.214 / 0.120     0.162 / 0.093
-                                       / 0.066           / 0.060
-SRAM clock lead, slow (ns)             0.084             0.137
-hold cells (share of cell area)        1.755%            1.740%
-spare reach, spare area                98.6 um, 5.05%    99.9 um, 5.08%
+setup, func, slow / typ / fast (ns)    +0.072 / +1.418   +0.092 / +1.379
+                                       / +1.972          / +1.917
+setup, shift, slow (ns)                +3.198            +3.181
+hold, func, slow / typ / fast (ns)     +0.228 / +0.135   +0.196 / +0.126
+                                       / +0.083          / +0.079
+hold, shift, slow / typ / fast (ns)    +0.187 / +0.114   +0.273 / +0.166
+                                       / +0.051          / +0.079
+fclk insertion, slow (ns)              1.951             1.881
+fclk skew, early to late, slow (ns)    0.385             0.422
+lclk lead, slow / typ / fast (ns)      0.214 / 0.120     0.129 / 0.084
+                                       / 0.066           / 0.065
+SRAM clock lead, slow (ns)             0.084             0.096
+hold cells (share of cell area)        1.755%            1.460%
+spare reach, spare area                98.6 um, 5.05%    99.1 um, 5.01%
 =====================================  ================  ================
 
-The fclk skew rose by 0.081 ns, above release 1.4's 0.385 ns though within
-sign-off's 0.6 ns. The gated branches deepened the fclk tree by about
-0.07 ns on average, and the tree builder placed the bank capture groups
-0.10 to 0.15 ns before their SRAM clocks, where release 1.3's tree placed
-them up to 0.16 ns after. The tree step therefore delayed each capture
-group by a buffer to keep the read, and those groups set the latest
-arrival. A tighter skew bound for the tree builder (0.08 ns) gave 0.496 ns
-and was dropped. The skew figure stays open. The bank reads keep +0.087 ns
-at slow, 0.015 ns more than in release 1.4, from the read aim of section
-18.8. Functional hold at fast lost 0.013 ns: the worst path is now the
-write data of bank 1 into its SRAM, whose registers now hang on a branch
-of their own behind their new gate, and it keeps +0.070 ns, above the
-ECO's margin of 0.03 ns. Shift hold at fast gained 0.025 ns.
+The fclk skew rose by 0.037 ns, above release 1.4's 0.385 ns though within
+sign-off's 0.6 ns. The gated branches deepen the fclk tree, and the tree
+builder placed the bank capture groups before their SRAM clocks, where
+release 1.3's tree placed them up to 0.16 ns after. The tree step therefore
+delays each capture group by a buffer to keep the read, and those groups
+set the latest arrival. A tighter skew bound for the tree builder (0.08 ns)
+gave 0.496 ns on the layout of run 021 and was dropped. The skew figure
+stays open. The bank reads keep +0.092 ns at slow, from the read aim of
+section 18.8. Functional hold at fast lost 0.004 ns against release 1.4 and
+keeps +0.079 ns, above the ECO's margin of 0.03 ns.
 
 18.10 Checks
 ------------
@@ -2385,6 +2380,11 @@ power report          sums sign-off's tables, stops on an unparsed    tests/case
                       line or a total that differs
 clock report          spare flops behind spare gates counted as held  (none of its own, see below)
                       off, any other unclocked register fails
+placed check          spare flops whose clock a spare gate drives     tests/cases/check_placed_gated_functional.sdc
+                      left out of the unclocked count, any other
+                      unclocked register fails
+frame_stall           no newest complete buffer being written, a      release 1.5 without eco/frame_buffer.patch
+                      frame held at the next frame start abandoned    (``make power-bench-frame-case``)
 ====================  ==============================================  ==============================================
 
 Two mutants of sign-off's selection survived the testbench in the gated
@@ -2403,12 +2403,12 @@ wall budget ran out (``make power-proof-sent-block``). It stays a listed
 miss outside CI. The other four survivors, in the reset scheduler, the
 corner turn and the dither, are those of release 1.4.
 
-The view check failed on release 1.5's views in run 022: the models read
+The view check failed on the views of run 022's layout: the models read
 the hold requirement of mem_wr_ready 23.3, 14.2 and 11.1 ps looser at slow,
-typ and fast than flat timing, beyond its 10 ps. The same check passed on
-layout 2 of run 021, where the worst input hold arc differed by 7.9 ps.
-The miss is listed, and release 1.5's hand-off set, which the view check
-guards, was not written by run 022.
+typ and fast than flat timing, beyond its 10 ps. It passes on the layout
+of run 023, whose worst input hold arc differs by 7.5 ps at slow and
+mem_wr_ready's by less than 1 ps. The cause of the earlier miss was not
+found.
 
 The clock report and the corner sessions of the checks let the constant
 branches below the spare gates pass, and count the spare flops behind them
