@@ -11,39 +11,40 @@ resets. Releases 1.2 to 1.5 run fclk at 135 MHz, releases 1.0 and 1.1 at
 117.5 MHz. Release 1.3 carries 168 clusters of spare cells, release 1.4
 uses ten of them to add CONTROL.SINGLE_PASS in metal alone, and release
 1.5 is release 1.4's function laid out again with clock gates, for 22%
-less power.
+less power, and abandons a frame that a write stall holds past the next
+frame start, which releases 1.0 to 1.4 could make complete in the buffer
+being written.
 
 ![Routed layout of release 1.5: spare clusters as grey squares, clock gates as dark squares](doc/layout_135_power.png)
 
 ## Targets and results
 
 Release 1.5 against the specification's targets, with release 1.4 beside
-it. Release 1.5's figures come from run 021 (the whole sign-off with
-`--record` of the layout of commit 528a9f3, the layout that run 022
-rebuilt byte for byte): slacks, power, IR drop, DRC and LVS from sign-off, clock figures
-from the clock report, hold cells from the hold report, spares from the
-spare check. Release 1.4's come from run 020. Slow, typ and fast are
+it. Release 1.5's figures come from run 023 (layout D of commit 013f5b8):
+slacks, power, IR drop, DRC and LVS from its whole sign-off with
+`--record`, clock figures from the clock report, hold cells from the hold
+report, spares from the spare check. Release 1.4's come from run 020. Slow, typ and fast are
 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C.
 
 | Target | Limit | Release 1.5 | Release 1.4 |
 |---|---|---|---|
 | fclk, lclk | 135 and 67.5 MHz | 7.407, 14.814 ns | same |
-| Power, bench workload, typ | <= 43.6 mW | 37.2 mW | 47.4 mW |
-| Clock / sequential power | - | 6.8 / 13.8 mW | 9.8 / 20.7 mW |
-| Setup, func, slow / typ / fast | >= 0 ns | +0.087 / +1.488 / +1.995 | +0.072 / +1.418 / +1.972 |
-| Setup, shift, slow / typ / fast | >= 0 ns | +3.194 / +3.503 / +3.679 | +3.198 / +3.505 / +3.681 |
-| Hold, func, slow / typ / fast | >= 0 ns | +0.262 / +0.165 / +0.070 | +0.228 / +0.135 / +0.083 |
-| Hold, shift, slow / typ / fast | >= 0 ns | +0.223 / +0.132 / +0.076 | +0.187 / +0.114 / +0.051 |
-| Clock gates, enable proof | proved equal to 1.4 | 53 and 56 spare; equivalent | 21 |
-| Insertion, func clocks / tclk | <= 2.7 / 3.5 ns | 2.055 / 2.075 ns (slow) | 1.951 / 1.932 ns |
-| Skew, earliest early to latest late | <= 0.6 ns; 1.4's 0.385 | 0.466 fclk, 0.479 tclk (open) | 0.385, 0.406 |
-| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.162 / 0.093 / 0.060 ns | 0.214 / 0.120 / 0.066 ns |
-| SRAM clock lead on fclk registers | <= 0.15 ns | 0.137 ns | 0.084 ns |
-| Hold cells | < 8% of cell area | 1.740% (999 cells) | 1.755% (1,004 cells) |
+| Power, bench workload, typ | <= 43.6 mW | 36.9 mW | 47.4 mW |
+| Clock / sequential power | - | 6.5 / 13.8 mW | 9.8 / 20.7 mW |
+| Setup, func, slow / typ / fast | >= 0 ns | +0.092 / +1.379 / +1.917 | +0.072 / +1.418 / +1.972 |
+| Setup, shift, slow / typ / fast | >= 0 ns | +3.181 / +3.497 / +3.675 | +3.198 / +3.505 / +3.681 |
+| Hold, func, slow / typ / fast | >= 0 ns | +0.196 / +0.126 / +0.079 | +0.228 / +0.135 / +0.083 |
+| Hold, shift, slow / typ / fast | >= 0 ns | +0.273 / +0.166 / +0.079 | +0.187 / +0.114 / +0.051 |
+| Clock gates, enable proof | proved equal to 1.4 | 53 and 57 spare; equivalent | 21 |
+| Insertion, func clocks / tclk | <= 2.7 / 3.5 ns | 1.881 / 1.895 ns (slow) | 1.951 / 1.932 ns |
+| Skew, earliest early to latest late | <= 0.6 ns; 1.4's 0.385 | 0.422 fclk, 0.504 tclk (open) | 0.385, 0.406 |
+| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.129 / 0.084 / 0.065 ns | 0.214 / 0.120 / 0.066 ns |
+| SRAM clock lead on fclk registers | <= 0.15 ns | 0.096 ns | 0.084 ns |
+| Hold cells | < 8% of cell area | 1.460% (820 cells) | 1.755% (1,004 cells) |
 | Scan chains | within one flop | six of 1,161 | same |
-| Spare reach, area | about 100 um; 3.5 to 6% | 99.9 um, 5.08% | 98.6 um, 5.05% |
+| Spare reach, area | about 100 um; 3.5 to 6% | 99.1 um, 5.01% | 98.6 um, 5.05% |
 | Outline | <= 2,918,648 um2, 1.4:1 | 2,021.28 x 1,443.96 um | same |
-| Static IR drop, VDD / VSS | <= 3% | 0.087% / 0.047% | 0.122% / 0.073% |
+| Static IR drop, VDD / VSS | <= 3% | 0.063% / 0.043% | 0.122% / 0.073% |
 | Plane load | <= 6,144 lclk | 6,144 | 6,144 |
 | DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
 
@@ -60,51 +61,63 @@ section 16, and the specification, section 18.
 | 1.2, the 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | f70fda9 | runs/016-release-1-2.rst | `SIGNOFF PASS bitplane_formatter_135`, release bars |
 | 1.3, release 1.2 with spare cells | 135 MHz | bef7827 | 3977ec4 | runs/018-release-1-3.rst | `SIGNOFF PASS bitplane_formatter_135-spare`, release bars |
 | 1.4, SINGLE_PASS in metal on 1.3 | 135 MHz | 7ab4b48 | 5befce0 | runs/020-release-1-4.rst | `SIGNOFF PASS bitplane_formatter_135-metal`, release bars |
-| 1.5, 1.4 with clock gates, -22% power | 135 MHz | 528a9f3 | 5b9bd60 | runs/022-release-1-5.rst | `SIGNOFF PASS bitplane_formatter_135-power`, release bars |
+| 1.5, 1.4 with clock gates, -22% power, frame buffer mend | 135 MHz | 013f5b8 | d9fa4f7 | runs/023-frame-buffer.rst, runs/024-release-1-5-frame-buffer.rst | `SIGNOFF PASS bitplane_formatter_135-power` (run 023, without the release bars); run 024 unfinished |
 
 `make signoff` in a clean checkout rebuilds and judges all six, each
 with its hand-off set in `build/handoff*/` (release 1.5's with the spare
 gates in its spare list). Histories are in
-[doc/releases.rst](doc/releases.rst).
+[doc/releases.rst](doc/releases.rst). Releases 1.0 to 1.4 carry the frame
+buffer fault that release 1.5 mends (doc/releases.rst, section 9).
 
-Run 022, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
-commit 5b9bd60 with an empty build folder, rebuilt all six layouts, the
+Run 024, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit d9fa4f7 with an empty build folder, rebuilt all six layouts, the
 DEFs of releases 1.0 67696a4b...4597d, 1.1 7901609d...1fe2, 1.2
 0b21e031...2879d, 1.3 3a40abf8...cdf63 and 1.4 12ad5d14...d053 byte for
-byte, and release 1.5's 98df2f5f...30aa as in run 021. The kernel killed
-the sign-offs of releases 1.2 and 1.4 for memory (six sign-offs and the
-extra DRC of release 1.5 side by side); judged again in the same build,
-they ended `SIGNOFF PASS bitplane_formatter_135` and `SIGNOFF PASS bitplane_formatter_135-metal` (record 022).
+byte, and release 1.5's 8d770412...aa5f as in run 023. Releases 1.0, 1.2 and 1.3 ended `SIGNOFF PASS` with the release bars,
+their own checks and hand-off sets passing. The levels of releases 1.1, 1.4
+and 1.5 were still being judged, three at a time on four threads each, when
+record 024 was written, so run 024 gives no release verdict for them.
 
 ## Closed and open
 
-Closed for release 1.5 (run 021, commit 528a9f3): its sign-off, with
-release 1.5's power goal (37.2 mW against at most 43.6 mW, 21.6% below
-release 1.4) with its frozen check of pins and outline against release
-1.1; the DEFs of releases 1.0 to 1.4 rebuilt byte for byte (run 022); release 1.5's
-enable proof ("equivalent", its bad inputs "not equivalent"); every own
-check (clock and hold reports, worst paths, exceptions, scan shift through
-six chains of 1,161 flops, four-state reset, floorplan, spare check with
-the spare gates, LEF pins, power report), each also seen to fail on its
-kept bad input in tests/cases/. The deck's extra DRC rules gave
-no marker on release 1.5 (862 rules, run 021). No sign-off item is open,
-so there is no signoff/pending.
+Closed for release 1.5 (run 023, commit 013f5b8): its sign-off (SIGNOFF
+PASS, without the release bars), with release 1.5's power goal (36.9 mW
+against at most 43.6 mW, 22.2% below release 1.4) and its frozen check of
+pins and outline against release 1.1; the frame buffer mend, with frame_stall failing on release 1.4's
+corner turn and passing on release 1.5's at TILE_WIDTH 256 and 64; the
+DEFs of releases 1.0 to 1.4 rebuilt byte for byte; release 1.5's enable
+proof against release 1.4's RTL with the same mend ("equivalent", its bad
+inputs "not equivalent"); the view check; every own check (clock and hold
+reports, worst paths, exceptions, scan shift through six chains of 1,161
+flops, four-state reset, floorplan, placed check, spare check with the
+spare gates, LEF pins, power report), each also seen to fail on its kept
+bad input in tests/cases/. CI runs early sign-off on all six levels. No
+sign-off item is open, so there is no signoff/pending.
 
-Open or weak (figures of run 021 unless named):
+Open or weak (figures of run 023 unless named):
 
-* Run 022 is not one clean pass: the sign-offs of releases 1.2 and 1.4
-  were killed for memory and judged again in the same build (record 022).
-  `make signoff` needs the machine to itself.
-* Release 1.5's view check fails: its Liberty models read the hold
-  requirement of mem_wr_ready up to 23 ps looser than flat timing (limit
-  10 ps), so run 022 wrote no hand-off set for it (record 022).
-* fclk skew at slow is 0.466 ns in release 1.5, within sign-off's 0.6 ns
-  but above release 1.4's 0.385 ns that the plan keeps: the tree put the
+* Release 1.5 has no release verdict and no hand-off set yet: run 024, the
+  release run, had judged releases 1.0, 1.2 and 1.3 (SIGNOFF PASS with the
+  release bars) but not yet 1.1, 1.4 and 1.5 when record 024 was written.
+  Three levels at a time on four threads took about 80 minutes a round.
+* fclk skew at slow is 0.422 ns in release 1.5, within sign-off's 0.6 ns
+  but above release 1.4's 0.385 ns that the plan keeps: the tree puts the
   bank capture groups ahead of their SRAM clocks, and their delays set the
-  latest arrival (record 021).
+  latest arrival (records 021 and 023).
 * Mutant 95 (sent_block[1] inverted) survives the bench, and its form ends
   the enable proof undecided (`make power-proof-sent-block`, not in CI).
-* The bank reads' setup slack is small by design (+0.087 ns at slow).
+* The spare reach of release 1.5 ends at 99.1 um, 0.9 um inside the 100 um
+  of the spare check, with registers pulled to 90 um before legalization
+  (record 023).
+* The view check missed by 23 ps on the layout of run 022 and passes on the
+  present one; the cause of that miss was not found (record 023).
+* The clock report's allowance for spare flops held by their gates has no
+  kept bad input of its own; the placed check's allowance has one.
+* The deck's extra DRC rules were not run on the present layout of release
+  1.5 (run 021's layout gave no marker).
+* frame_stall is not in sign-off's bench list, which holds its maximum of
+  twelve runs, so sign-off's gate-level runs do not run it.
+* The bank reads' setup slack is small by design (+0.092 ns at slow).
 * The reset scheduler's compare keeps about +0.42 ns at slow since release
   1.3, not the 1.8 to 2.2 ns of the plan (record 017).
 * Test patterns must be generated for each release's own chain order.
@@ -137,12 +150,17 @@ content of its inputs changes.
 | `make spare-layout`, `make spare-signoff`, `make spare-check`, `make spare-picture` | release 1.3 |
 | `make metal-layout`, `make metal-signoff`, `make metal-own-checks`, `make metal-picture` | release 1.4: the change on 1.3's database, sign-off with hand-off and checks, own checks with bad inputs, picture |
 | `make power-layout`, `make power-signoff`, `make power-proof`, `make power-report`, `make power-picture` | release 1.5: layout, sign-off with hand-off and checks, enable proof, power by unit and cause, picture |
+| `make power-bench`, `make power-bench-frame-w64`, `make power-bench-frame-case` | release 1.5's bench with frame_stall, frame_stall at TILE_WIDTH 64, and its kept bad input (release 1.5 without the frame buffer mend) |
 | `make drc-extra`, `make eco-drc-extra`, `make grade-drc-extra`, `make spare-drc-extra`, `make metal-drc-extra`, `make power-drc-extra` | DRC with the deck's extra rules, over an hour each |
 
-CI time, in a fresh clone with an empty HOME at commit 528a9f3: 2,303 s,
-passed, but beside a whole sign-off and the extra DRC, so over its aim of
-20 minutes; release 1.4's CI took 1,040 s alone. Release 1.5 adds its
-patched bench and the enable proof with two bad inputs.
+CI time, in a fresh clone with an empty HOME at commit 73a28f0: 2,305 s,
+beside a whole sign-off, so over its aim of 20 minutes; the landing before
+it passed CI in 1,673 s. That run failed in ci-grade and ci-levels on the
+placed check of the spares (record 023); with the fix, both passed at
+commit afe8178, and the rest of CI passed in that run. The early sign-off
+of four more levels, release 1.5's placement and equivalence and its
+frame_stall runs (about 100 s) come on top of the earlier CI, and CI has not
+been timed alone since.
 
 Folders: `rtl/` design, `tb/` testbench and model, `constraints/` SDC of
 func, shift and the flow, `flow/` flow settings and scripts, `scripts/`
