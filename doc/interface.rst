@@ -340,8 +340,8 @@ resumes at the next frame start. The abandoned frame is never made complete.
 
 A frame whose last beat has not been taken when the next frame starts is
 abandoned in the same way, in the cycle of that frame start, because the new
-frame may have chosen its buffer. STATUS.OVERFLOW is set, the frame's
-remaining beats are still written, and it is never made complete. This can
+frame may have chosen its buffer. STATUS.OVERFLOW is set, it is never made
+complete, and its remaining beats may still be written. This can
 only follow a stall beyond section 5.5 or a vertical blanking shorter than
 that of section 4.1. Releases 1.0 to 1.4 instead make such a frame complete
 when its last beat is taken, so the newest complete frame can then be the

@@ -214,8 +214,8 @@ excluded from the choice at the next frame start, so the new frame can
 take it. From release 1.5 (eco/frame_buffer.patch), a frame that is not
 complete by the next frame start is given up in that cycle: closing_intact
 is cleared, overflow pulses, and no frame_done follows, also where the last
-beat is accepted in the frame start's own cycle. Its remaining beats are
-still written. The vertical blanking of 256 pclk cycles leaves time for the
+beat is accepted in the frame start's own cycle. Its remaining beats may
+still be written. The vertical blanking of 256 pclk cycles leaves time for the
 last beats under the back-pressure that the interface allows, so only a
 longer stall gives a frame up. The RTL assertion complete_before_next_frame
 checks that no frame completes while another is being captured.
