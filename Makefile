@@ -555,9 +555,13 @@ clock-report-case:
 hold-report-case:
 	$(call report_case,hold-report,hold_report_missing_spef,parasitics .* do not exist)
 
-.PHONY: clock-report-capture-case
+.PHONY: clock-report-capture-case clock-report-gated-case
 clock-report-capture-case:
 	$(call report_case,clock-report,clock_report_capture_lag,FAIL capture lag u_bank_arbiter.bank0.macro)
+
+# Release 1.5 only: its spare clock gates are held off by design.
+clock-report-gated-case:
+	$(call report_case,clock-report,clock_report_gated_functional,FAIL func slow: 192 register clock pins see no single propagated clock)
 
 worst-paths-case:
 	$(call report_case,worst-paths,worst_paths_stale_spef,drivers lack parasitics)
@@ -1631,7 +1635,7 @@ power-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins power-layout)
 	status=$$(cat build/signoff-power-run.log.status); \
 	    $(POWER_MAKE) spare-check handoff || status=1; \
 	    $(MAKE) --no-print-directory power-report power-report-case || status=1; \
-	    $(POWER_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case \
+	    $(POWER_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case clock-report-gated-case \
 	        worst-paths-named-case placed-spef-case spare-check-case spare-check-gate-case chain-check-case \
 	        chain-check-spare-case floorplan-check-spare-case || status=1; \
 	    exit $$status

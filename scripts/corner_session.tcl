@@ -155,8 +155,17 @@ if {$unannotated || $partial} {
 # Constraints
 # ----------------------------------------------------------------------
 
+# A bad-input case may give other functional constraints
+# (SESSION_FUNC_SDC); every other session reads the mode's own.
 set ::clock_tree_built 1
-read_sdc constraints/bitplane_formatter_$mode.sdc
+set sdc constraints/bitplane_formatter_$mode.sdc
+if {$mode eq "func" && [info exists ::env(SESSION_FUNC_SDC)] && $::env(SESSION_FUNC_SDC) ne ""} {
+    set sdc $::env(SESSION_FUNC_SDC)
+}
+if {![file exists $sdc]} {
+    give_up "the $mode constraints $sdc do not exist"
+}
+read_sdc $sdc
 
 # Port budgets in the constraints ask for clock arrivals, and a net keeps
 # the reduced parasitics of that moment, which set_load does not reach.
