@@ -559,9 +559,15 @@ hold-report-case:
 clock-report-capture-case:
 	$(call report_case,clock-report,clock_report_capture_lag,FAIL capture lag u_bank_arbiter.bank0.macro)
 
-# Release 1.5 only: its spare clock gates are held off by design.
+# Release 1.5 only: its spare clock gates are held off by design, and
+# the estimate of the tree lets their constant branches go without
+# parasitics.
 clock-report-gated-case:
 	$(call report_case,clock-report,clock_report_gated_functional,FAIL func slow: 192 register clock pins see no single propagated clock)
+
+.PHONY: cts-clock-report-branch-case
+cts-clock-report-branch-case:
+	$(call report_case,cts-clock-report,cts_clock_report_functional_branch,: 1 drivers lack parasitics and 0 have them in part)
 
 worst-paths-case:
 	$(call report_case,worst-paths,worst_paths_stale_spef,drivers lack parasitics)
@@ -1636,7 +1642,7 @@ power-signoff: $(if $(LAYOUTS_BUILT),,eco-layout grade-pins power-layout)
 	    $(POWER_MAKE) spare-check handoff || status=1; \
 	    $(MAKE) --no-print-directory power-report power-report-case || status=1; \
 	    $(POWER_MAKE) -k checks floorplan-check cts-clock-report clock-report-capture-case clock-report-gated-case \
-	        worst-paths-named-case placed-spef-case spare-check-case spare-check-gate-case chain-check-case \
+	        cts-clock-report-branch-case worst-paths-named-case placed-spef-case spare-check-case spare-check-gate-case chain-check-case \
 	        chain-check-spare-case floorplan-check-spare-case || status=1; \
 	    exit $$status
 

@@ -2412,5 +2412,9 @@ found.
 
 The clock report and the corner sessions of the checks let the constant
 branches below the spare gates pass, and count the spare flops behind them
-apart. These allowances have no kept bad input of their own. Their existing
-cases (a layout without a tree, a stale parasitics file) still fail.
+apart. Each allowance fails on a kept bad input of its own on release 1.5's
+layout: held off in functional mode, the corner turn's pending gate leaves
+192 flops that the clock report counts as unclocked, not as held
+(``make clock-report-gated-case``), and with the placement estimate of that
+gate's output net left out, the tree's clock report stops on the one driver
+without parasitics (``make cts-clock-report-branch-case``).

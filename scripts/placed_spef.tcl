@@ -43,6 +43,35 @@ if {[info exists ::env(SPEF_ESTIMATE_EDIT)]} {
 set channel [open $::env(SPEF_FILE).unscaled]
 set text [read $channel]
 close $channel
+
+# SPEF_ESTIMATE_DROP_PIN names a driver pin whose net the estimate then
+# leaves out, for the kept bad input of tests/cases. A pin without a net,
+# or a net that the estimate does not hold, stops the run.
+if {[info exists ::env(SPEF_ESTIMATE_DROP_PIN)]} {
+  set pin [get_pins -quiet $::env(SPEF_ESTIMATE_DROP_PIN)]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin] != 1 || [llength $net] != 1} {
+    puts "FAIL placed_spef: no net on the pin $::env(SPEF_ESTIMATE_DROP_PIN) to leave out"
+    exit 1
+  }
+  # Names in the map escape the hierarchy's dots and brackets.
+  set mapped [regsub -all {([.\[\]])} [get_full_name $net] {\\\1}]
+  set index ""
+  foreach line [split $text \n] {
+    if {[lindex [split $line] 1] eq $mapped && [string match {\**} [lindex [split $line] 0]]} {
+      set index [lindex [split $line] 0]
+      break
+    }
+  }
+  set start [string first "\n*D_NET $index " $text]
+  if {$index eq "" || $start < 0} {
+    puts "FAIL placed_spef: the estimate holds no net [get_full_name $net]"
+    exit 1
+  }
+  set end [string first "\n*END\n" $text $start]
+  set text [string replace $text $start [expr {$end + 5}]]
+  puts "NOTE placed_spef: left out the net [get_full_name $net] ($index)"
+}
 if {[string first "*C_UNIT 1 PF" $text] < 0} {
   puts "FAIL placed_spef: no capacitance unit of 1 PF in the estimate"
   exit 1
