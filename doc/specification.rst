@@ -2362,6 +2362,17 @@ stays open. The bank reads keep +0.092 ns at slow, from the read aim of
 section 18.8. Functional hold at fast lost 0.004 ns against release 1.4 and
 keeps +0.079 ns, above the ECO's margin of 0.03 ns.
 
+The clock report of the tree, on placement parasitics, fails on the
+present layout: bank 3's capture group comes 0.143 ns after its SRAM clock
+at slow (credited), over the 0.12 ns that the report holds. The tree
+stage's hook timed that read at 0.070 ns, less than half a picosecond short
+of its aim of 0.07 ns, and added one buf_2 at the output of the group's
+clock gate, which moved the group by 0.144 ns; the hook only adds delay,
+in whole buffers. The ECO stage brought the group back to 0.014 ns on
+extracted parasitics, and the clock report of the routed layout passes.
+The miss stays open: a hook that trims each group both ways, as the ECO
+stage does, would change the layout.
+
 18.10 Checks
 ------------
 
@@ -2378,8 +2389,10 @@ enable proof          release 1.5 RTL equal to release 1.4's with     tests/case
                       the gates as enables and scan_en at 0           power_proof_group_select.sed
 power report          sums sign-off's tables, stops on an unparsed    tests/cases/power_breakdown_unparsed.tsv
                       line or a total that differs
-clock report          spare flops behind spare gates counted as held  (none of its own, see below)
-                      off, any other unclocked register fails
+clock report          spare flops behind spare gates counted as held  tests/cases/clock_report_gated_functional.mk,
+                      off, any other unclocked register fails; at     cts_clock_report_functional_branch.mk
+                      the tree, constant spare branches without
+                      parasitics let pass, any other driver fails
 placed check          spare flops whose clock a spare gate drives     tests/cases/check_placed_gated_functional.sdc
                       left out of the unclocked count, any other
                       unclocked register fails
