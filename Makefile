@@ -1510,12 +1510,46 @@ power-bench-frame-case: $(FRAME_CASE_SOURCE)/patched
 	    || { echo "FAIL frame_stall_unmended: frame_stall failed without the frame buffer checks"; exit 1; }
 	echo "PASS frame_stall_unmended: frame_stall failed on the newest complete buffer being written"
 
-# Both run in make signoff beside the levels, since each builds a bench
-# of its own (about 13 minutes).
+# Sign-off's mutant 95 of release 1.5, which its bench runs do not tell
+# apart at the ports, stops the testbench on the sequencer's own check.
+MUTANT_CASE_DIR    := $(POWER_DIR)/mutant-95
+MUTANT_CASE_SOURCE := $(MUTANT_CASE_DIR)/source
+MUTANT_CASE_PATCH  := tests/cases/sent_block_output_inverted.patch
+MUTANT_CASE_LOG    := $(MUTANT_CASE_SOURCE)/build/tb/verilator/scheduler.log
+
+.PHONY: power-bench-mutant-case
+
+$(MUTANT_CASE_DIR)/source.sha: FORCE
+	$(call content_stamp,$@,$(wildcard rtl/*.sv tb/*.sv) tb/files.f scripts/run_bench.sh $(POWER_PATCHES) \
+	    $(MUTANT_CASE_PATCH),)
+
+$(MUTANT_CASE_SOURCE)/patched: $(MUTANT_CASE_DIR)/source.sha
+	rm -rf $(MUTANT_CASE_SOURCE)
+	mkdir -p $(MUTANT_CASE_SOURCE)/scripts
+	cp -r rtl tb $(MUTANT_CASE_SOURCE)/
+	cp scripts/run_bench.sh $(MUTANT_CASE_SOURCE)/scripts/
+	for patch in $(POWER_PATCHES) $(MUTANT_CASE_PATCH); do \
+	    patch -d $(MUTANT_CASE_SOURCE) -p1 --no-backup-if-mismatch --fuzz=0 < $$patch > /dev/null || exit 1; \
+	done
+	touch $@
+
+power-bench-mutant-case: $(MUTANT_CASE_SOURCE)/patched
+	$(MUTANT_CASE_SOURCE)/scripts/run_bench.sh scheduler > $(MUTANT_CASE_DIR)/scheduler.log 2>&1; \
+	    if [ $$? -eq 0 ]; then echo "FAIL sent_block_output_inverted: scheduler passed"; exit 1; fi
+	line=$$(grep -n "row_sent && sent_offset == '0 |-> block_busy\[sent_block\]" $(MUTANT_CASE_SOURCE)/rtl/sequencer.sv \
+	    | cut -d: -f1); \
+	    test -n "$$line" || { echo "FAIL sent_block_output_inverted: no row check in the sequencer"; exit 1; }; \
+	    grep -q "sequencer.sv:$$((line - 1)): Assertion failed" $(MUTANT_CASE_LOG) \
+	    || { echo "FAIL sent_block_output_inverted: scheduler failed without the row check"; exit 1; }
+	echo "PASS sent_block_output_inverted: scheduler stopped on the sequencer's row check"
+
+# All three run in make signoff beside the levels, since each builds a
+# bench of its own (about 13 minutes).
 power-frame-checks:
 	status=0; \
 	    $(MAKE) --no-print-directory power-bench-frame-w64 || status=1; \
 	    $(MAKE) --no-print-directory power-bench-frame-case || status=1; \
+	    $(MAKE) --no-print-directory power-bench-mutant-case || status=1; \
 	    exit $$status
 
 power-synth: power-source
