@@ -205,13 +205,17 @@ Run         What it decided
 023         the frame buffer mend (section 9) laid out again, registers pulled
             toward their spare cluster before legalization, spares joined to the
             supplies at insertion
-024         release run of release 1.5 with the mend, with releases 1.0 to 1.4
+024         release run of release 1.5 with the mend, stopped with releases 1.0,
+            1.2 and 1.3 judged
+025         release run of release 1.5 with the mend, with releases 1.0 to 1.4
             beside it
 ==========  =========================================================================
 
 Release 1.5 is the power variant's layout of commit 013f5b8 (layout D of run
-023), with the frame buffer mend, judged with the release bars by run 024.
-Its figures stand in the README's table and in records 023 and 024. The
+023), with the frame buffer mend, judged with the release bars by run 025 at
+commit 691026e. Its figures stand in the README's table and in records 023
+and 025. The clock report of its tree on placement parasitics fails on bank
+3's capture group, which the ECO stage brings back (record 025). The
 layout of commit 528a9f3 (runs 021 and 022) lacks the mend and is
 replaced.
 

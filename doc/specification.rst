@@ -2413,20 +2413,21 @@ Mutant 95 inverts the output of bit 1 of the sequencer's sent_block, a
 register behind a new gate, and every reader sees the inverted bit, the
 register's own hold path included. With scan_en at 0 the gate clocks the
 register only at reset and on row_sent, so the bit flips on each of a
-block's 47 rows before its last and is right again when the block's last
-row reads it, which is the only time the design reads it. Sign-off's bench
-runs leave the RTL assertions out, and a signature of the load bus, the
-reset commands and the memory requests came out the same with and without
-the mutant in each of its twelve runs (record 025). The sequencer's assertion that no
-row completes ahead of its request reads sent_block at a block's first
-row, where the bit is wrong. It is the better test: with the mutant's form
-in the RTL (tests/cases/sent_block_output_inverted.patch), it stops the
+block's 47 rows before its last and is right again when the block's last row
+reads it, which is the only time the design reads it. Sign-off's bench runs
+leave the RTL assertions out, and a signature of the load bus, the reset
+commands and the memory requests came out the same with and without the
+mutant in each of its twelve runs (record 025). The sequencer's assertion
+that no row completes ahead of its request reads sent_block at a block's
+first row, where the bit is wrong. It is the better test: with the mutant's
+form in the RTL (tests/cases/sent_block_output_inverted.patch), it stops the
 scheduler run at the first row (``make power-bench-mutant-case``, in make
 signoff). Sign-off still counts the mutant as a survivor. A near form that
 inverts the bit's next state (tests/cases/power_proof_sent_block.sed) marks
-the wrong block as loaded, and the bench's model and the same assertions
-fail on it, while the enable proof ended undecided on it, register by
-register and from reset (``make power-proof-sent-block``, not in CI).
+the wrong block as loaded, and the bench's model and the sequencer's
+assertions fail on it, while the enable proof ended undecided on it,
+register by register and from reset (``make power-proof-sent-block``, not in
+CI).
 
 The other four survivors, in the reset scheduler, the corner turn and the
 dither, are those of release 1.4.

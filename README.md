@@ -23,7 +23,8 @@ Release 1.5 against the specification's targets, with release 1.4 beside
 it. Release 1.5's figures come from run 023 (layout D of commit 013f5b8):
 slacks, power, IR drop, DRC and LVS from its whole sign-off with
 `--record`, clock figures from the clock report, hold cells from the hold
-report, spares from the spare check. Release 1.4's come from run 020. Slow, typ and fast are
+report, spares from the spare check. Its release run, run 025, rebuilt the
+same DEF and gave the same slacks and power. Release 1.4's come from run 020. Slow, typ and fast are
 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C.
 
 | Target | Limit | Release 1.5 | Release 1.4 |
@@ -47,6 +48,7 @@ report, spares from the spare check. Release 1.4's come from run 020. Slow, typ 
 | Static IR drop, VDD / VSS | <= 3% | 0.063% / 0.043% | 0.122% / 0.073% |
 | Plane load | <= 6,144 lclk | 6,144 | 6,144 |
 | DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
+| DRC, the deck's extra rules | no marker | 0 (run 025) | 0 (run 020) |
 
 Power by unit and cause, clock tables, port-register windows and the metal
 step for a gated spare flop are in [doc/integration.rst](doc/integration.rst),
@@ -61,7 +63,7 @@ section 16, and the specification, section 18.
 | 1.2, the 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | f70fda9 | runs/016-release-1-2.rst | `SIGNOFF PASS bitplane_formatter_135`, release bars |
 | 1.3, release 1.2 with spare cells | 135 MHz | bef7827 | 3977ec4 | runs/018-release-1-3.rst | `SIGNOFF PASS bitplane_formatter_135-spare`, release bars |
 | 1.4, SINGLE_PASS in metal on 1.3 | 135 MHz | 7ab4b48 | 5befce0 | runs/020-release-1-4.rst | `SIGNOFF PASS bitplane_formatter_135-metal`, release bars |
-| 1.5, 1.4 with clock gates, -22% power, frame buffer mend | 135 MHz | 013f5b8 | d9fa4f7 | runs/023-frame-buffer.rst, runs/024-release-1-5-frame-buffer.rst | `SIGNOFF PASS bitplane_formatter_135-power` (run 023, without the release bars); run 024 unfinished |
+| 1.5, 1.4 with clock gates, -22% power, frame buffer mend | 135 MHz | 013f5b8 | 691026e | runs/023-frame-buffer.rst, runs/025-release-1-5.rst | `SIGNOFF PASS bitplane_formatter_135-power`, release bars |
 
 `make signoff` in a clean checkout rebuilds and judges all six, each
 with its hand-off set in `build/handoff*/` (release 1.5's with the spare
@@ -69,52 +71,61 @@ gates in its spare list). Histories are in
 [doc/releases.rst](doc/releases.rst). Releases 1.0 to 1.4 carry the frame
 buffer fault that release 1.5 mends (doc/releases.rst, section 9).
 
-Run 024, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
-commit d9fa4f7 with an empty build folder, rebuilt all six layouts, the
-DEFs of releases 1.0 67696a4b...4597d, 1.1 7901609d...1fe2, 1.2
-0b21e031...2879d, 1.3 3a40abf8...cdf63 and 1.4 12ad5d14...d053 byte for
-byte, and release 1.5's 8d770412...aa5f as in run 023. Releases 1.0, 1.2 and 1.3 ended `SIGNOFF PASS` with the release bars,
-their own checks and hand-off sets passing. The levels of releases 1.1, 1.4
-and 1.5 were still being judged, three at a time on four threads each, when
-record 024 was written, so run 024 gives no release verdict for them.
+Run 025, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit 691026e with an empty build folder, rebuilt all six layouts byte
+for byte (DEFs 67696a4b...4597d, 7901609d...1fe2, 0b21e031...2879d,
+3a40abf8...cdf63, 12ad5d14...d053 and 8d770412...aa5f) and signed off all
+six with the release bars, each with its hand-off set. Every own check and
+bad-input case passed but one: the clock report of release 1.5's tree
+(below). Run 024 at commit d9fa4f7 was stopped with three levels judged.
 
 ## Closed and open
 
-Closed for release 1.5 (run 023, commit 013f5b8): its sign-off (SIGNOFF
-PASS, without the release bars), with release 1.5's power goal (36.9 mW
-against at most 43.6 mW, 22.2% below release 1.4) and its frozen check of
-pins and outline against release 1.1; the frame buffer mend, with frame_stall failing on release 1.4's
-corner turn and passing on release 1.5's at TILE_WIDTH 256 and 64; the
-DEFs of releases 1.0 to 1.4 rebuilt byte for byte; release 1.5's enable
-proof against release 1.4's RTL with the same mend ("equivalent", its bad
-inputs "not equivalent"); the view check; every own check (clock and hold
+Closed for release 1.5 (run 023, commit 013f5b8, and release run 025 at
+commit 691026e): its sign-off with the release bars (SIGNOFF PASS), with
+release 1.5's power goal (36.9 mW against at most 43.6 mW, 22.2% below
+release 1.4) and its frozen check of pins and outline against release 1.1;
+the frame buffer mend, with frame_stall failing on release 1.4's corner
+turn and passing on release 1.5's at TILE_WIDTH 256 and 64; the DEFs of
+all six releases rebuilt byte for byte; release 1.5's enable proof against
+release 1.4's RTL with the same mend ("equivalent", its bad inputs "not
+equivalent"); the view check; the deck's extra DRC rules on the present
+layout (no marker); every own check on the routed layout (clock and hold
 reports, worst paths, exceptions, scan shift through six chains of 1,161
 flops, four-state reset, floorplan, placed check, spare check with the
 spare gates, LEF pins, power report), each also seen to fail on its kept
-bad input in tests/cases/. CI runs early sign-off on all six levels. No
-sign-off item is open, so there is no signoff/pending.
+bad input in tests/cases/, the clock report's allowances for the spare
+gates included (`make clock-report-gated-case`,
+`make cts-clock-report-branch-case`). Mutant 95, which sign-off still
+counts as a survivor, is killed by the sequencer's row check in the
+project's bench (`make power-bench-mutant-case`; specification, section
+18.10). CI runs early sign-off on all six levels. No sign-off item is
+open, so there is no signoff/pending.
 
 Open or weak (figures of run 023 unless named):
 
-* Release 1.5 has no release verdict and no hand-off set yet: run 024, the
-  release run, had judged releases 1.0, 1.2 and 1.3 (SIGNOFF PASS with the
-  release bars) but not yet 1.1, 1.4 and 1.5 when record 024 was written.
-  Three levels at a time on four threads took about 80 minutes a round.
+* The clock report of release 1.5's tree, on placement parasitics, fails
+  on bank 3's capture group: 0.143 ns after its SRAM clock against the
+  0.12 ns held. The tree stage's hook found the read less than half a
+  picosecond short of its 0.07 ns aim and added a whole buffer (0.144 ns);
+  the ECO stage brings the group to 0.014 ns, and the routed layout's
+  clock report passes (record 025). A fix changes the layout.
 * fclk skew at slow is 0.422 ns in release 1.5, within sign-off's 0.6 ns
   but above release 1.4's 0.385 ns that the plan keeps: the tree puts the
   bank capture groups ahead of their SRAM clocks, and their delays set the
   latest arrival (records 021 and 023).
-* Mutant 95 (sent_block[1] inverted) survives the bench, and its form ends
-  the enable proof undecided (`make power-proof-sent-block`, not in CI).
+* Mutant 95 (sent_block[1] inverted) survives sign-off's bench runs, which
+  leave out the RTL assertions and see no difference at the ports; the
+  project's bench kills it, but that case is not in CI, and a near form
+  still ends the enable proof undecided (`make power-proof-sent-block`).
 * The spare reach of release 1.5 ends at 99.1 um, 0.9 um inside the 100 um
   of the spare check, with registers pulled to 90 um before legalization
   (record 023).
 * The view check missed by 23 ps on the layout of run 022 and passes on the
   present one; the cause of that miss was not found (record 023).
-* The clock report's allowance for spare flops held by their gates has no
-  kept bad input of its own; the placed check's allowance has one.
-* The deck's extra DRC rules were not run on the present layout of release
-  1.5 (run 021's layout gave no marker).
+* The two bad-input cases added after commit 691026e (the tree's clock
+  report case and the mutant case) ran on the same layouts apart from
+  release run 025 (record 025, section 5).
 * frame_stall is not in sign-off's bench list, which holds its maximum of
   twelve runs, so sign-off's gate-level runs do not run it.
 * The bank reads' setup slack is small by design (+0.092 ns at slow).
@@ -151,6 +162,7 @@ content of its inputs changes.
 | `make metal-layout`, `make metal-signoff`, `make metal-own-checks`, `make metal-picture` | release 1.4: the change on 1.3's database, sign-off with hand-off and checks, own checks with bad inputs, picture |
 | `make power-layout`, `make power-signoff`, `make power-proof`, `make power-report`, `make power-picture` | release 1.5: layout, sign-off with hand-off and checks, enable proof, power by unit and cause, picture |
 | `make power-bench`, `make power-bench-frame-w64`, `make power-bench-frame-case` | release 1.5's bench with frame_stall, frame_stall at TILE_WIDTH 64, and its kept bad input (release 1.5 without the frame buffer mend) |
+| `make power-bench-mutant-case` | release 1.5's bench with sign-off's mutant 95 in the RTL, which must stop on the sequencer's row check |
 | `make drc-extra`, `make eco-drc-extra`, `make grade-drc-extra`, `make spare-drc-extra`, `make metal-drc-extra`, `make power-drc-extra` | DRC with the deck's extra rules, over an hour each |
 
 CI time, in a fresh clone with an empty HOME at commit 73a28f0: 2,305 s,
