@@ -790,11 +790,16 @@ ci-function:
 # The bench adds the scheduler order check and the run from a random start,
 # which sign-off's bench leaves out. It runs beside the function sign-off,
 # whose mutants take about 18 minutes, instead of after it (8 minutes more).
-# Release 1.4's patched bench follows it there on the patched RTL, and
-# release 1.5's after that.
+# Release 1.4's and release 1.5's patched benches run beside it too, since
+# each build spends about 11 minutes on one core compiling one large file.
+.PHONY: ci-bench-metal ci-bench-power
 ci-bench:
 	$(MAKE) bench
+
+ci-bench-metal:
 	$(MAKE) metal-bench
+
+ci-bench-power:
 	$(MAKE) power-bench
 
 # Release 1.5's enable proof, its kept bad input and the form of the FIFO
@@ -823,7 +828,7 @@ ci-levels:
 # through global placement and the placed netlist's equivalence for
 # releases 1.0, 1.2 and 1.5. Release 1.1's bench added eight minutes to CI
 # (1,609 s in all), so it runs in make signoff only.
-ci: ci-function ci-bench ci-layout ci-grade ci-proof ci-levels
+ci: ci-function ci-bench ci-bench-metal ci-bench-power ci-layout ci-grade ci-proof ci-levels
 
 # The whole runs leave out the deck's extra rules, as a release over 10,000
 # cells does. They take over an hour on one core each, so they run apart, on
