@@ -154,4 +154,5 @@ bound into the bench for that purpose. That module is not kept.
 
 * The clock report of release 1.5's tree fails on bank 3 (section 3).
 * The two cases added after commit 691026e (section 5) did not run in this run.
-* CI was not timed alone in this run (see the README).
+* CI did not run in this run. It was timed alone afterwards, at commits
+  fa7c095 and 3f5639c (README).

@@ -165,14 +165,10 @@ content of its inputs changes.
 | `make power-bench-mutant-case` | release 1.5's bench with sign-off's mutant 95 in the RTL, which must stop on the sequencer's row check |
 | `make drc-extra`, `make eco-drc-extra`, `make grade-drc-extra`, `make spare-drc-extra`, `make metal-drc-extra`, `make power-drc-extra` | DRC with the deck's extra rules, over an hour each |
 
-CI time, in a fresh clone with an empty HOME at commit 73a28f0: 2,305 s,
-beside a whole sign-off, so over its aim of 20 minutes; the landing before
-it passed CI in 1,673 s. That run failed in ci-grade and ci-levels on the
-placed check of the spares (record 023); with the fix, both passed at
-commit afe8178, and the rest of CI passed in that run. The early sign-off
-of four more levels, release 1.5's placement and equivalence and its
-frame_stall runs (about 100 s) come on top of the earlier CI, and CI has not
-been timed alone since.
+CI time, alone on the machine in a fresh clone with an empty HOME: 1,157 s
+at commit 3f5639c, which builds the benches of releases 1.0, 1.4 and 1.5
+side by side, against 2,013 s at commit fa7c095, which built them one
+after another. Both runs passed.
 
 Folders: `rtl/` design, `tb/` testbench and model, `constraints/` SDC of
 func, shift and the flow, `flow/` flow settings and scripts, `scripts/`
