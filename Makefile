@@ -195,7 +195,8 @@ $(STAMP_DIR)/place.sha: $(STAMP_DIR)/floorplan.sha FORCE
 	    $(BITPLANE_SPARE_PULL))
 
 $(STAMP_DIR)/cts.sha: $(STAMP_DIR)/place.sha FORCE
-	$(call content_stamp,$@,$(STAMP_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CTS_READ_SLACK) $(BITPLANE_LCLK_LEAD) \
+	$(call content_stamp,$@,$(STAMP_DIR)/place.sha $(CTS_INPUTS),$(CTS_ARGS) $(BITPLANE_CTS_READ_SLACK) \
+	    $(BITPLANE_CTS_LAG_MOST) $(BITPLANE_LCLK_LEAD) \
 	    $(BITPLANE_FCLK_TRIM) $(BITPLANE_TCLK_LEGS) $(BITPLANE_POWER_FLOOR) $(BITPLANE_LCLK_MOST))
 
 $(STAMP_DIR)/route.sha: $(STAMP_DIR)/cts.sha FORCE
@@ -955,9 +956,12 @@ RELEASE_1_1_LEF := $(GRADE_DIR)/release_1_1.lef
 # Release 1.1's RTL from its patched copy, with the grade's clocks, the
 # pins of release 1.1, the macro channel of release 1.0 and the grade's
 # clock steps. The channel of 69 rows is the one release 1.0's netlist
-# asked for.
+# asked for. The tree stage keeps each capture group's credited lag within
+# 0.11 ns, 0.01 ns inside the clock report's 0.12 ns, since the report's
+# placement parasitics read up to 0.003 ns more lag than the tree stage.
 GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS)) BITPLANE_CHANNEL_ROWS=69 \
-                  BITPLANE_CTS_READ_SLACK=0.02 BITPLANE_READ_SLACK=0.07 BITPLANE_TCLK_LEGS=balance \
+                  BITPLANE_CTS_READ_SLACK=0.02 BITPLANE_CTS_LAG_MOST=0.11 \
+                  BITPLANE_READ_SLACK=0.07 BITPLANE_TCLK_LEGS=balance \
                   BITPLANE_LCLK_LEAD=0.10 BITPLANE_FCLK_TRIM=port CLOCK_CAPTURE_MOST=0.12 \
                   CLOCK_LEAD_TYP="0.05 0.15" \
                   FLOW_NAME=$(GRADE_NAME) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \

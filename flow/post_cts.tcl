@@ -147,10 +147,74 @@ puts "post_cts: $sram_delays buffers in front of SRAM clock pins"
 # 0.01 ns, either way. A group behind a clock gate of its own is delayed at
 # the gate output, and any other at each of its leaf nets. Release 1.0 has
 # no such step.
+#
+# A step moves its whole group, by up to 0.16 ns at slow, whether it is at
+# the gate output or on each leaf net.
+# With BITPLANE_CTS_LAG_MOST set, a step that would put the group's
+# credited lag beyond it is taken back, and the read is left short of its
+# aim for the ECO stage; the clock report holds that lag to its bound on
+# the same placement parasitics.
 source [file join [file dirname [info script]] capture.tcl]
+
+proc capture_delay_names {} {
+  set names {}
+  foreach cell [get_cells -quiet capture_delay*] {
+    lappend names [get_full_name $cell]
+  }
+  return $names
+}
+
+# Takes back buffers that insert_buffer has just put on a clock net: the
+# loads of each buffer's new net, the one of its two nets that is not in
+# nets_before, return to the net it was cut from.
+proc remove_capture_delays {names nets_before} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "post_cts: no buffer $name to take back"
+    }
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set new_nets {}
+    foreach net [list $input_net $output_net] {
+      if {[$net getName] ni $nets_before} {
+        lappend new_nets $net
+      }
+    }
+    if {[llength $new_nets] != 1} {
+      error "post_cts: $name has [llength $new_nets] new nets"
+    }
+    set new_net [lindex $new_nets 0]
+    set old_net [expr {$new_net eq $input_net ? $output_net : $input_net}]
+    if {[llength [$new_net getBTerms]]} {
+      error "post_cts: the net of $name reaches a port"
+    }
+    foreach iterm [$new_net getITerms] {
+      if {[[$iterm getInst] getName] ne $name} {
+        $iterm disconnect
+        $iterm connect $old_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $new_net
+  }
+}
+
+proc net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    lappend names [$net getName]
+  }
+  return $names
+}
 
 set capture_cell sg13g2_buf_2
 set capture_delays 0
+set capture_lag_most ""
+if {[info exists ::env(BITPLANE_CTS_LAG_MOST)] && $::env(BITPLANE_CTS_LAG_MOST) ne ""} {
+  set capture_lag_most $::env(BITPLANE_CTS_LAG_MOST)
+}
 if {[info exists ::env(BITPLANE_CTS_READ_SLACK)] && $::env(BITPLANE_CTS_READ_SLACK) ne ""} {
   set cts_read_slack $::env(BITPLANE_CTS_READ_SLACK)
   foreach sram [capture_srams] {
@@ -169,6 +233,8 @@ if {[info exists ::env(BITPLANE_CTS_READ_SLACK)] && $::env(BITPLANE_CTS_READ_SLA
       if {$trims == 6} {
         error "post_cts: the read from $sram keeps [format %.3f $slack] ns"
       }
+      set placed_before [capture_delay_names]
+      set nets_before [net_names]
       if {[llength $root]} {
         insert_buffer -buffer_cell $capture_cell -net [get_nets $root] \
           -buffer_name capture_delay -net_name capture_delay_net
@@ -186,6 +252,29 @@ if {[info exists ::env(BITPLANE_CTS_READ_SLACK)] && $::env(BITPLANE_CTS_READ_SLA
         }
       }
       estimate_parasitics -placement
+      if {$capture_lag_most ne ""} {
+        lassign [read_path $sram] stepped_slack stepped_lag
+        if {$stepped_lag > $capture_lag_most} {
+          set placed {}
+          foreach name [capture_delay_names] {
+            if {$name ni $placed_before} {
+              lappend placed $name
+            }
+          }
+          if {![llength $placed]} {
+            error "post_cts: no new buffer found on the capture clock of $sram"
+          }
+          puts [format "post_cts: a step would put the capture registers of %s %.3f ns after it (credited), more than %.3f ns; %d buffers taken back" \
+                  $sram $stepped_lag $capture_lag_most [llength $placed]]
+          remove_capture_delays $placed $nets_before
+          incr capture_delays -[llength $placed]
+          estimate_parasitics -placement
+          lassign [read_path $sram] slack lag register
+          puts [format "post_cts: read from %s keeps %.3f ns, %d capture registers %.3f ns after it (credited), left to the ECO stage" \
+                  $sram $slack [llength $group] $lag]
+          break
+        }
+      }
     }
   }
 }
