@@ -966,7 +966,7 @@ Clock power (mW)                    9.8            6.5
 Sequential power (mW)               20.7           13.8
 Combinational power (mW)            2.2            2.1
 SRAM power (mW)                     14.8           14.5
-Static IR drop, VDD (% of supply)   0.122          0.063
+Static IR drop, VDD (% of supply)   0.122          0.105
 Static IR drop, VSS (% of supply)   0.073          0.043
 ==================================  =============  =============
 
@@ -980,35 +980,35 @@ power lies nearer release 1.4's.
 
 The gates add a stage to most fclk branches. lclk is delayed ahead of its
 clock mux to keep its lead within the grade's aim. The figures below are
-from the clock report of the layout (run 023), beside those of release 1.4
+from the clock report of the layout (run 026), beside those of release 1.4
 (run 020).
 
 =====================  ======  ===================  ===================
 Figure                 Corner  Release 1.4 (ns)     Release 1.5 (ns)
 =====================  ======  ===================  ===================
-fclk insertion (max)   slow    1.951                1.881
-tclk insertion (max)   slow    1.932                1.895
-fclk skew, early-late  slow    0.385                0.422
-memory port registers  slow    1.763 to 1.870       1.632 to 1.719
-memory port registers  typ     1.122 to 1.194       1.049 to 1.104
-memory port registers  fast    0.764 to 0.815       0.720 to 0.761
-load bus registers     slow    1.579 to 1.664       1.531 to 1.598
-load bus registers     typ     1.023 to 1.074       0.999 to 1.031
-load bus registers     fast    0.708 to 0.741       0.692 to 0.707
-pixel input registers  slow    1.033 to 1.043       1.102 to 1.106
-pixel input registers  typ     0.658 to 0.667       0.702 to 0.707
-pixel input registers  fast    0.446 to 0.455       0.477 to 0.483
-register port          slow    0.829 to 0.864       0.808 to 0.822
-register port          typ     0.523 to 0.544       0.512 to 0.522
-register port          fast    0.351 to 0.364       0.345 to 0.355
-lclk lead              slow    0.214                0.129
-lclk lead              typ     0.120                0.084
-lclk lead              fast    0.066                0.065
+fclk insertion (max)   slow    1.951                1.883
+tclk insertion (max)   slow    1.932                1.897
+fclk skew, early-late  slow    0.385                0.407
+memory port registers  slow    1.763 to 1.870       1.651 to 1.730
+memory port registers  typ     1.122 to 1.194       1.058 to 1.111
+memory port registers  fast    0.764 to 0.815       0.726 to 0.764
+load bus registers     slow    1.579 to 1.664       1.515 to 1.602
+load bus registers     typ     1.023 to 1.074       0.988 to 1.040
+load bus registers     fast    0.708 to 0.741       0.687 to 0.717
+pixel input registers  slow    1.033 to 1.043       1.107 to 1.112
+pixel input registers  typ     0.658 to 0.667       0.707 to 0.710
+pixel input registers  fast    0.446 to 0.455       0.480 to 0.484
+register port          slow    0.829 to 0.864       0.810 to 0.824
+register port          typ     0.523 to 0.544       0.513 to 0.523
+register port          fast    0.351 to 0.364       0.345 to 0.356
+lclk lead              slow    0.214                0.140
+lclk lead              typ     0.120                0.088
+lclk lead              fast    0.066                0.066
 =====================  ======  ===================  ===================
 
 Every arc of the Liberty models of release 1.5 agrees with flat timing of
 the layout within the view check's 10 ps, the input hold arcs within
-7.5 ps at slow (run 023).
+8.0 ps at slow (run 026).
 
 The port budgets refer to the mean clock arrival of the layout, which the
 delivered constraints carry, so a top that takes the views of release 1.5
@@ -1058,7 +1058,7 @@ section 12 those of release 1.1 (Run 011), section 13 those of release
 1.2 beside release 1.1's (Run 016 and Run 011), section 14 those of
 release 1.3 beside release 1.2's (Run 018 and Run 016), section 15 those
 of release 1.4 beside release 1.3's (Run 020 and Run 018) and section 16
-those of release 1.5 beside release 1.4's (Run 022 and Run 020).
+those of release 1.5 beside release 1.4's (Run 026 and Run 020).
 
 ==================================  =====================================================
 Figures                             Source

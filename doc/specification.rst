@@ -1367,9 +1367,14 @@ slack to zero or more at slow, and gives the lag both ways at every corner.
 
 The post-CTS hook of the grade adds delay buffers of about 0.06 to 0.09 ns
 to each capture group until its read keeps 0.02 ns on placement parasitics
-(BITPLANE_CTS_READ_SLACK), with no buffer where it keeps that already. The
-aim lies below the kept slack, because routing moved each read by -0.04 to
-+0.16 ns against that estimate. The ECO stage then times each read on
+(BITPLANE_CTS_READ_SLACK), with no buffer where it keeps that already. A
+step moves the whole group, and a step that would put the group's credited
+lag past 0.11 ns (BITPLANE_CTS_LAG_MOST) is taken back, so that a read
+short of its aim by less than a step keeps the lag that the clock report
+holds to 0.12 ns on the same placement parasitics; the 0.01 ns between
+the two covers the report's estimate, which reads up to 0.003 ns more lag
+than the hook's. The aim lies below the kept slack, because routing moved
+each read by -0.04 to +0.16 ns against that estimate. The ECO stage then times each read on
 extracted parasitics and brings its group to the least delay whose read
 keeps 0.07 ns (BITPLANE_READ_SLACK), either way: every assignment of the
 sizes buf_1 to buf_16 to the group's delay cells and to the head of its own
@@ -2283,19 +2288,19 @@ hold cells, which had pushed two spare cells into a channel mouth.
 ------------
 
 The power of the release 1.5 layout with the frame buffer mend, from its
-whole sign-off (run 023), is given below by sign-off's groups beside
+whole sign-off (run 026), is given below by sign-off's groups beside
 release 1.4's (run 020).
 
 =====================  ===========  ===========  ===========
 Group (typ, workload)  Release 1.4  Release 1.5  Change
                        (mW)         (mW)         (mW)
 =====================  ===========  ===========  ===========
-clock                  9.806        6.486        -3.320
-sequential             20.657       13.796       -6.861
-combinational          2.184        2.084        -0.100
+clock                  9.806        6.478        -3.328
+sequential             20.657       13.802       -6.855
+combinational          2.184        2.083        -0.101
 macro                  14.792       14.535       -0.257
 leakage                0.015        0.015        0.000
-total                  47.439       36.902       -10.537
+total                  47.439       36.897       -10.542
 =====================  ===========  ===========  ===========
 
 The bar of 43.6 mW is met with 6.7 mW to spare, and the power is 22.2%
@@ -2308,18 +2313,18 @@ Unit                    Release 1.4  Release 1.5  Change
                         (mW)         (mW)         (mW)
 ======================  ===========  ===========  ===========
 u_bank_arbiter          16.837       15.404       -1.433
-clock tree              9.738        6.343        -3.395
-u_memory_port           4.764        4.751        -0.013
-u_load_formatter        2.821        2.785        -0.036
+clock tree              9.738        6.334        -3.404
+u_memory_port           4.764        4.752        -0.012
+u_load_formatter        2.821        2.790        -0.031
 u_sequencer             2.718        0.486        -2.232
 u_pixel_fifo            2.638        0.920        -1.718
-u_corner_turn           2.620        2.599        -0.021
-u_degamma               2.050        1.895        -0.155
+u_corner_turn           2.620        2.598        -0.022
+u_degamma               2.050        1.893        -0.157
 u_dither                1.325        1.330        +0.005
 spare cells             0.977        0.115        -0.862
 u_register_file         0.835        0.160        -0.675
-others                  0.117        0.114        -0.003
-total                   47.439       36.902       -10.537
+others                  0.117        0.115        -0.002
+total                   47.439       36.897       -10.542
 ======================  ===========  ===========  ===========
 
 The tree's share fell most, by 3.4 mW, since the branches below the gates
@@ -2335,43 +2340,41 @@ at every corner in both modes.
 =====================================  ================  ================
 Figure                                 Release 1.4       Release 1.5
 =====================================  ================  ================
-setup, func, slow / typ / fast (ns)    +0.072 / +1.418   +0.092 / +1.379
-                                       / +1.972          / +1.917
-setup, shift, slow (ns)                +3.198            +3.181
-hold, func, slow / typ / fast (ns)     +0.228 / +0.135   +0.196 / +0.126
-                                       / +0.083          / +0.079
-hold, shift, slow / typ / fast (ns)    +0.187 / +0.114   +0.273 / +0.166
-                                       / +0.051          / +0.079
-fclk insertion, slow (ns)              1.951             1.881
-fclk skew, early to late, slow (ns)    0.385             0.422
-lclk lead, slow / typ / fast (ns)      0.214 / 0.120     0.129 / 0.084
-                                       / 0.066           / 0.065
-SRAM clock lead, slow (ns)             0.084             0.096
-hold cells (share of cell area)        1.755%            1.460%
+setup, func, slow / typ / fast (ns)    +0.072 / +1.418   +0.089 / +1.507
+                                       / +1.972          / +2.002
+setup, shift, slow (ns)                +3.198            +3.179
+hold, func, slow / typ / fast (ns)     +0.228 / +0.135   +0.207 / +0.130
+                                       / +0.083          / +0.077
+hold, shift, slow / typ / fast (ns)    +0.187 / +0.114   +0.273 / +0.163
+                                       / +0.051          / +0.081
+fclk insertion, slow (ns)              1.951             1.883
+fclk skew, early to late, slow (ns)    0.385             0.407
+lclk lead, slow / typ / fast (ns)      0.214 / 0.120     0.140 / 0.088
+                                       / 0.066           / 0.066
+SRAM clock lead, slow (ns)             0.084             0.092
+hold cells (share of cell area)        1.755%            1.486%
 spare reach, spare area                98.6 um, 5.05%    99.1 um, 5.01%
 =====================================  ================  ================
 
-The fclk skew rose by 0.037 ns, above release 1.4's 0.385 ns though within
+The fclk skew rose by 0.022 ns, above release 1.4's 0.385 ns though within
 sign-off's 0.6 ns. The gated branches deepen the fclk tree, and the tree
 builder placed the bank capture groups before their SRAM clocks, where
 release 1.3's tree placed them up to 0.16 ns after. The tree step therefore
-delays each capture group by a buffer to keep the read, and those groups
-set the latest arrival. A tighter skew bound for the tree builder (0.08 ns)
-gave 0.496 ns on the layout of run 021 and was dropped. The skew figure
-stays open. The bank reads keep +0.092 ns at slow, from the read aim of
-section 18.8. Functional hold at fast lost 0.004 ns against release 1.4 and
-keeps +0.079 ns, above the ECO's margin of 0.03 ns.
+delays the capture groups of banks 0 to 2 and of the sequence table by a
+step of buffers to keep the read, and those groups set the latest arrival.
+A tighter skew bound for the tree builder (0.08 ns) gave 0.496 ns on the
+layout of run 021 and was dropped. The skew figure stays open. The bank
+reads keep +0.089 ns at slow, from the read aim of section 18.8.
+Functional hold at fast lost 0.006 ns against release 1.4 and keeps
++0.077 ns, above the ECO's margin of 0.03 ns.
 
-The clock report of the tree, on placement parasitics, fails on the
-present layout: bank 3's capture group comes 0.143 ns after its SRAM clock
-at slow (credited), over the 0.12 ns that the report holds. The tree
-stage's hook timed that read at 0.070 ns, less than half a picosecond short
-of its aim of 0.07 ns, and added one buf_2 at the output of the group's
-clock gate, which moved the group by 0.144 ns; the hook only adds delay,
-in whole buffers. The ECO stage brought the group back to 0.014 ns on
-extracted parasitics, and the clock report of the routed layout passes.
-The miss stays open: a hook that trims each group both ways, as the ECO
-stage does, would change the layout.
+Bank 3's capture group carries no delay. Its read kept 0.070 ns at the
+tree, less than half a picosecond short of the aim, and a step would have
+put the group 0.140 ns after its SRAM clock, past the tree stage's bound
+of 0.11 ns (section 15.4), so the step was taken back. The clock report
+finds the group 0.008 ns before its SRAM clock at slow at the tree
+(credited) and 0.008 ns after it on the routed layout, where sign-off
+times its read at +0.089 ns, the block's worst setup slack.
 
 18.10 Checks
 ------------
@@ -2435,7 +2438,7 @@ dither, are those of release 1.4.
 The view check failed on the views of run 022's layout: the models read
 the hold requirement of mem_wr_ready 23.3, 14.2 and 11.1 ps looser at slow,
 typ and fast than flat timing, beyond its 10 ps. It passes on the layout
-of run 023, whose worst input hold arc differs by 7.5 ps at slow and
+of run 026, whose worst input hold arc differs by 8.0 ps at slow and
 mem_wr_ready's by less than 1 ps. The cause of the earlier miss was not
 found.
 

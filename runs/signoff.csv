@@ -56,19 +56,19 @@ bitplane_formatter_135-metal,synth_cells,25018
 bitplane_formatter_135-metal,timed_endpoints,29053
 bitplane_formatter_135-metal,wire_length_um,2.54398e+06
 bitplane_formatter_135-power,bench_plane_lclk_cycles,6144
-bitplane_formatter_135-power,cell_area_um2,726769
+bitplane_formatter_135-power,cell_area_um2,726927
 bitplane_formatter_135-power,core_area_um2,2.76386e+06
 bitplane_formatter_135-power,die_area_um2,2.91865e+06
 bitplane_formatter_135-power,excepted_endpoints,14476
 bitplane_formatter_135-power,exceptions,19
-bitplane_formatter_135-power,hold_slack_ns,0.079207
+bitplane_formatter_135-power,hold_slack_ns,0.076794
 bitplane_formatter_135-power,max_delays_ns,11.4
 bitplane_formatter_135-power,period_ns,7.407
-bitplane_formatter_135-power,power_mw,36.9018
-bitplane_formatter_135-power,setup_slack_ns,0.09226
+bitplane_formatter_135-power,power_mw,36.8974
+bitplane_formatter_135-power,setup_slack_ns,0.088961
 bitplane_formatter_135-power,synth_cells,24278
 bitplane_formatter_135-power,timed_endpoints,29117
-bitplane_formatter_135-power,wire_length_um,2.5952e+06
+bitplane_formatter_135-power,wire_length_um,2.5931e+06
 bitplane_formatter_135-spare,bench_plane_lclk_cycles,6144
 bitplane_formatter_135-spare,cell_area_um2,730514
 bitplane_formatter_135-spare,core_area_um2,2.76386e+06

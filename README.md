@@ -20,11 +20,10 @@ being written.
 ## Targets and results
 
 Release 1.5 against the specification's targets, with release 1.4 beside
-it. Release 1.5's figures come from run 023 (layout D of commit 013f5b8):
-slacks, power, IR drop, DRC and LVS from its whole sign-off with
+it. Release 1.5's figures come from run 026 (the layout of commit
+98518fa): slacks, power, IR drop, DRC and LVS from its whole sign-off with
 `--record`, clock figures from the clock report, hold cells from the hold
-report, spares from the spare check. Its release run, run 025, rebuilt the
-same DEF and gave the same slacks and power. Release 1.4's come from run 020. Slow, typ and fast are
+report, spares from the spare check. Release 1.4's come from run 020. Slow, typ and fast are
 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C.
 
 | Target | Limit | Release 1.5 | Release 1.4 |
@@ -32,23 +31,23 @@ same DEF and gave the same slacks and power. Release 1.4's come from run 020. Sl
 | fclk, lclk | 135 and 67.5 MHz | 7.407, 14.814 ns | same |
 | Power, bench workload, typ | <= 43.6 mW | 36.9 mW | 47.4 mW |
 | Clock / sequential power | - | 6.5 / 13.8 mW | 9.8 / 20.7 mW |
-| Setup, func, slow / typ / fast | >= 0 ns | +0.092 / +1.379 / +1.917 | +0.072 / +1.418 / +1.972 |
-| Setup, shift, slow / typ / fast | >= 0 ns | +3.181 / +3.497 / +3.675 | +3.198 / +3.505 / +3.681 |
-| Hold, func, slow / typ / fast | >= 0 ns | +0.196 / +0.126 / +0.079 | +0.228 / +0.135 / +0.083 |
-| Hold, shift, slow / typ / fast | >= 0 ns | +0.273 / +0.166 / +0.079 | +0.187 / +0.114 / +0.051 |
+| Setup, func, slow / typ / fast | >= 0 ns | +0.089 / +1.507 / +2.002 | +0.072 / +1.418 / +1.972 |
+| Setup, shift, slow / typ / fast | >= 0 ns | +3.179 / +3.497 / +3.674 | +3.198 / +3.505 / +3.681 |
+| Hold, func, slow / typ / fast | >= 0 ns | +0.207 / +0.130 / +0.077 | +0.228 / +0.135 / +0.083 |
+| Hold, shift, slow / typ / fast | >= 0 ns | +0.273 / +0.163 / +0.081 | +0.187 / +0.114 / +0.051 |
 | Clock gates, enable proof | proved equal to 1.4 | 53 and 57 spare; equivalent | 21 |
-| Insertion, func clocks / tclk | <= 2.7 / 3.5 ns | 1.881 / 1.895 ns (slow) | 1.951 / 1.932 ns |
-| Skew, earliest early to latest late | <= 0.6 ns; 1.4's 0.385 | 0.422 fclk, 0.504 tclk (open) | 0.385, 0.406 |
-| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.129 / 0.084 / 0.065 ns | 0.214 / 0.120 / 0.066 ns |
-| SRAM clock lead on fclk registers | <= 0.15 ns | 0.096 ns | 0.084 ns |
-| Hold cells | < 8% of cell area | 1.460% (820 cells) | 1.755% (1,004 cells) |
+| Insertion, func clocks / tclk | <= 2.7 / 3.5 ns | 1.883 / 1.897 ns (slow) | 1.951 / 1.932 ns |
+| Skew, earliest early to latest late | <= 0.6 ns; 1.4's 0.385 | 0.407 fclk, 0.515 tclk (open) | 0.385, 0.406 |
+| lclk lead on fclk, slow / typ / fast | early, <= 0.3 ns; typ 0.05 to 0.15 | 0.140 / 0.088 / 0.066 ns | 0.214 / 0.120 / 0.066 ns |
+| SRAM clock lead on fclk registers | <= 0.15 ns | 0.092 ns | 0.084 ns |
+| Hold cells | < 8% of cell area | 1.486% (832 cells) | 1.755% (1,004 cells) |
 | Scan chains | within one flop | six of 1,161 | same |
 | Spare reach, area | about 100 um; 3.5 to 6% | 99.1 um, 5.01% | 98.6 um, 5.05% |
 | Outline | <= 2,918,648 um2, 1.4:1 | 2,021.28 x 1,443.96 um | same |
-| Static IR drop, VDD / VSS | <= 3% | 0.063% / 0.043% | 0.122% / 0.073% |
+| Static IR drop, VDD / VSS | <= 3% | 0.105% / 0.043% | 0.122% / 0.073% |
 | Plane load | <= 6,144 lclk | 6,144 | 6,144 |
 | DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
-| DRC, the deck's extra rules | no marker | 0 (run 025) | 0 (run 020) |
+| DRC, the deck's extra rules | no marker | not run on this layout yet | 0 (run 020) |
 
 Power by unit and cause, clock tables, port-register windows and the metal
 step for a gated spare flop are in [doc/integration.rst](doc/integration.rst),
