@@ -353,7 +353,7 @@ views: $(VIEW_LAYOUT)
 VIEW_CHECK_DIR ?= build/view-check
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 SIGNOFF_LOG    ?= build/signoff-run.log
-SIGNOFF_RUN    ?= runs/025-release-1-5.rst
+SIGNOFF_RUN    ?= runs/027-release-1-5.rst
 HANDOFF_DIR    ?= build/handoff
 
 .PHONY: view-check view-check-case handoff
@@ -898,7 +898,7 @@ ECO_CONFIG   := signoff/$(DESIGN)_eco.toml
 ECO_SETTINGS := VIEW_RESULTS=$(ECO_RESULTS) VIEW_LAYOUT=$(if $(LAYOUTS_BUILT),,eco-layout) VIEW_DIR=build/views-eco \
                 CHECK_DIR=build/checks-eco VIEW_CHECK_DIR=build/view-check-eco EXCEPTION_DIR=build/exceptions-eco \
                 HANDOFF_DIR=build/handoff-eco SIGNOFF_REPORT=build/signoff/$(DESIGN)-eco/report.json \
-                SIGNOFF_LOG=build/signoff-eco-run.log SIGNOFF_RUN=runs/025-release-1-5.rst
+                SIGNOFF_LOG=build/signoff-eco-run.log SIGNOFF_RUN=runs/027-release-1-5.rst
 ECO_MAKE      = $(MAKE) --no-print-directory -j 1 $(ECO_SETTINGS)
 
 .PHONY: eco-bench eco-views eco-checks eco-handoff eco-signoff eco-function-signoff eco-drc-extra
@@ -969,7 +969,7 @@ GRADE_SETTINGS := BITPLANE_GRADE=135 BITPLANE_PIN_TABLE=$(abspath $(GRADE_PINS))
                   VIEW_DIR=build/views-135 CHECK_DIR=build/checks-135 VIEW_CHECK_DIR=build/view-check-135 \
                   EXCEPTION_DIR=build/exceptions-135 HANDOFF_DIR=build/handoff-135 \
                   SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=build/signoff/$(GRADE_NAME)/report.json \
-                  SIGNOFF_LOG=build/signoff-135-run.log SIGNOFF_RUN=runs/025-release-1-5.rst
+                  SIGNOFF_LOG=build/signoff-135-run.log SIGNOFF_RUN=runs/027-release-1-5.rst
 GRADE_MAKE      = $(MAKE) --no-print-directory -j 1 $(GRADE_SETTINGS)
 
 .PHONY: grade-synth grade-place grade-layout grade-pins grade-lef-pins grade-lef-pins-case grade-placed-lef \
