@@ -209,15 +209,18 @@ Run         What it decided
             1.2 and 1.3 judged
 025         release run of release 1.5 with the mend, with releases 1.0 to 1.4
             beside it
+026         the tree stage's capture lag bound, release 1.5 laid out again
+027         release run of release 1.5 with the capture lag bound, with releases
+            1.0 to 1.4 beside it
 ==========  =========================================================================
 
-Release 1.5 is the power variant's layout of commit 013f5b8 (layout D of run
-023), with the frame buffer mend, judged with the release bars by run 025 at
-commit 691026e. Its figures stand in the README's table and in records 023
-and 025. The clock report of its tree on placement parasitics fails on bank
-3's capture group, which the ECO stage brings back (record 025). The
-layout of commit 528a9f3 (runs 021 and 022) lacks the mend and is
-replaced.
+Release 1.5 is the power variant's layout of commit 98518fa (run 026), with
+the frame buffer mend and the tree stage's capture lag bound, judged with
+the release bars by run 027 at commit e165f8e. Its figures stand in the
+README's table and in records 026 and 027. The layout of commit 013f5b8
+(runs 023 and 025), whose tree put bank 3's capture group past the clock
+report's bound, and that of commit 528a9f3 (runs 021 and 022), which lacks
+the mend, are replaced.
 
 7 The Core-Reset Test and the Lock
 ==================================

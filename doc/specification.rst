@@ -2244,8 +2244,8 @@ farthest points lie at 95 um. With BITPLANE_SPARE_PULL = 90 the insertion
 therefore moves every register that lies beyond 90 um from all clusters
 toward its nearest cluster until it lies at 90 um, before detailed
 placement. In the release layout this moved 360 registers by at most
-4.9 um, and the farthest register ends at 99.1 um, a flop of the memory
-port in the channel, where legalization moves cells furthest.
+4.9 um, and the farthest register ends at 99.1 um, the clock gate of the
+FIFO's position register (u_pixel_fifo.u_position_gate.gate).
 
 The spare check (section 16.8) changes with them when SPARE_GATED is set.
 Its clock item traces each spare flop through buffers to exactly one spare

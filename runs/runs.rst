@@ -44,6 +44,7 @@ Run    Commit      Stage          WNS (ns)   TNS      Hold (ns)  Overflow  DRC  
 024    d9fa4f7     release, 1.5   +0.092     0        +0.079     0         0         726,769      1.0, 1.2, 1.3 PASS; rest running
 025    691026e     release, 1.5   +0.092     0        +0.079     0         0         726,769      SIGNOFF PASS, release 1.5
 026    98518fa     power, lag     +0.089     0        +0.077     0         0         726,927      lag bound, 1.5 laid again
+027    e165f8e     release, 1.5   +0.089     0        +0.077     0         0         726,927      SIGNOFF PASS, release 1.5
 =====  ==========  =============  =========  =======  =========  ========  ========  ===========  ===========================
 
 Run 002 was made at TILE_WIDTH 128 before the width was chosen. Run 004's

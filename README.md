@@ -47,7 +47,7 @@ report, spares from the spare check. Release 1.4's come from run 020. Slow, typ 
 | Static IR drop, VDD / VSS | <= 3% | 0.105% / 0.043% | 0.122% / 0.073% |
 | Plane load | <= 6,144 lclk | 6,144 | 6,144 |
 | DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
-| DRC, the deck's extra rules | no marker | not run on this layout yet | 0 (run 020) |
+| DRC, the deck's extra rules | no marker | 0 (run 027) | 0 (run 020) |
 
 Power by unit and cause, clock tables, port-register windows and the metal
 step for a gated spare flop are in [doc/integration.rst](doc/integration.rst),
@@ -62,7 +62,7 @@ section 16, and the specification, section 18.
 | 1.2, the 135 MHz grade of 1.1 | 135 MHz | d0adaf3 | f70fda9 | runs/016-release-1-2.rst | `SIGNOFF PASS bitplane_formatter_135`, release bars |
 | 1.3, release 1.2 with spare cells | 135 MHz | bef7827 | 3977ec4 | runs/018-release-1-3.rst | `SIGNOFF PASS bitplane_formatter_135-spare`, release bars |
 | 1.4, SINGLE_PASS in metal on 1.3 | 135 MHz | 7ab4b48 | 5befce0 | runs/020-release-1-4.rst | `SIGNOFF PASS bitplane_formatter_135-metal`, release bars |
-| 1.5, 1.4 with clock gates, -22% power, frame buffer mend | 135 MHz | 013f5b8 | 691026e | runs/023-frame-buffer.rst, runs/025-release-1-5.rst | `SIGNOFF PASS bitplane_formatter_135-power`, release bars |
+| 1.5, 1.4 with clock gates, -22% power, frame buffer mend | 135 MHz | 98518fa | e165f8e | runs/026-capture-lag-bound.rst, runs/027-release-1-5.rst | `SIGNOFF PASS bitplane_formatter_135-power`, release bars |
 
 `make signoff` in a clean checkout rebuilds and judges all six, each
 with its hand-off set in `build/handoff*/` (release 1.5's with the spare
@@ -70,18 +70,17 @@ gates in its spare list). Histories are in
 [doc/releases.rst](doc/releases.rst). Releases 1.0 to 1.4 carry the frame
 buffer fault that release 1.5 mends (doc/releases.rst, section 9).
 
-Run 025, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
-commit 691026e with an empty build folder, rebuilt all six layouts byte
+Run 027, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit e165f8e with an empty build folder, rebuilt all six layouts byte
 for byte (DEFs 67696a4b...4597d, 7901609d...1fe2, 0b21e031...2879d,
-3a40abf8...cdf63, 12ad5d14...d053 and 8d770412...aa5f) and signed off all
-six with the release bars, each with its hand-off set. Every own check and
-bad-input case passed but one: the clock report of release 1.5's tree
-(below). Run 024 at commit d9fa4f7 was stopped with three levels judged.
+3a40abf8...cdf63, 12ad5d14...d053 and fa99d6b0...2a97) and signed off all
+six with the release bars, each with its hand-off set. Every own check
+passed, and every kept bad input failed its check.
 
 ## Closed and open
 
-Closed for release 1.5 (run 023, commit 013f5b8, and release run 025 at
-commit 691026e): its sign-off with the release bars (SIGNOFF PASS), with
+Closed for release 1.5 (run 026 at commit 98518fa, and release run 027 at
+commit e165f8e): its sign-off with the release bars (SIGNOFF PASS), with
 release 1.5's power goal (36.9 mW against at most 43.6 mW, 22.2% below
 release 1.4) and its frozen check of pins and outline against release 1.1;
 the frame buffer mend, with frame_stall failing on release 1.4's corner
@@ -89,45 +88,39 @@ turn and passing on release 1.5's at TILE_WIDTH 256 and 64; the DEFs of
 all six releases rebuilt byte for byte; release 1.5's enable proof against
 release 1.4's RTL with the same mend ("equivalent", its bad inputs "not
 equivalent"); the view check; the deck's extra DRC rules on the present
-layout (no marker); every own check on the routed layout (clock and hold
-reports, worst paths, exceptions, scan shift through six chains of 1,161
-flops, four-state reset, floorplan, placed check, spare check with the
-spare gates, LEF pins, power report), each also seen to fail on its kept
-bad input in tests/cases/, the clock report's allowances for the spare
-gates included (`make clock-report-gated-case`,
-`make cts-clock-report-branch-case`). Mutant 95, which sign-off still
-counts as a survivor, is killed by the sequencer's row check in the
-project's bench (`make power-bench-mutant-case`; specification, section
-18.10). CI runs early sign-off on all six levels. No sign-off item is
-open, so there is no signoff/pending.
+layout (no marker); every own check on the routed layout and on the tree
+(clock and hold reports, the tree's clock report on placement
+parasitics, worst paths, exceptions, scan shift through six chains of
+1,161 flops, four-state reset, floorplan, placed check, spare check with
+the spare gates, LEF pins, power report), each also seen to fail on its
+kept bad input in tests/cases/, the clock report's allowances for the
+spare gates included (`make clock-report-gated-case`,
+`make cts-clock-report-branch-case`). The tree stage keeps each capture
+group at most 0.11 ns after its SRAM clock (credited), inside the clock
+report's 0.12 ns. Mutant 95, which sign-off still counts as a survivor, is
+killed by the sequencer's row check in the project's bench
+(`make power-bench-mutant-case`; specification, section 18.10). CI runs
+early sign-off on all six levels. No sign-off item is open, so there is
+no signoff/pending.
 
-Open or weak (figures of run 023 unless named):
+Open or weak (figures of run 026 unless named):
 
-* The clock report of release 1.5's tree, on placement parasitics, fails
-  on bank 3's capture group: 0.143 ns after its SRAM clock against the
-  0.12 ns held. The tree stage's hook found the read less than half a
-  picosecond short of its 0.07 ns aim and added a whole buffer (0.144 ns);
-  the ECO stage brings the group to 0.014 ns, and the routed layout's
-  clock report passes (record 025). A fix changes the layout.
-* fclk skew at slow is 0.422 ns in release 1.5, within sign-off's 0.6 ns
+* fclk skew at slow is 0.407 ns in release 1.5, within sign-off's 0.6 ns
   but above release 1.4's 0.385 ns that the plan keeps: the tree puts the
   bank capture groups ahead of their SRAM clocks, and their delays set the
-  latest arrival (records 021 and 023).
+  latest arrival (records 021, 023 and 026).
 * Mutant 95 (sent_block[1] inverted) survives sign-off's bench runs, which
   leave out the RTL assertions and see no difference at the ports; the
   project's bench kills it, but that case is not in CI, and a near form
   still ends the enable proof undecided (`make power-proof-sent-block`).
 * The spare reach of release 1.5 ends at 99.1 um, 0.9 um inside the 100 um
   of the spare check, with registers pulled to 90 um before legalization
-  (record 023).
+  (records 023 and 026).
 * The view check missed by 23 ps on the layout of run 022 and passes on the
   present one; the cause of that miss was not found (record 023).
-* The two bad-input cases added after commit 691026e (the tree's clock
-  report case and the mutant case) ran on the same layouts apart from
-  release run 025 (record 025, section 5).
 * frame_stall is not in sign-off's bench list, which holds its maximum of
   twelve runs, so sign-off's gate-level runs do not run it.
-* The bank reads' setup slack is small by design (+0.092 ns at slow).
+* The bank reads' setup slack is small by design (+0.089 ns at slow).
 * The reset scheduler's compare keeps about +0.42 ns at slow since release
   1.3, not the 1.8 to 2.2 ns of the plan (record 017).
 * Test patterns must be generated for each release's own chain order.
@@ -167,7 +160,8 @@ content of its inputs changes.
 CI time, alone on the machine in a fresh clone with an empty HOME: 1,157 s
 at commit 3f5639c, which builds the benches of releases 1.0, 1.4 and 1.5
 side by side, against 2,013 s at commit fa7c095, which built them one
-after another. Both runs passed.
+after another. Both runs passed. At commit e165f8e, the release commit of
+release 1.5, CI passed beside its release run (record 027).
 
 Folders: `rtl/` design, `tb/` testbench and model, `constraints/` SDC of
 func, shift and the flow, `flow/` flow settings and scripts, `scripts/`
