@@ -85,9 +85,9 @@ adding any delay:
     post_cts: read from u_bank_arbiter.bank3.macro keeps 0.230 ns, 64 capture registers 0.140 ns after it (credited)
 
 The read fell less than half a picosecond short of the 0.07 ns aim, and
-the hook added one buf_2 at the output of the group's clock gate, which
-moved the group by 0.144 ns. The hook only adds delay, a whole buffer at a
-time. The ECO stage brought the group back on extracted parasitics, and
+the hook added one buf_2 on each of the group's eight leaf clock nets,
+which moved the group by 0.144 ns. The hook only added delay, a whole step
+at a time (record 026 gives the mend). The ECO stage brought the group back on extracted parasitics, and
 the clock report of the routed layout passed:
 
 ======================  =================  ================
